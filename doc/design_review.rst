@@ -1,0 +1,173 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through
+it: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, clock and power plans, and the design's own hazards.
+A second review later worked six more cases. Each row gives the failing case,
+its severity, the fix or the reason for none, and the test or run that covers
+it. Bench runs are named as in ``designs/abe_engine.json``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A row-statistics read for every beat, with reads before ``rs_``
+       writes, ran 64-key rows at five cycles for four beats (6,400 against
+       8,000) and let the input buffer and latency grow.
+     - serious
+     - L and D are read once for each row, on its first beat, and held in
+       the broadcast stage, which leaves three of four cycles for writes.
+     - bench run ``workload``: ``ds_per_kcycle_over_lanes`` with the next
+       block's statistics loading during the stream.
+   * - R2
+     - A read launched in the cycle the stall was raised was lost when the
+       broadcast register held, with the pointer already past it; its release
+       freed an entry early and its sink trigger could count twice.
+     - serious
+     - A read counts only at the edge at which the broadcast register takes
+       its data, and is issued again after the stall.
+     - bench run ``credit``: stalls that begin on a row's first beat, its
+       last beat and a release beat.
+   * - R3
+     - Counting only the collection register, the stall request came at
+       three free entries and four beats still arrived.
+     - serious
+     - The in-flight term counts every valid beat in the tile output
+       registers and the collection register.
+     - bench run ``fill``: the staging filled exactly, no overflow, every
+       beat written once.
+   * - R4
+     - Credits lost during the reset release, the counter apart from the
+       matrix core's view after a reset in mid-traffic, and ready and valid
+       high for an edge after the reset.
+     - serious
+     - ``core_ready`` gates every ready and valid; credits start at zero and
+       are granted after ``core_ready`` rises; neighbours restart at a row
+       boundary. The second review changed the moment ``core_ready`` falls
+       (case S5).
+     - bench run ``resets``: each reset alone in mid-traffic, credit pulses
+       in the first cycle after ``core_ready`` rises, and the assertion that
+       no transfer completes while its domain is in reset.
+   * - R5
+     - A same-cycle path from ``rs_tag`` to ``rs_ready`` has 1,111 - 555 -
+       555 - 33 = -32 ps before any logic; APB has the same arithmetic.
+     - serious
+     - A two-entry holding buffer drives ``rs_ready`` from its own free
+       count, and the APB outputs come from registers.
+     - bench run ``rs_block``; placed timing of the ``rs_`` and APB ports in
+       func against the locked budgets.
+   * - R6
+     - With one lane, beats accepted every cycle but drained every other
+       cycle pushed latency past 24 cycles.
+     - serious
+     - With ``LANES`` = 1, ``mc_in_ready`` is high at most every other
+       cycle, and the lanes have at most 15 stages.
+     - the latency assertion in every run. ``LANES`` = 2 was chosen, so no
+       128-beat run at one lane is needed.
+   * - R7
+     - With write-wins conflicts in the input buffer, a one-cycle gap in
+       ``mc_in`` became a conflict and the backlog never drained.
+     - minor
+     - Reads win in the input buffer and writes win in the staging.
+     - bench run ``gaps``: single-cycle gaps after a stall.
+   * - R8
+     - A staging-write register in the east strip was not in the latency
+       table.
+     - minor
+     - No such stage.
+     - the latency assertion.
+   * - R9
+     - The kit's macro models OR new data into the old word or are empty.
+     - minor
+     - The project's own model of each macro, with a plain write and unknown
+       data when idle.
+     - every bench run, and the staging rewritten with new beats in
+       ``workload``.
+   * - R10
+     - A tag and last bit for each of 512 staged beats cost 4,608 flops.
+     - minor
+     - ``mc_out`` carries no tag, since beats leave in arrival order, and
+       the sideband is kept per row in the input buffer.
+     - the cell count of the top at the first synthesis.
+   * - R11
+     - The top's cell budget left out hold buffers and bus repeaters.
+     - minor
+     - Pin channels are sized for hold buffers, and the count is recorded
+       at placement.
+     - placed cell count and hold slack at FF in the first full pass.
+   * - R12
+     - "Per lane" read as per each of 16 lanes gives 1,000, not 8,000.
+     - minor
+     - The figure is ``ds_per_kcycle_over_lanes``.
+     - bench run ``workload``.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The sink unit kept s while the head did not change, so an APB rewrite
+       of s between two flagged rows of one head was ignored until another
+       head came.
+     - serious
+     - The sink unit reads s for every flagged row and keeps none.
+     - bench run ``sink``: s rewritten between two flagged rows of one head.
+   * - S2
+     - After a core reset, a beat of block 0 could find its tag valid with
+       block 2's statistics, because the source had moved on.
+     - serious
+     - A port rule: after a core reset the source sends L and D again for
+       every row still to be used, from the matrix core's restart row, in
+       order of first use.
+     - bench run ``resets``: the source resends from the restart row.
+   * - S3
+     - Replaying rows after a core reset added sink terms twice, or dropped
+       them, and no port shows which were added.
+     - serious
+     - A rule for software: after a core reset it restores the partials of
+       the interrupted flagged pass over APB, and the matrix core replays the
+       pass from its first row.
+     - bench run ``resets``: partials restored and the pass replayed.
+   * - S4
+     - An APB write to a head updated every four cycles found no free read
+       and write pair, and could wait without limit.
+     - serious
+     - An APB write to a head that the sink unit is updating is merged into
+       that update's write, and the wait is bounded.
+     - bench run ``sink``: APB writes during updates of one head every four
+       cycles, with the completion bound checked.
+   * - S5
+     - ``core_ready`` fell asynchronously inside the neighbours' setup
+       window, and the raw synchronizer output cleared a macro's address
+       flops while its write enable stayed set.
+     - serious
+     - Two plain flip-flops after each reset synchronizer drive the internal
+       reset and ``core_ready``, so both reset edges are synchronous.
+     - bench run ``resets``; timing of the reset paths as synchronous data.
+   * - S6
+     - Input ports were taken to change 0 ps after the clock at the ``clk``
+       port, so each input would need about 200 ps of hold delay.
+     - none
+     - No change. The port budgets count from the mean clock arrival at the
+       port registers, so an input needs only the register's hold time and
+       the spread of arrival over the port registers, which sign-off holds
+       within 30 ps.
+     - hold at FF on the input ports in the first full pass.
