@@ -1,0 +1,340 @@
+// Sink unit and sink store. Each flagged row adds t = -(exp2(s - L) * D) to
+// the partial g of its head in the 128x64 macro ({g, s} by head). The macro
+// port runs a fixed four-cycle schedule: slot 0 reads s for a new row, slot 2
+// reads g for the row whose t is ready, slot 1 writes that row's sum and slot
+// 3 serves APB. Rows start on slot 0, at most one every four cycles, so their
+// accesses never meet, and g is read, added and written within four cycles.
+// An APB write is a read in one slot 3 and a write in the next; it takes in
+// the sink write that falls between them, and a row whose g was read before
+// the APB write and is written after it takes the APB field into its write.
+module abe_sink
+  import abe_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Flagged row taken into the broadcast register, with its {D, L}
+  input  logic        trigger,
+  input  logic [6:0]  trigger_head,
+  input  logic [63:0] stats_data,
+
+  // APB request, held stable while request is high
+  input  logic        request,
+  input  logic        request_write,
+  input  logic        request_partial,
+  input  logic [6:0]  request_head,
+  input  logic [31:0] request_data,
+  output logic        acknowledge,
+  output logic [31:0] acknowledge_data
+);
+
+  localparam logic [1:0] SLOT_S_READ = 2'd0;
+  localparam logic [1:0] SLOT_WRITE = 2'd1;
+  localparam logic [1:0] SLOT_G_READ = 2'd2;
+  localparam logic [1:0] SLOT_APB = 2'd3;
+
+  logic [1:0] slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot <= '0;
+    end else begin
+      slot <= slot + 2'd1;
+    end
+  end
+
+  // Waiting row, started at the next slot 0
+  logic        pending_valid;
+  logic [6:0]  pending_head;
+  logic [31:0] pending_l;
+  logic [31:0] pending_d;
+  logic        start;
+
+  assign start = pending_valid && slot == SLOT_S_READ;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_valid <= 1'b0;
+    end else if (trigger) begin
+      pending_valid <= 1'b1;
+    end else if (start) begin
+      pending_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (trigger) begin
+      pending_head <= trigger_head;
+      pending_l <= stats_data[31:0];
+      pending_d <= stats_data[63:32];
+    end
+  end
+
+  // Row contexts, advanced after every slot 0: a row is in stage k from
+  // 4k+1 to 4k+4 cycles after its s read
+  logic        stage_valid [4];
+  logic [6:0]  stage_head [4];
+  logic [31:0] stage_l;
+  logic [31:0] stage_d [2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 4; k++) begin
+        stage_valid[k] <= 1'b0;
+      end
+    end else if (slot == SLOT_S_READ) begin
+      stage_valid[0] <= start;
+      for (int k = 1; k < 4; k++) begin
+        stage_valid[k] <= stage_valid[k-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot == SLOT_S_READ) begin
+      stage_head[0] <= pending_head;
+      stage_l <= pending_l;
+      stage_d[0] <= pending_d;
+      stage_d[1] <= stage_d[0];
+      for (int k = 1; k < 4; k++) begin
+        stage_head[k] <= stage_head[k-1];
+      end
+    end
+  end
+
+  // Macro port
+  logic        port_enable;
+  logic        port_write;
+  logic [6:0]  port_address;
+  logic [63:0] port_write_data;
+  logic [63:0] port_read_data;
+  logic [63:0] row_word;
+  logic [63:0] apb_word;
+  logic        operation_pending;
+  logic        operation_step;
+  logic [6:0]  operation_head;
+
+  always_comb begin
+    port_write = 1'b0;
+    port_write_data = row_word;
+    case (slot)
+      SLOT_S_READ: begin
+        port_enable = pending_valid;
+        port_address = pending_head;
+      end
+      SLOT_WRITE: begin
+        port_enable = stage_valid[3];
+        port_write = 1'b1;
+        port_address = stage_head[3];
+      end
+      SLOT_G_READ: begin
+        port_enable = stage_valid[2];
+        port_address = stage_head[2];
+      end
+      default: begin
+        port_enable = operation_pending;
+        port_write = operation_step;
+        port_address = operation_head;
+        port_write_data = apb_word;
+      end
+    endcase
+  end
+
+  // A write issued in the cycle the domain enters reset must not reach the store
+  abe_sram_128x64 sram (
+    .clk(clk),
+    .enable(port_enable && rst_n),
+    .write(port_write),
+    .address(port_address),
+    .write_data(port_write_data),
+    .read_data(port_read_data)
+  );
+
+  // q = s - L, s read in slot 0 and registered after slot 1
+  logic [31:0] s_q;
+  logic [31:0] q;
+
+  always_ff @(posedge clk) begin
+    if (slot == SLOT_WRITE) begin
+      s_q <= port_read_data[31:0];
+    end
+  end
+
+  abe_fp_add s_minus_l (
+    .clk(clk),
+    .subtract(1'b1),
+    .a(s_q),
+    .b(stage_l),
+    .sum(q)
+  );
+
+  // e = exp2(q), then e * D
+  logic [31:0] e;
+  logic [31:0] product;
+
+  abe_exp2 exponential (
+    .clk(clk),
+    .x(q),
+    .result(e)
+  );
+
+  abe_fp_mul #(
+    .BF16_RESULT(1'b0)
+  ) e_times_d (
+    .clk(clk),
+    .a(e),
+    .b(stage_d[1]),
+    .product(product)
+  );
+
+  // t = -(e * D), registered at the g read
+  logic [31:0] term_q;
+
+  always_ff @(posedge clk) begin
+    if (slot == SLOT_G_READ) begin
+      term_q <= {~product[31], product[30:0]};
+    end
+  end
+
+  // g + t straight from the macro output, so that the sum is written three
+  // edges after the read; s of the same read is kept for the write
+  logic [31:0] sum;
+  logic [31:0] s_keep;
+
+  abe_fp_add accumulate (
+    .clk(clk),
+    .subtract(1'b0),
+    .a(port_read_data[63:32]),
+    .b(term_q),
+    .sum(sum)
+  );
+
+  always_ff @(posedge clk) begin
+    if (slot == SLOT_APB) begin
+      s_keep <= port_read_data[31:0];
+    end
+  end
+
+  // APB operation, one at a time, held from the request
+  logic        operation_write;
+  logic        operation_partial;
+  logic [31:0] operation_data;
+  logic        operation_read_q;
+  logic        apb_write_now;
+
+  assign apb_write_now = slot == SLOT_APB && operation_pending && operation_step;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      operation_read_q <= 1'b0;
+    end else begin
+      operation_read_q <= slot == SLOT_APB && operation_pending && !operation_step;
+    end
+  end
+
+  // Word to write back: the read word, or the sink write that follows it,
+  // with the APB field in place
+  function automatic logic [63:0] with_field(input logic [63:0] word, input logic partial, input logic [31:0] data);
+    return partial ? {data, word[31:0]} : {word[63:32], data};
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (operation_read_q) begin
+      apb_word <= with_field(port_read_data, operation_partial, operation_data);
+    end else if (slot == SLOT_WRITE && stage_valid[3] && stage_head[3] == operation_head) begin
+      apb_word <= with_field(row_word, operation_partial, operation_data);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (operation_read_q) begin
+      acknowledge_data <= operation_partial ? port_read_data[63:32] : port_read_data[31:0];
+    end
+  end
+
+  // APB field merged into the row whose g read came before the APB write
+  logic        merge_valid;
+  logic        merge_partial;
+  logic [31:0] merge_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      merge_valid <= 1'b0;
+    end else if (apb_write_now && stage_valid[2] && stage_head[2] == operation_head) begin
+      merge_valid <= 1'b1;
+    end else if (slot == SLOT_WRITE) begin
+      merge_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (apb_write_now) begin
+      merge_partial <= operation_partial;
+      merge_data <= operation_data;
+    end
+  end
+
+  always_comb begin
+    row_word = {sum, s_keep};
+    if (merge_valid && merge_partial) begin
+      row_word[63:32] = merge_data;
+    end
+    if (merge_valid && !merge_partial) begin
+      row_word[31:0] = merge_data;
+    end
+  end
+
+  // Request crossing. After a reset the unit waits to see the request low,
+  // so a request left high from before is not served twice.
+  logic request_seen;
+  logic armed;
+  logic operation_start;
+
+  abe_sync request_sync (
+    .clk(clk),
+    .d(request),
+    .q(request_seen)
+  );
+
+  assign operation_start = armed && request_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+    end else if (operation_start) begin
+      armed <= 1'b0;
+    end else if (!request_seen && !acknowledge && !operation_pending) begin
+      armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (operation_start) begin
+      operation_write <= request_write;
+      operation_partial <= request_partial;
+      operation_head <= request_head;
+      operation_data <= request_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      operation_pending <= 1'b0;
+      operation_step <= 1'b0;
+      acknowledge <= 1'b0;
+    end else if (operation_start) begin
+      operation_pending <= 1'b1;
+      operation_step <= 1'b0;
+    end else if (operation_read_q) begin
+      operation_pending <= operation_write;
+      operation_step <= operation_write;
+      acknowledge <= !operation_write;
+    end else if (apb_write_now) begin
+      operation_pending <= 1'b0;
+      acknowledge <= 1'b1;
+    end else if (acknowledge && !request_seen) begin
+      acknowledge <= 1'b0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,28 @@
+// Simulation model of the fakeram7_64x256 macro: whole-word write, read data for one cycle only
+module fakeram7_64x256 (
+  input  logic           clk,
+  input  logic           ce_in,
+  input  logic           we_in,
+  input  logic [5:0]     addr_in,
+  input  logic [255:0]   wd_in,
+  output logic [255:0]   rd_out
+);
+
+  logic [255:0] memory [64];
+
+  // The outputs are unknown after a write and in idle cycles
+  always @(posedge clk) begin
+    if (ce_in && !we_in) begin
+      rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+    end
+  end
+
+endmodule
