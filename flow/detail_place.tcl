@@ -1,0 +1,24 @@
+# Port buffers, electrical repair and detailed placement
+
+source flow/common.tcl
+read_kit
+read_db $::env(INPUT_DB)
+read_constraints $::env(SDC)
+load_wire_model
+
+estimate_parasitics -placement
+buffer_ports
+# The scan enable is held by case analysis in the constraints, so its net
+# is repaired for its load on purpose.
+repair_design -case_ports
+if {$::env(PLACE_REPAIR_TIMING)} {
+    repair_timing -setup
+}
+
+detailed_placement
+global_connect
+check_placement
+
+save_stage placed
+write_def $::env(STAGE_DIR)/placed.def
+write_verilog -remove_cells $::env(PHYSICAL_CELLS) $::env(STAGE_DIR)/placed.v

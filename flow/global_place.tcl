@@ -1,0 +1,11 @@
+# Global placement
+
+source flow/common.tcl
+read_kit
+read_db $::env(INPUT_DB)
+read_constraints $::env(SDC)
+load_wire_model
+
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+save_stage global
