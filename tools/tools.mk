@@ -1,0 +1,24 @@
+# Tools that run the flow's steps, and their command lines
+
+THREADS := 8
+export THREADS
+
+SYNTHESIS := gatesyn
+LAYOUT := laypnr
+SIMULATOR := poppy
+EQUIVALENCE := eqcheck
+
+# A new tool version makes every stage again
+TOOL_VERSIONS := $(shell $(SYNTHESIS) --version; $(LAYOUT) --version; $(EQUIVALENCE) --version)
+
+# $(call synthesize,LOG), with the SYNTH_ variables of tools/synth.tcl
+synthesize = $(SYNTHESIS) tools/synth.tcl > $(1) 2>&1 || { tail -n 40 $(1); exit 1; }
+
+# $(call layout,SCRIPT,LOG)
+layout = $(LAYOUT) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 || { tail -n 40 $(2); exit 1; }
+
+# $(call simulate,TOP,SEED,FILES)
+simulate = $(SIMULATOR) sim --threads 1 --top $(1) --seed $(2) $(3)
+
+# $(call equivalence,FOLDER), with the EQUIV_ variables of tools/equivalence.sh
+equivalence = tools/equivalence.sh $(1)
