@@ -2,8 +2,8 @@
 // stages. Stage 1 converts x to the fixed-point X = floor(x * 2^23) and splits
 // it into the exponent n, the table index (top 6 fraction bits) and the
 // 17-bit remainder. Stage 2 reads the table and multiplies the segment step by
-// the remainder, and stage 3 adds the truncated product to the segment base
-// and assembles the result.
+// each half of the remainder, and stage 3 adds the truncated product to the
+// segment base and assembles the result.
 module abe_exp2
   import abe_pkg::*;
 (
@@ -120,7 +120,7 @@ module abe_exp2
   // Stage 1 registers
   logic [5:0]  index_q;
   logic [16:0] remainder_q;
-  logic [7:0]  exponent_q;
+  logic [7:0]  whole_q;
   logic        nan_q;
   logic        inf_q;
   logic        zero_q;
@@ -128,45 +128,46 @@ module abe_exp2
   always_ff @(posedge clk) begin
     index_q <= fixed[22:17];
     remainder_q <= fixed[16:0];
-    exponent_q <= fixed[30:23] + 8'd127;
+    whole_q <= fixed[30:23];
     nan_q <= is_nan;
     inf_q <= too_large;
     zero_q <= too_small;
   end
 
-  // Table read and interpolation product
+  // Table read and the interpolation product in two parts
   logic [40:0] entry;
   logic [22:0] base;
   logic [17:0] step;
-  logic [34:0] product;
 
   assign entry = table_entry(index_q);
   assign base = entry[40:18];
   assign step = entry[17:0];
-  assign product = step * remainder_q;
 
   // Stage 2 registers
   logic [22:0] base_q;
-  logic [17:0] offset_q;
-  logic [7:0]  exponent_2q;
+  logic [26:0] low_product_q;
+  logic [25:0] high_product_q;
+  logic [7:0]  exponent_q;
   logic        nan_2q;
   logic        inf_2q;
   logic        zero_2q;
 
   always_ff @(posedge clk) begin
     base_q <= base;
-    offset_q <= product[34:17];
-    exponent_2q <= exponent_q;
+    low_product_q <= step * remainder_q[8:0];
+    high_product_q <= step * remainder_q[16:9];
+    exponent_q <= whole_q + 8'd127;
     nan_2q <= nan_q;
     inf_2q <= inf_q;
     zero_2q <= zero_q;
   end
 
-  // Significand m = T[i] + offset stays below 2^24, so the fraction is base + offset
-  logic [22:0] mantissa;
+  // m = T[i] + floor(step * r / 2^17) stays below 2^24, so the fraction is
+  // the base plus the top bits of the product, in one sum
+  logic [39:0] interpolated;
   logic [31:0] assembled;
 
-  assign mantissa = base_q + {5'd0, offset_q};
+  assign interpolated = {base_q, 17'd0} + {13'd0, low_product_q} + {5'd0, high_product_q, 9'd0};
 
   always_comb begin
     if (nan_2q) begin
@@ -176,7 +177,7 @@ module abe_exp2
     end else if (zero_2q) begin
       assembled = 32'd0;
     end else begin
-      assembled = {1'b0, exponent_2q, mantissa};
+      assembled = {1'b0, exponent_q, interpolated[39:17]};
     end
   end
 

@@ -1,8 +1,9 @@
 // FP32 adder and subtracter, two register stages, round to nearest even.
 // Stage 1 orders the operands by magnitude, aligns the smaller significand
 // to guard, round and sticky bits and adds or subtracts them. Stage 2
-// normalizes the sum, rounds it once and applies the flush and special value
-// rules, so denormal inputs read as zeros and tiny results flush to zero.
+// normalizes the sum on two paths: a far path that shifts by at most two
+// places and rounds, and a near path for cancellation, which is always exact.
+// Denormal inputs read as zeros and results below 2^-126 flush to zero.
 module abe_fp_add
   import abe_pkg::*;
 (
@@ -64,43 +65,50 @@ module abe_fp_add
   logic [30:0] a_key;
   logic [30:0] b_key;
   logic        swap;
-  logic [8:0]  a_minus_b;
-  logic [8:0]  b_minus_a;
-  logic [7:0]  exp_diff;
 
   assign a_key = a_zero ? 31'd0 : a[30:0];
   assign b_key = b_zero ? 31'd0 : b[30:0];
   assign swap = b_key > a_key;
-  assign a_minus_b = {1'b0, a_exp} - {1'b0, b_exp};
-  assign b_minus_a = {1'b0, b_exp} - {1'b0, a_exp};
-  assign exp_diff = swap ? b_minus_a[7:0] : a_minus_b[7:0];
 
   logic [23:0] a_sig;
   logic [23:0] b_sig;
   logic [23:0] big_sig;
-  logic [23:0] small_sig;
   logic [7:0]  big_exp;
   logic        big_sign;
 
   assign a_sig = a_zero ? 24'd0 : {1'b1, a_frac};
   assign b_sig = b_zero ? 24'd0 : {1'b1, b_frac};
   assign big_sig = swap ? b_sig : a_sig;
-  assign small_sig = swap ? a_sig : b_sig;
   assign big_exp = swap ? b_exp : a_exp;
   assign big_sign = swap ? b_sign : a_sign;
 
-  // Alignment with guard, round and sticky
-  logic [4:0]  shift;
-  logic [25:0] small_wide;
+  // Both operands are aligned while the order is found, and the order then
+  // picks one, to keep the comparator out of the shifter's path
+  logic [7:0]  a_minus_b;
+  logic [7:0]  b_minus_a;
+  logic [4:0]  a_shift;
+  logic [4:0]  b_shift;
+  logic [25:0] a_wide;
+  logic [25:0] b_wide;
+  logic [25:0] a_aligned;
+  logic [25:0] b_aligned;
+  logic        a_sticky;
+  logic        b_sticky;
   logic [25:0] small_aligned;
-  logic [25:0] lost_mask;
   logic        sticky;
 
-  assign shift = (exp_diff[7:5] != 3'd0) ? 5'd31 : exp_diff[4:0];
-  assign small_wide = {small_sig, 2'b00};
-  assign small_aligned = small_wide >> shift;
-  assign lost_mask = ~({26{1'b1}} << shift);
-  assign sticky = |(small_wide & lost_mask);
+  assign a_minus_b = a_exp - b_exp;
+  assign b_minus_a = b_exp - a_exp;
+  assign a_shift = (b_minus_a[7:5] != 3'd0) ? 5'd31 : b_minus_a[4:0];
+  assign b_shift = (a_minus_b[7:5] != 3'd0) ? 5'd31 : a_minus_b[4:0];
+  assign a_wide = {a_sig, 2'b00};
+  assign b_wide = {b_sig, 2'b00};
+  assign a_aligned = a_wide >> a_shift;
+  assign b_aligned = b_wide >> b_shift;
+  assign a_sticky = |(a_wide & ~({26{1'b1}} << a_shift));
+  assign b_sticky = |(b_wide & ~({26{1'b1}} << b_shift));
+  assign small_aligned = swap ? a_aligned : b_aligned;
+  assign sticky = swap ? a_sticky : b_sticky;
 
   // Add or subtract magnitudes
   logic        effective_sub;
@@ -132,32 +140,60 @@ module abe_fp_add
     inf_sign_q <= a_inf ? a_sign : b_sign;
   end
 
-  // Normalize
-  logic [5:0]  lead;
-  logic [27:0] normalized;
-  logic [23:0] mantissa;
+  // Far path: the sum leads at bit 27, 26 or 25 and is rounded
+  logic [1:0]  far_shift;
+  logic [23:0] far_mantissa;
   logic        round_bit;
   logic        sticky_bit;
-  logic        sum_zero;
-  logic signed [9:0] exp_norm;
+  logic        round_up;
+  logic [7:0]  far_exp;
+  logic [30:0] far_rounded;
+  logic        far_overflow;
+  logic        far_flush;
 
+  always_comb begin
+    if (sum_q[27]) begin
+      far_shift = 2'd0;
+      far_mantissa = sum_q[27:4];
+      round_bit = sum_q[3];
+      sticky_bit = |sum_q[2:0];
+    end else if (sum_q[26]) begin
+      far_shift = 2'd1;
+      far_mantissa = sum_q[26:3];
+      round_bit = sum_q[2];
+      sticky_bit = |sum_q[1:0];
+    end else begin
+      far_shift = 2'd2;
+      far_mantissa = sum_q[25:2];
+      round_bit = sum_q[1];
+      sticky_bit = sum_q[0];
+    end
+  end
+
+  // The rounding carry runs into the exponent, and 254 with a carry gives
+  // infinity. A far result below 2^-126 is exact, so it flushes before rounding.
+  assign round_up = round_bit & (sticky_bit | far_mantissa[0]);
+  assign far_exp = big_exp_q + 8'd1 - {6'd0, far_shift};
+  assign far_rounded = {far_exp, far_mantissa[22:0]} + {30'd0, round_up};
+  assign far_overflow = (big_exp_q == 8'd254) && (far_shift == 2'd0);
+  assign far_flush = (big_exp_q == 8'd1) && (far_shift == 2'd2);
+
+  // Near path: cancellation of three or more bits, exact
+  logic        near;
+  logic [5:0]  lead;
+  logic [27:0] normalized;
+  logic signed [9:0] near_exp;
+
+  assign near = sum_q[27:25] == 3'd0;
   assign lead = leading_zeros({sum_q, 4'b1000});
   assign normalized = sum_q << lead[4:0];
-  assign mantissa = normalized[27:4];
-  assign round_bit = normalized[3];
-  assign sticky_bit = |normalized[2:0];
-  assign sum_zero = sum_q == 28'd0;
-  assign exp_norm = $signed({2'b00, big_exp_q}) + 10'sd1 - $signed({4'b0000, lead});
-
-  // Round once, the carry runs into the exponent
-  logic        round_up;
-  logic [30:0] rounded;
-
-  assign round_up = round_bit & (sticky_bit | mantissa[0]);
-  assign rounded = {exp_norm[7:0], mantissa[22:0]} + {30'd0, round_up};
+  assign near_exp = $signed({2'b00, big_exp_q}) + 10'sd1 - $signed({4'b0000, lead});
 
   // Specials, flush and overflow
+  logic        sum_zero;
   logic [31:0] result;
+
+  assign sum_zero = sum_q == 28'd0;
 
   always_comb begin
     if (nan_q) begin
@@ -166,12 +202,18 @@ module abe_fp_add
       result = {inf_sign_q, 8'hFF, 23'd0};
     end else if (sum_zero) begin
       result = {zero_sign_q, 31'd0};
-    end else if (exp_norm <= 10'sd0) begin
-      result = {big_sign_q, 31'd0};
-    end else if (exp_norm >= 10'sd255) begin
+    end else if (near) begin
+      if (near_exp <= 10'sd0) begin
+        result = {big_sign_q, 31'd0};
+      end else begin
+        result = {big_sign_q, near_exp[7:0], normalized[26:4]};
+      end
+    end else if (far_overflow) begin
       result = {big_sign_q, 8'hFF, 23'd0};
+    end else if (far_flush) begin
+      result = {big_sign_q, 31'd0};
     end else begin
-      result = {big_sign_q, rounded};
+      result = {big_sign_q, far_rounded};
     end
   end
 

@@ -1,6 +1,6 @@
 // FP32 multiplier, three register stages, exact product rounded once to
 // nearest even in BF16 (BF16_RESULT = 1, a 16-bit result) or in FP32.
-// Stage 1 forms two 24 x 12 partial products, stage 2 adds them and picks
+// Stage 1 forms three 24 x 8 partial products, stage 2 adds them and picks
 // the significand, round and sticky bits, stage 3 rounds and applies the
 // flush and special value rules.
 module abe_fp_mul
@@ -36,9 +36,8 @@ module abe_fp_mul
   assign a_sig = {1'b1, a[22:0]};
   assign b_sig = {1'b1, b[22:0]};
 
-  // Stage 1: partial products and exponent sum
-  logic [35:0] low_product_q;
-  logic [35:0] high_product_q;
+  // Stage 1: partial products of a by each byte of b, and the exponent sum
+  logic [31:0] partial_q [3];
   logic signed [9:0] exp_sum_q;
   logic        sign_q;
   logic        nan_q;
@@ -46,8 +45,9 @@ module abe_fp_mul
   logic        zero_q;
 
   always_ff @(posedge clk) begin
-    low_product_q <= a_sig * b_sig[11:0];
-    high_product_q <= a_sig * b_sig[23:12];
+    for (int k = 0; k < 3; k++) begin
+      partial_q[k] <= a_sig * b_sig[8*k +: 8];
+    end
     exp_sum_q <= $signed({2'b00, a[30:23]}) + $signed({2'b00, b[30:23]}) - 10'sd127;
     sign_q <= a[31] ^ b[31];
     nan_q <= a_nan | b_nan | (a_inf & b_zero) | (b_inf & a_zero);
@@ -62,7 +62,7 @@ module abe_fp_mul
   logic        round_bit;
   logic        sticky_bit;
 
-  assign full = {12'd0, low_product_q} + {high_product_q, 12'd0};
+  assign full = {16'd0, partial_q[0]} + {8'd0, partial_q[1], 8'd0} + {partial_q[2], 16'd0};
   assign carry_out = full[47];
   assign significand = carry_out ? full[47 -: SIG_BITS] : full[46 -: SIG_BITS];
   assign round_bit = carry_out ? full[47 - SIG_BITS] : full[46 - SIG_BITS];
@@ -72,7 +72,8 @@ module abe_fp_mul
   logic [SIG_BITS-1:0] significand_q;
   logic        round_q;
   logic        sticky_q;
-  logic signed [9:0] exp_norm_q;
+  logic        carry_q;
+  logic signed [9:0] exp_sum_2q;
   logic        sign_2q;
   logic        nan_2q;
   logic        inf_2q;
@@ -82,7 +83,8 @@ module abe_fp_mul
     significand_q <= significand;
     round_q <= round_bit;
     sticky_q <= sticky_bit;
-    exp_norm_q <= exp_sum_q + $signed({9'd0, carry_out});
+    carry_q <= carry_out;
+    exp_sum_2q <= exp_sum_q;
     sign_2q <= sign_q;
     nan_2q <= nan_q;
     inf_2q <= inf_q;
@@ -97,7 +99,7 @@ module abe_fp_mul
 
   assign round_up = round_q & (sticky_q | significand_q[0]);
   assign rounded = {1'b0, significand_q} + {{SIG_BITS{1'b0}}, round_up};
-  assign exp_final = exp_norm_q + $signed({9'd0, rounded[SIG_BITS]});
+  assign exp_final = exp_sum_2q + $signed({9'd0, carry_q}) + $signed({9'd0, rounded[SIG_BITS]});
 
   // Specials, flush and overflow
   logic [WIDTH-1:0] result;
