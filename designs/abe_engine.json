@@ -1,0 +1,89 @@
+{
+  "top": "abe_engine",
+  "files": [
+    "rtl/abe_pkg.sv",
+    "rtl/abe_clock_gate.sv",
+    "rtl/abe_fp_add.sv",
+    "rtl/abe_fp_mul.sv",
+    "rtl/abe_exp2.sv",
+    "rtl/abe_lane.sv",
+    "rtl/abe_tile.sv",
+    "rtl/abe_sync.sv",
+    "rtl/abe_reset_sync.sv",
+    "rtl/abe_sram_64x256.sv",
+    "rtl/abe_sram_256x128.sv",
+    "rtl/abe_sram_256x64.sv",
+    "rtl/abe_sram_128x64.sv",
+    "rtl/abe_input_buffer.sv",
+    "rtl/abe_row_stats.sv",
+    "rtl/abe_broadcast.sv",
+    "rtl/abe_staging.sv",
+    "rtl/abe_sink.sv",
+    "rtl/abe_apb.sv",
+    "rtl/abe_engine.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "abe_engine_tb",
+    "files": [
+      "sram/fakeram7_64x256.sv",
+      "sram/fakeram_256x128.sv",
+      "sram/fakeram_256x64.sv",
+      "sram/fakeram7_128x64.sv",
+      "tb/abe_engine_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/abe_model.py",
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/engine.mk",
+    "sdc": [
+      "constraints/abe_engine.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_ds_per_kcycle_over_lanes",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

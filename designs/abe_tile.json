@@ -1,0 +1,73 @@
+{
+  "top": "abe_tile",
+  "files": [
+    "rtl/abe_pkg.sv",
+    "rtl/abe_clock_gate.sv",
+    "rtl/abe_fp_add.sv",
+    "rtl/abe_fp_mul.sv",
+    "rtl/abe_exp2.sv",
+    "rtl/abe_lane.sv",
+    "rtl/abe_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "abe_engine_tb",
+    "files": [
+      "rtl/abe_sync.sv",
+      "rtl/abe_reset_sync.sv",
+      "rtl/abe_sram_64x256.sv",
+      "rtl/abe_sram_256x128.sv",
+      "rtl/abe_sram_256x64.sv",
+      "rtl/abe_sram_128x64.sv",
+      "rtl/abe_input_buffer.sv",
+      "rtl/abe_row_stats.sv",
+      "rtl/abe_broadcast.sv",
+      "rtl/abe_staging.sv",
+      "rtl/abe_sink.sv",
+      "rtl/abe_apb.sv",
+      "rtl/abe_engine.sv",
+      "sram/fakeram7_64x256.sv",
+      "sram/fakeram_256x128.sv",
+      "sram/fakeram_256x64.sv",
+      "sram/fakeram7_128x64.sv",
+      "tb/abe_engine_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1"
+    ],
+    "instance": "dut.g_tile[0].tile"
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/abe_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/abe_tile.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

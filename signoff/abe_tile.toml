@@ -1,0 +1,21 @@
+include = "signoff/abe_tile.limits.toml"
+design = "designs/abe_tile.json"
+
+[files]
+synth = "build/tile/synth/abe_tile.v"
+def = "build/tile/final/abe_tile.def"
+gds = "build/tile/final/abe_tile.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/abe_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/abe_tile.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
