@@ -75,7 +75,9 @@ module abe_engine
 
   // Input buffer
   logic [7:0]    front_tag;
+  logic [7:0]    after_tag;
   logic          front_stats_valid;
+  logic          after_stats_valid;
   logic          row_read;
   logic          row_release;
   logic          throttle;
@@ -100,7 +102,9 @@ module abe_engine
     .mc_in_sink(mc_in_sink),
     .mc_in_release(mc_in_release),
     .front_tag(front_tag),
+    .after_tag(after_tag),
     .front_stats_valid(front_stats_valid),
+    .after_stats_valid(after_stats_valid),
     .row_read(row_read),
     .row_release(row_release),
     .throttle(throttle),
@@ -124,7 +128,9 @@ module abe_engine
     .rs_data(rs_data),
     .rs_tag(rs_tag),
     .front_tag(front_tag),
+    .after_tag(after_tag),
     .front_stats_valid(front_stats_valid),
+    .after_stats_valid(after_stats_valid),
     .row_read(row_read),
     .row_release(row_release),
     .read_data(stats_data)

@@ -1,11 +1,13 @@
 // Input buffer. A beat taken on the score link waits in the port register and
 // is written into the bank of its sequence parity, four 64x256 macros wide;
 // a read of the same bank in that cycle goes first and the beat waits one
-// cycle. Beats are read in arrival order. A row's first beat waits until the
-// row's statistics are valid and, for a flagged row, until four cycles have
-// passed since the last flagged row. No read is issued while the staging is
-// near full, so every read reaches the broadcast register two edges later and
-// is taken there, and the read pointer, release and sink trigger move at issue.
+// cycle. Beats are read in arrival order, three edges or more after their
+// write, so that at full rate reads and writes fall on opposite banks. A
+// row's first beat waits until the row's statistics are valid and, for a
+// flagged row, until four cycles have passed since the last flagged row. No
+// read is issued while the staging is near full, so every read reaches the
+// broadcast register two edges later and is taken there, and the read
+// pointer, release and sink trigger move at issue.
 module abe_input_buffer
   import abe_pkg::*;
 (
@@ -24,9 +26,11 @@ module abe_input_buffer
   input  logic          mc_in_sink,
   input  logic          mc_in_release,
 
-  // Row statistics of the front row
+  // Row statistics: valid bits of the front row and the row behind it
   output logic [7:0]    front_tag,
+  output logic [7:0]    after_tag,
   input  logic          front_stats_valid,
+  input  logic          after_stats_valid,
   output logic          row_read,
   output logic          row_release,
 
@@ -70,12 +74,15 @@ module abe_input_buffer
     end
   end
 
-  // Row end of every buffered beat
+  // Row end of every buffered beat. The entry of the next beat loads the link
+  // in every cycle while the buffer has room, which keeps mc_in_valid off the
+  // load enables; the entry keeps its value once the beat is taken.
   logic [BEATS-1:0] last_flags;
+  logic [7:0]       held_count;
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < BEATS; b++) begin
-      if (accept && link_sequence == 7'(b)) begin
+      if (link_sequence == 7'(b) && held_count != 8'(BEATS)) begin
         last_flags[b] <= mc_in_last;
       end
     end
@@ -94,9 +101,10 @@ module abe_input_buffer
 
   assign row_push = accept && link_first;
 
+  // The free entry at row_write loads the link in every cycle, as the row ends do
   always_ff @(posedge clk) begin
     for (int r = 0; r < ROWS; r++) begin
-      if (row_push && row_write == 5'(r)) begin
+      if (row_write == 5'(r) && row_count != 6'(ROWS)) begin
         row_tag[r] <= mc_in_tag;
         row_head[r] <= mc_in_head;
         row_sink[r] <= mc_in_sink;
@@ -136,6 +144,38 @@ module abe_input_buffer
       front_head <= mc_in_head;
       front_sink <= mc_in_sink;
       front_release <= mc_in_release;
+    end
+  end
+
+  // Tag of the row behind the front, also in a register
+  logic [4:0] row_second_after_front;
+
+  assign row_second_after_front = row_front + 5'd2;
+
+  always_ff @(posedge clk) begin
+    if (row_pop && row_count > 6'd2) begin
+      after_tag <= row_tag[row_second_after_front];
+    end else if (row_pop || row_count <= 6'd1) begin
+      after_tag <= mc_in_tag;
+    end
+  end
+
+  // Whether the front row's statistics are valid, from a lookup one cycle
+  // earlier that includes a store write of that cycle. When the front moves
+  // to the row behind it, that row's lookup is used, cleared if the front's
+  // release frees the same tag. A front taken from the link is looked up in
+  // the next cycle, still ahead of its first read.
+  logic front_ready_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      front_ready_q <= 1'b0;
+    end else if (row_pop && row_count > 6'd1) begin
+      front_ready_q <= after_stats_valid && !(front_release && front_tag == after_tag);
+    end else if (row_pop || row_count == 6'd0) begin
+      front_ready_q <= 1'b0;
+    end else begin
+      front_ready_q <= front_stats_valid;
     end
   end
 
@@ -214,17 +254,19 @@ module abe_input_buffer
   end
 
   // Counts: beats taken and not yet issued, beats stored and not yet issued
-  logic [7:0] held_count;
   logic [7:0] stored_count;
+  logic       written_q;
   logic       issue;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_count <= '0;
       stored_count <= '0;
+      written_q <= 1'b0;
     end else begin
       held_count <= held_count + 8'(accept) - 8'(issue);
       stored_count <= stored_count + 8'(port_write) - 8'(issue);
+      written_q <= port_write;
     end
   end
 
@@ -235,8 +277,9 @@ module abe_input_buffer
   logic       available;
   logic       row_go;
 
-  assign available = (stored_count != 8'd0) || port_write;
-  assign row_go = front_stats_valid && (!front_sink || sink_spacing == 2'd0);
+  // A beat written at the last edge waits a cycle more
+  assign available = stored_count > 8'(written_q);
+  assign row_go = front_ready_q && (!front_sink || sink_spacing == 2'd0);
   assign issue = available && !throttle && (!next_first || row_go);
   assign row_pop = issue && next_first;
   assign row_read = row_pop;
@@ -306,28 +349,32 @@ module abe_input_buffer
     assign read_data[512 + 128*m +: 128] = word[255:128];
   end
 
-  // Ready for the next cycle: the port register must be free to take a beat
-  logic       port_valid_next;
-  logic       port_bank_next;
-  logic       blocked_next;
-  logic [7:0] held_next;
-  logic [5:0] rows_next;
-  logic       first_next;
-  logic       ready_next;
+  // Ready for the next cycle: the port register must be free to take a beat.
+  // Both cases of this cycle's transfer are worked out apart and chosen last,
+  // so that mc_in_valid passes one multiplexer.
+  logic blocked_if_taken;
+  logic blocked_if_idle;
+  logic full_if_taken;
+  logic full_if_idle;
+  logic rows_full_if_taken;
+  logic rows_full_if_idle;
+  logic ready_if_taken;
+  logic ready_if_idle;
 
-  assign port_valid_next = accept || write_blocked;
-  assign port_bank_next = accept ? link_sequence[0] : port_sequence[0];
-  assign blocked_next = port_valid_next && issue && (read_sequence[0] == port_bank_next);
-  assign held_next = held_count + 8'(accept) - 8'(issue);
-  assign rows_next = row_count + 6'(row_push) - 6'(row_pop);
-  assign first_next = accept ? mc_in_last : link_first;
-  assign ready_next = !blocked_next && held_next != 8'(BEATS) && !(rows_next == 6'(ROWS) && first_next);
+  assign blocked_if_taken = issue && read_sequence[0] == link_sequence[0];
+  assign blocked_if_idle = write_blocked && issue && read_sequence[0] == port_sequence[0];
+  assign full_if_taken = held_count == 8'(BEATS - 1) && !issue;
+  assign full_if_idle = held_count == 8'(BEATS) && !issue;
+  assign rows_full_if_taken = (row_count + 6'(link_first) - 6'(row_pop)) == 6'(ROWS) && mc_in_last;
+  assign rows_full_if_idle = (row_count - 6'(row_pop)) == 6'(ROWS) && link_first;
+  assign ready_if_taken = !blocked_if_taken && !full_if_taken && !rows_full_if_taken;
+  assign ready_if_idle = !blocked_if_idle && !full_if_idle && !rows_full_if_idle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b1;
     end else begin
-      ready_q <= ready_next;
+      ready_q <= accept ? ready_if_taken : ready_if_idle;
     end
   end
 

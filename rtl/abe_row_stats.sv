@@ -13,9 +13,11 @@ module abe_row_stats (
   input  logic [63:0] rs_data,
   input  logic [7:0]  rs_tag,
 
-  // Front row of the input buffer
+  // Rows of the input buffer: the front row and the row behind it
   input  logic [7:0]  front_tag,
+  input  logic [7:0]  after_tag,
   output logic        front_stats_valid,
+  output logic        after_stats_valid,
   input  logic        row_read,
   input  logic        row_release,
 
@@ -43,6 +45,8 @@ module abe_row_stats (
     end
   end
 
+  // A slot that holds no entry loads the link whether or not it is valid,
+  // which keeps rs_valid off the load enables
   always_ff @(posedge clk) begin
     if (store_write) begin
       hold_tag[0] <= (hold_count == 2'd2) ? hold_tag[1] : rs_tag;
@@ -51,7 +55,7 @@ module abe_row_stats (
       hold_tag[0] <= rs_tag;
       hold_data[0] <= rs_data;
     end
-    if (accept) begin
+    if (hold_count != 2'd2) begin
       hold_tag[1] <= rs_tag;
       hold_data[1] <= rs_data;
     end
@@ -74,23 +78,26 @@ module abe_row_stats (
     end
   end
 
-  assign front_stats_valid = valid_bits[front_tag];
+  // Lookups for the input buffer, with the store write of this cycle
+  assign front_stats_valid = valid_bits[front_tag] || (store_write && hold_tag[0] == front_tag);
+  assign after_stats_valid = valid_bits[after_tag] || (store_write && hold_tag[0] == after_tag);
 
-  // Whether the entry that will be oldest next cycle is free. An entry loaded
-  // from the link this cycle is looked up a cycle later, which keeps rs_tag off
-  // the lookup path; a clear that this misses only delays the write.
-  logic       front_free_q;
-  logic       candidate_present;
-  logic [7:0] candidate_tag;
+  // Whether the entry that will be oldest next cycle is free. Both slots are
+  // looked up and the store write chooses last. An entry loaded from the link
+  // this cycle is looked up a cycle later, which keeps rs_tag off the lookup
+  // path; a clear that this misses only delays the write.
+  logic front_free_q;
+  logic slot0_free;
+  logic slot1_free;
 
-  assign candidate_present = store_write ? (hold_count == 2'd2) : (hold_count != 2'd0);
-  assign candidate_tag = store_write ? hold_tag[1] : hold_tag[0];
+  assign slot0_free = hold_count != 2'd0 && !valid_bits[hold_tag[0]];
+  assign slot1_free = hold_count == 2'd2 && !valid_bits[hold_tag[1]] && hold_tag[1] != hold_tag[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       front_free_q <= 1'b0;
     end else begin
-      front_free_q <= candidate_present && !valid_bits[candidate_tag] && !(store_write && hold_tag[0] == candidate_tag);
+      front_free_q <= store_write ? slot1_free : slot0_free;
     end
   end
 

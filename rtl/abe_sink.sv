@@ -1,12 +1,14 @@
 // Sink unit and sink store. Each flagged row adds t = -(exp2(s - L) * D) to
 // the partial g of its head in the 128x64 macro ({g, s} by head). The macro
-// port runs a fixed four-cycle schedule: slot 0 reads s for a new row, slot 2
-// reads g for the row whose t is ready, slot 1 writes that row's sum and slot
-// 3 serves APB. Rows start on slot 0, at most one every four cycles, so their
-// accesses never meet, and g is read, added and written within four cycles.
-// An APB write is a read in one slot 3 and a write in the next; it takes in
-// the sink write that falls between them, and a row whose g was read before
-// the APB write and is written after it takes the APB field into its write.
+// port runs a fixed four-cycle schedule: slot 0 reads s for a new row, slot 1
+// reads g for the row whose t is ready, slot 2 writes a row's sum and slot 3
+// serves APB. Rows start on slot 0, at most one every four cycles, so their
+// accesses never meet. g is registered after the macro and written five edges
+// after its read, so a row of the same head four cycles behind takes g from
+// the write register instead of the store. An APB write is a read in one
+// slot 3 and a write in the next; it takes in the sink write between them, and
+// the row whose g read comes before the APB write and whose write comes after
+// it carries the APB field into its write.
 module abe_sink
   import abe_pkg::*;
 (
@@ -29,8 +31,8 @@ module abe_sink
 );
 
   localparam logic [1:0] SLOT_S_READ = 2'd0;
-  localparam logic [1:0] SLOT_WRITE = 2'd1;
-  localparam logic [1:0] SLOT_G_READ = 2'd2;
+  localparam logic [1:0] SLOT_G_READ = 2'd1;
+  localparam logic [1:0] SLOT_WRITE = 2'd2;
   localparam logic [1:0] SLOT_APB = 2'd3;
 
   logic [1:0] slot;
@@ -108,7 +110,7 @@ module abe_sink
   logic [6:0]  port_address;
   logic [63:0] port_write_data;
   logic [63:0] port_read_data;
-  logic [63:0] row_word;
+  logic [63:0] write_word_q;
   logic [63:0] apb_word;
   logic        operation_pending;
   logic        operation_step;
@@ -116,20 +118,20 @@ module abe_sink
 
   always_comb begin
     port_write = 1'b0;
-    port_write_data = row_word;
+    port_write_data = write_word_q;
     case (slot)
       SLOT_S_READ: begin
         port_enable = pending_valid;
         port_address = pending_head;
       end
+      SLOT_G_READ: begin
+        port_enable = stage_valid[2];
+        port_address = stage_head[2];
+      end
       SLOT_WRITE: begin
         port_enable = stage_valid[3];
         port_write = 1'b1;
         port_address = stage_head[3];
-      end
-      SLOT_G_READ: begin
-        port_enable = stage_valid[2];
-        port_address = stage_head[2];
       end
       default: begin
         port_enable = operation_pending;
@@ -155,7 +157,7 @@ module abe_sink
   logic [31:0] q;
 
   always_ff @(posedge clk) begin
-    if (slot == SLOT_WRITE) begin
+    if (slot == SLOT_G_READ) begin
       s_q <= port_read_data[31:0];
     end
   end
@@ -187,33 +189,32 @@ module abe_sink
     .product(product)
   );
 
-  // t = -(e * D), registered at the g read
+  // t = -(e * D), and g and s as read or from the row ahead, registered after slot 2
+  logic        forward;
   logic [31:0] term_q;
+  logic [31:0] g_q;
+  logic [31:0] s_keep;
+
+  assign forward = stage_valid[3] && stage_head[3] == stage_head[2];
 
   always_ff @(posedge clk) begin
-    if (slot == SLOT_G_READ) begin
+    if (slot == SLOT_WRITE) begin
       term_q <= {~product[31], product[30:0]};
+      g_q <= forward ? write_word_q[63:32] : port_read_data[63:32];
+      s_keep <= forward ? write_word_q[31:0] : port_read_data[31:0];
     end
   end
 
-  // g + t straight from the macro output, so that the sum is written three
-  // edges after the read; s of the same read is kept for the write
+  // g + t
   logic [31:0] sum;
-  logic [31:0] s_keep;
 
   abe_fp_add accumulate (
     .clk(clk),
     .subtract(1'b0),
-    .a(port_read_data[63:32]),
+    .a(g_q),
     .b(term_q),
     .sum(sum)
   );
-
-  always_ff @(posedge clk) begin
-    if (slot == SLOT_APB) begin
-      s_keep <= port_read_data[31:0];
-    end
-  end
 
   // APB operation, one at a time, held from the request
   logic        operation_write;
@@ -242,7 +243,7 @@ module abe_sink
     if (operation_read_q) begin
       apb_word <= with_field(port_read_data, operation_partial, operation_data);
     end else if (slot == SLOT_WRITE && stage_valid[3] && stage_head[3] == operation_head) begin
-      apb_word <= with_field(row_word, operation_partial, operation_data);
+      apb_word <= with_field(write_word_q, operation_partial, operation_data);
     end
   end
 
@@ -262,7 +263,7 @@ module abe_sink
       merge_valid <= 1'b0;
     end else if (apb_write_now && stage_valid[2] && stage_head[2] == operation_head) begin
       merge_valid <= 1'b1;
-    end else if (slot == SLOT_WRITE) begin
+    end else if (slot == SLOT_G_READ) begin
       merge_valid <= 1'b0;
     end
   end
@@ -274,13 +275,11 @@ module abe_sink
     end
   end
 
-  always_comb begin
-    row_word = {sum, s_keep};
-    if (merge_valid && merge_partial) begin
-      row_word[63:32] = merge_data;
-    end
-    if (merge_valid && !merge_partial) begin
-      row_word[31:0] = merge_data;
+  // Write register, loaded after slot 1 when the sum is ready
+  always_ff @(posedge clk) begin
+    if (slot == SLOT_G_READ) begin
+      write_word_q[63:32] <= (merge_valid && merge_partial) ? merge_data : sum;
+      write_word_q[31:0] <= (merge_valid && !merge_partial) ? merge_data : s_keep;
     end
   end
 

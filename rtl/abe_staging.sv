@@ -95,18 +95,19 @@ module abe_staging
     end
   end
 
-  // Stall at two free entries or fewer; reads of the input buffer stop one
-  // entry earlier, so that a read issued now never meets a set stall register
-  // at the edge that takes its data
+  // Stall at two free entries or fewer. Reads of the input buffer stop while
+  // four or fewer were free a cycle ago: the count rises by one a cycle at
+  // most, so three or fewer are free now and a read issued now never meets a
+  // set stall register at the edge that takes its data.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stall <= 1'b0;
+      throttle <= 1'b0;
     end else begin
       stall <= committed >= 10'(ENTRIES - 2);
+      throttle <= committed >= 10'(ENTRIES - 4);
     end
   end
-
-  assign throttle = committed >= 10'(ENTRIES - 3);
 
   // Write pointer and row ends of the staged beats
   logic [8:0]         write_pointer;
@@ -143,13 +144,10 @@ module abe_staging
   end
 
   // Read issue: a beat written by the next edge, a credit, and no write to
-  // the same bank at the edge of the read. With the staging empty the beat is
-  // still in the collection register, and so is its row end.
+  // the same bank at the edge of the read
   logic [8:0] read_pointer;
-  logic       read_bank_q;
+  logic [8:0] read_pointer_q;
   logic       read_enable_q;
-  logic [7:0] read_address_q;
-  logic       read_last_q;
   logic       next_write_bank;
 
   assign next_write_bank = write_pointer[0] ^ collect_valid;
@@ -167,9 +165,7 @@ module abe_staging
 
   always_ff @(posedge clk) begin
     if (read_issue) begin
-      read_bank_q <= read_pointer[0];
-      read_address_q <= read_pointer[8:1];
-      read_last_q <= (occupancy == 10'd0) ? collect_last : last_flags[read_pointer];
+      read_pointer_q <= read_pointer;
     end
   end
 
@@ -181,9 +177,9 @@ module abe_staging
     logic       write_here;
     logic [7:0] address;
 
-    assign read_here = read_enable_q && (read_bank_q == 1'(b));
+    assign read_here = read_enable_q && (read_pointer_q[0] == 1'(b));
     assign write_here = collect_valid && (write_pointer[0] == 1'(b));
-    assign address = write_here ? write_pointer[8:1] : read_address_q;
+    assign address = write_here ? write_pointer[8:1] : read_pointer_q[8:1];
 
     for (genvar m = 0; m < 2; m++) begin : g_macro
       abe_sram_256x128 sram (
@@ -197,7 +193,9 @@ module abe_staging
     end
   end
 
-  // Data stage
+  // Data stage. The row end is looked up here, a cycle after the issue, when
+  // the beat's flag has been written even if the beat came straight from the
+  // collection register.
   logic data_valid;
   logic data_bank;
   logic data_last;
@@ -211,8 +209,8 @@ module abe_staging
   end
 
   always_ff @(posedge clk) begin
-    data_bank <= read_bank_q;
-    data_last <= read_last_q;
+    data_bank <= read_pointer_q[0];
+    data_last <= last_flags[read_pointer_q];
   end
 
   // Output register, cleared by reset and held between beats

@@ -345,7 +345,7 @@ module abe_engine_smoke_tb;
     $display("ERROR: time-out with %0d of %0d beats received, %0d sent", received, beat_count, sent);
     $display("input buffer: held %0d stored %0d rows %0d, front tag %0d valid %0b, throttle %0b",
              dut.input_buffer.held_count, dut.input_buffer.stored_count, dut.input_buffer.row_count,
-             dut.front_tag, dut.front_stats_valid, dut.throttle);
+             dut.front_tag, dut.input_buffer.front_ready_q, dut.throttle);
     $display("holding buffer %0d, front free %0b; credits %0d, staging %0d",
              dut.row_stats.hold_count, dut.row_stats.front_free_q, dut.staging.credits, dut.staging.occupancy);
     $display("FAIL: time-out");
