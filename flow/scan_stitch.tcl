@@ -6,12 +6,12 @@ read_db $::env(INPUT_DB)
 
 set block [ord::get_db_block]
 
-proc port_net {block name} {
-    set port [$block findBTerm $name]
-    set net [$port getNet]
+# The net on a port or pin, made if the pin has none
+proc pin_net {block pin name} {
+    set net [$pin getNet]
     if {$net eq "NULL"} {
         set net [odb::dbNet_create $block $name]
-        $port connect $net
+        $pin connect $net
     }
     return $net
 }
@@ -64,6 +64,7 @@ set flops [lsort -integer -index 1 $flops]
 # and south in the next, so an even column count starts and ends it at the
 # south edge next to its pins.
 set chains [llength [get_ports scan_in[*]]]
+set chain_list {}
 set columns $::env(SCAN_COLUMNS)
 set count [llength $flops]
 for {set k 0} {$k < $chains} {incr k} {
@@ -75,12 +76,15 @@ for {set k 0} {$k < $chains} {incr k} {
         lappend order {*}[lsort -integer -index 2 $direction $column]
     }
 
-    set previous [port_net $block scan_in\[$k\]]
+    set previous [pin_net $block [$block findBTerm scan_in\[$k\]] scan_in\[$k\]]
+    set names {}
     foreach entry $order {
         set inst [lindex $entry 0]
         [$inst findITerm SI] connect $previous
-        set previous [[$inst findITerm QN] getNet]
+        set previous [pin_net $block [$inst findITerm QN] [$inst getName]_scan]
+        lappend names [$inst getName]
     }
+    lappend chain_list [list $k $names]
 
     # The last output drives the scan port in place of the constant that
     # held it low until now
@@ -93,5 +97,17 @@ for {set k 0} {$k < $chains} {incr k} {
     }
     puts "Chain $k: [llength $order] flip-flops"
 }
+
+# Chain order, for the shift test
+file mkdir $::env(STAGE_DIR)/reports
+set report [open $::env(STAGE_DIR)/reports/scan_chains.txt w]
+foreach chain $chain_list {
+    lassign $chain k names
+    puts $report "chain $k from scan_in\[$k\] to scan_out\[$k\], [llength $names] flip-flops, each inverting"
+    foreach name $names {
+        puts $report "  [string map {\\ {}} $name]"
+    }
+}
+close $report
 
 save_stage stitched

@@ -7,6 +7,10 @@ read_db $::env(INPUT_DB)
 set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
+if {$scan_enable eq "NULL"} {
+    set scan_enable [odb::dbNet_create $block scan_en]
+    [$block findBTerm scan_en] connect $scan_enable
+}
 
 # The replacement keeps the instance name, so registers keep the names of
 # the RTL. The scan input stays open until the chains are stitched.

@@ -1,5 +1,4 @@
-# Tile floorplan: outline from the synthesized area, pins on the south edge,
-# rows and taps
+# Tile floorplan
 
 source flow/common.tcl
 read_kit
@@ -10,9 +9,8 @@ read_constraints $::env(SDC)
 set db [ord::get_db]
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
-set site [[$db findLib [[[$db findMaster $::env(TAP_CELL)] getLib] getName]] findSite $::env(SITE)]
-set row_height [expr {double([$site getHeight]) / $micron}]
-set site_width [expr {double([$site getWidth]) / $micron}]
+set tap [$db findMaster $::env(TAP_CELL)]
+set row_height [expr {double([[$tap getSite] getHeight]) / $micron}]
 
 # Cell area once the flip-flops carry their scan twins
 set cell_area 0.0
@@ -31,7 +29,6 @@ foreach inst [$block getInsts] {
 # multiple of 0.432 um, which holds whole sites and whole M3 and M5 pitches.
 set rows [expr {int(round($::env(TILE_HEIGHT) / $row_height))}]
 set height [expr {$rows * $row_height}]
-set tap [$db findMaster $::env(TAP_CELL)]
 set tap_area [expr {double([$tap getWidth]) * [$tap getHeight] / $micron / $micron}]
 set width [expr {$cell_area / $::env(UTILIZATION) / $height}]
 set taps_per_row [expr {2 + int($width / $::env(TAP_DISTANCE))}]

@@ -42,3 +42,7 @@ close $summary
 # Paths
 report_checks -path_delay max -group_path_count 50 -format end > $reports/endpoints.rpt
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/paths.rpt
+report_checks -path_delay max -from [all_inputs] -group_path_count 10 -format end > $reports/boundary.rpt
+report_checks -path_delay max -to [all_outputs] -group_path_count 10 -format end >> $reports/boundary.rpt
+report_checks -path_delay max -from [all_inputs] -fields {slew cap fanout} -digits 1 >> $reports/boundary.rpt
+report_checks -path_delay max -to [all_outputs] -fields {slew cap fanout} -digits 1 >> $reports/boundary.rpt
