@@ -19,6 +19,10 @@ set_keep_registers
 set_design_rules -same_polarity
 set_reset_inputs $env(SYNTH_RESETS)
 
+# Hardened blocks stay as instances
+foreach module [expr {[info exists env(SYNTH_BLACKBOXES)] ? $env(SYNTH_BLACKBOXES) : ""}] {
+    read_rtl -blackbox $module
+}
 read_rtl -top $env(SYNTH_TOP) $env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
