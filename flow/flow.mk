@@ -134,12 +134,14 @@ $(TILE)/reports/summary.rpt: $(TILE)/timing.sum
 	@cat $@
 
 # Placement checks in every mode
-$(TILE)/check.sum: $(TILE)/placed.odb $(TILE_FUNC_SDC) $(TILE_SHIFT_SDC) flow/common.tcl flow/check_place.tcl FORCE
+TILE_CHECK_DB ?= $(TILE)/placed.odb
+
+$(TILE)/check.sum: $(TILE_CHECK_DB) $(TILE_FUNC_SDC) $(TILE_SHIFT_SDC) flow/common.tcl flow/check_place.tcl FORCE
 	$(stamp)
 
 $(TILE)/check.ok: $(TILE)/check.sum
 	@$(foreach sdc,$(TILE_FUNC_SDC) $(TILE_SHIFT_SDC),\
-	$(TILE_ENV) SDC=$(sdc) INPUT_DB=$(TILE)/placed.odb \
+	$(TILE_ENV) SDC=$(sdc) INPUT_DB=$(TILE_CHECK_DB) \
 	$(call layout,flow/check_place.tcl,$(TILE)/logs/check_$(notdir $(sdc)).log) && \
 	tail -n 1 $(TILE)/logs/check_$(notdir $(sdc)).log &&) true
 	@touch $@
