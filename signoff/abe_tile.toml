@@ -6,6 +6,15 @@ synth = "build/tile/synth/abe_tile.v"
 def = "build/tile/final/abe_tile.def"
 gds = "build/tile/final/abe_tile.gds"
 
+# Tile boundary budgets of the specification: broadcast and stall inputs
+# arrive by 0.70 T, outputs leave the output register by 0.25 T.
+[[timing.port]]
+name = "*"
+input_pct = [0, 70]
+output_pct = [0, 75]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
 [[mode]]
 name = "func"
 sdc = ["constraints/abe_tile.func.sdc"]
