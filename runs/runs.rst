@@ -1,0 +1,35 @@
+Runs
+====
+
+One row for each run that decided something. Timing is setup and hold
+slack at SS with 5% OCV and the specification's uncertainty unless the row
+says otherwise. Placement rows use ideal clocks and placement parasitics.
+Figures that rest on the macros' typical-only timing are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - 2026-12-23 tile-place-1
+     - c6de870
+     - abe_tile
+     - detailed placement
+     - +43.4
+     - 0
+     - not run
+     - not run
+     - not run
+     - 11,707
+     - 1,640.9 (61.3% of 27.2 x 99.9 um)
+     - tile_first_placement.rst
