@@ -1,11 +1,17 @@
 // Smoke test of the engine top: streams rows with credit withdrawn for a
-// while, checks every dS beat and the sink partials against the model's values
+// while and checks every dS beat and the sink partials against the model's
+// values. Options add an APB write to head 0 in mid-stream, a core reset in
+// mid-traffic (the stream, statistics and partials then start again) and an
+// APB reset during an access.
 `timescale 1ps / 1ps
 
 module abe_engine_smoke_tb;
 
   localparam int MAX_BEATS = 4096;
   localparam int MAX_STATS = 1024;
+  localparam int MAX_MERGE = 1024;
+  localparam logic [31:0] MERGE_G = 32'h40490FDB;
+  localparam logic [31:0] MERGE_S = 32'h3FC00000;
 
   // Clocks and resets
   logic clk = 1'b0;
@@ -80,23 +86,28 @@ module abe_engine_smoke_tb;
     .scan_out(scan_out)
   );
 
-  // Vectors
+  // Vectors and options
   logic [1041:0] beats [MAX_BEATS];
   logic [256:0]  expected [MAX_BEATS];
   logic [71:0]   stats [MAX_STATS];
   logic [95:0]   sink [128];
-  logic [31:0]   counts [3];
+  logic [31:0]   merge [2 * MAX_MERGE];
+  logic [31:0]   counts [4];
   int            beat_count;
   int            stats_count;
   int            head_count;
+  int            merge_count;
   string         folder;
   int            withhold_start;
   int            withhold_end;
   int            gaps;
+  int            merge_field;
+  int            core_reset_at;
+  int            apb_reset;
 
   initial begin
     if (!$value$plusargs("vectors=%s", folder)) begin
-      folder = "build/top/smoke";
+      folder = "build/top/smoke/vectors";
     end
     if (!$value$plusargs("withhold_start=%d", withhold_start)) begin
       withhold_start = 400;
@@ -107,98 +118,134 @@ module abe_engine_smoke_tb;
     if (!$value$plusargs("gaps=%d", gaps)) begin
       gaps = 1;
     end
+    if (!$value$plusargs("merge=%d", merge_field)) begin
+      merge_field = 0;
+    end
+    if (!$value$plusargs("core_reset_at=%d", core_reset_at)) begin
+      core_reset_at = 0;
+    end
+    if (!$value$plusargs("apb_reset=%d", apb_reset)) begin
+      apb_reset = 0;
+    end
     $readmemh({folder, "/beats.hex"}, beats);
     $readmemh({folder, "/expected.hex"}, expected);
     $readmemh({folder, "/stats.hex"}, stats);
     $readmemh({folder, "/sink.hex"}, sink);
+    $readmemh({folder, "/merge.hex"}, merge);
     $readmemh({folder, "/counts.hex"}, counts);
     beat_count = int'(counts[0]);
     stats_count = int'(counts[1]);
     head_count = int'(counts[2]);
+    merge_count = int'(counts[3]);
   end
 
-  // Cycle count and failures
+  // Cycle count, failures, and the epoch that a core reset starts anew
   int cycle = 0;
   int errors = 0;
+  int epoch = 0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
   end
 
-  // APB transfers
+  // APB transfers; an APB reset abandons the access
+  int apb_longest = 0;
+
   task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output logic error);
+    int length;
     @(posedge apb_clk);
     apb_psel = 1'b1;
     apb_pwrite = write;
     apb_paddr = address;
     apb_pwdata = data;
+    length = 1;
     @(posedge apb_clk);
     apb_penable = 1'b1;
     do begin
       @(posedge apb_clk);
-    end while (!apb_pready);
+      length++;
+    end while (!apb_pready && apb_rst_n);
     read_data = apb_prdata;
-    error = apb_pslverr;
+    error = apb_pslverr || !apb_rst_n;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
+    if (address[11:10] == 2'b01 && apb_rst_n) begin
+      apb_longest = length > apb_longest ? length : apb_longest;
+    end
   endtask
 
-  // Score link driver
-  int accept_cycle [MAX_BEATS];
-  int sent = 0;
+  // Score link driver, from the first beat again after each core reset
+  int   accept_cycle [MAX_BEATS];
+  int   sent = 0;
   logic sink_loaded = 1'b0;
   int   stream_start = 1 << 30;
 
   initial begin
-    wait (sink_loaded);
-    @(posedge clk);
-    stream_start = cycle;
-    while (sent < beat_count) begin
-      logic [1041:0] word;
-      word = beats[sent];
-      @(negedge clk);
-      if (gaps != 0 && $urandom_range(0, 19) == 0) begin
-        mc_in_valid = 1'b0;
-        continue;
+    forever begin
+      int run;
+      wait (sink_loaded && rst_n && core_ready);
+      run = epoch;
+      @(posedge clk);
+      stream_start = cycle;
+      sent = 0;
+      while (sent < beat_count && epoch == run) begin
+        logic [1041:0] word;
+        word = beats[sent];
+        @(negedge clk);
+        if (gaps != 0 && $urandom_range(0, 19) == 0) begin
+          mc_in_valid = 1'b0;
+          continue;
+        end
+        mc_in_valid = 1'b1;
+        mc_in_data = word[1023:0];
+        mc_in_tag = word[1031:1024];
+        mc_in_head = word[1038:1032];
+        mc_in_last = word[1039];
+        mc_in_sink = word[1040];
+        mc_in_release = word[1041];
+        do begin
+          @(posedge clk);
+        end while (!mc_in_ready && epoch == run);
+        if (epoch == run) begin
+          accept_cycle[sent] = cycle;
+          sent++;
+        end
       end
-      mc_in_valid = 1'b1;
-      mc_in_data = word[1023:0];
-      mc_in_tag = word[1031:1024];
-      mc_in_head = word[1038:1032];
-      mc_in_last = word[1039];
-      mc_in_sink = word[1040];
-      mc_in_release = word[1041];
-      do begin
-        @(posedge clk);
-      end while (!mc_in_ready);
-      accept_cycle[sent] = cycle;
-      sent++;
+      @(negedge clk);
+      mc_in_valid = 1'b0;
+      wait (epoch != run);
     end
-    @(negedge clk);
-    mc_in_valid = 1'b0;
   end
 
   // Row-statistics driver
   initial begin
-    int index = 0;
-    wait (rst_n && core_ready);
-    while (index < stats_count) begin
-      @(negedge clk);
-      if (gaps != 0 && $urandom_range(0, 3) == 0) begin
-        rs_valid = 1'b0;
-        continue;
+    forever begin
+      int run;
+      int index;
+      wait (rst_n && core_ready);
+      run = epoch;
+      index = 0;
+      while (index < stats_count && epoch == run) begin
+        @(negedge clk);
+        if (gaps != 0 && $urandom_range(0, 3) == 0) begin
+          rs_valid = 1'b0;
+          continue;
+        end
+        rs_valid = 1'b1;
+        rs_tag = stats[index][71:64];
+        rs_data = stats[index][63:0];
+        do begin
+          @(posedge clk);
+        end while (!rs_ready && epoch == run);
+        if (epoch == run) begin
+          index++;
+        end
       end
-      rs_valid = 1'b1;
-      rs_tag = stats[index][71:64];
-      rs_data = stats[index][63:0];
-      do begin
-        @(posedge clk);
-      end while (!rs_ready);
-      index++;
+      @(negedge clk);
+      rs_valid = 1'b0;
+      wait (epoch != run);
     end
-    @(negedge clk);
-    rs_valid = 1'b0;
   end
 
   // Receiver with 32 entries; credits are held back in a window to fill the staging
@@ -217,10 +264,13 @@ module abe_engine_smoke_tb;
   end
 
   always @(posedge clk) begin
-    if (mc_out_credit && core_ready) begin
-      owed <= owed - 1 + int'(rst_n && mc_out_valid);
+    if (!rst_n) begin
+      owed <= 32;
+      granted <= 0;
+    end else if (mc_out_credit && core_ready) begin
+      owed <= owed - 1 + int'(mc_out_valid);
       granted <= granted + 1;
-    end else if (rst_n && mc_out_valid) begin
+    end else if (mc_out_valid) begin
       owed <= owed + 1;
     end
   end
@@ -232,13 +282,16 @@ module abe_engine_smoke_tb;
   int latency_min = 1000;
 
   always @(posedge clk) begin
-    if (rst_n && mc_out_valid) begin
+    if (!rst_n) begin
+      received <= 0;
+    end else if (mc_out_valid) begin
       int latency;
       if (received >= beat_count) begin
         $display("ERROR: beat %0d beyond the %0d sent", received, beat_count);
         errors++;
       end else if ({mc_out_last, mc_out_data} !== expected[received]) begin
-        $display("ERROR: beat %0d: got %0h last %0b, expected %0h", received, mc_out_data, mc_out_last, expected[received]);
+        $display("ERROR: beat %0d: got %0h last %0b, expected %0h", received, mc_out_data, mc_out_last,
+                 expected[received]);
         errors++;
       end
       if (received + 1 > granted) begin
@@ -258,11 +311,15 @@ module abe_engine_smoke_tb;
     end
   end
 
-  // Internal invariants
+  // Port rules and internal invariants
   int stall_cycles = 0;
   int full_cycles = 0;
 
   always @(posedge clk) begin
+    if (rst_n && !core_ready && (mc_in_ready || rs_ready || mc_out_valid)) begin
+      $display("ERROR: a link is ready or valid while the core domain is in reset");
+      errors++;
+    end
     if (rst_n && core_ready) begin
       if (dut.staging.occupancy > 10'd512) begin
         $display("ERROR: staging overflow");
@@ -283,46 +340,136 @@ module abe_engine_smoke_tb;
     end
   end
 
+  // Core reset in mid-traffic: asserted between edges, held 12 cycles
+  initial begin
+    if (core_reset_at > 0) begin
+      wait (sent > 0);
+      repeat (core_reset_at) @(posedge clk);
+      #300;
+      rst_n = 1'b0;
+      sink_loaded = 1'b0;
+      repeat (12) @(posedge clk);
+      #300;
+      rst_n = 1'b1;
+      epoch++;
+      $display("core reset at cycle %0d, %0d beats received before it", cycle, received);
+    end
+  end
+
+  // APB traffic in mid-stream
+  logic midstream_done = 1'b0;
+
+  initial begin
+    logic [31:0] value;
+    logic        error;
+    wait (sink_loaded && sent > beat_count / 2);
+    if (merge_field == 1) begin
+      apb_access(1'b1, 12'h404, MERGE_G, value, error);
+    end else if (merge_field == 2) begin
+      apb_access(1'b1, 12'h400, MERGE_S, value, error);
+    end
+    if (apb_reset != 0) begin
+      // An access cut by an APB reset, then the first access after the reset
+      fork
+        apb_access(1'b0, 12'h408, '0, value, error);
+        begin
+          repeat (2) @(posedge apb_clk);
+          #1000;
+          apb_rst_n = 1'b0;
+          repeat (5) @(posedge apb_clk);
+          #1000;
+          apb_rst_n = 1'b1;
+        end
+      join
+      apb_access(1'b0, 12'h408, '0, value, error);
+      if (value !== sink[1][95:64] || error) begin
+        $display("ERROR: first access after the APB reset read %0h error %0b", value, error);
+        errors++;
+      end
+    end
+    // Reads during sink traffic, for the completion bound
+    for (int k = 0; k < 8; k++) begin
+      apb_access(1'b0, 12'(12'h404 + 8 * (k % head_count)), '0, value, error);
+      if (error) begin
+        $display("ERROR: read of head %0d partial completed with an error", k % head_count);
+        errors++;
+      end
+    end
+    midstream_done = 1'b1;
+  end
+
   // Sequence
   initial begin
     logic [31:0] value;
     logic        error;
+    int          done_epoch;
     #50000;
     rst_n = 1'b1;
     apb_rst_n = 1'b1;
-    wait (rst_n && core_ready);
-    repeat (4) @(posedge apb_clk);
+    forever begin
+      int run;
+      wait (rst_n && core_ready);
+      run = epoch;
+      repeat (4) @(posedge apb_clk);
 
-    // Status, an error access, then s and g of every head
-    apb_access(1'b0, 12'h000, '0, value, error);
-    if (value !== 32'd1 || error) begin
-      $display("ERROR: STATUS read %0h error %0b", value, error);
-      errors++;
+      // Status, an error access, then s and g of every head
+      apb_access(1'b0, 12'h000, '0, value, error);
+      if (value !== 32'd1 || error) begin
+        $display("ERROR: STATUS read %0h error %0b", value, error);
+        errors++;
+      end
+      apb_access(1'b1, 12'h000, 32'd5, value, error);
+      if (!error) begin
+        $display("ERROR: write of STATUS completed without an error");
+        errors++;
+      end
+      for (int h = 0; h < head_count; h++) begin
+        apb_access(1'b1, 12'(12'h400 + 8*h), sink[h][95:64], value, error);
+        apb_access(1'b1, 12'(12'h404 + 8*h), sink[h][63:32], value, error);
+      end
+      for (int h = 0; h < head_count; h++) begin
+        apb_access(1'b0, 12'(12'h400 + 8*h), '0, value, error);
+        if (value !== sink[h][95:64] || error) begin
+          $display("ERROR: head %0d s read back %0h", h, value);
+          errors++;
+        end
+      end
+      if (epoch != run) begin
+        continue;
+      end
+
+      sink_loaded = 1'b1;
+      wait (received == beat_count || epoch != run);
+      if (epoch != run) begin
+        continue;
+      end
+      break;
     end
-    apb_access(1'b1, 12'h000, 32'd5, value, error);
-    if (!error) begin
-      $display("ERROR: write of STATUS completed without an error");
-      errors++;
-    end
+
+    wait (midstream_done);
+    repeat (50) @(posedge clk);
     for (int h = 0; h < head_count; h++) begin
-      apb_access(1'b1, 12'(12'h400 + 8*h), sink[h][95:64], value, error);
-      apb_access(1'b1, 12'(12'h404 + 8*h), sink[h][63:32], value, error);
-    end
-    for (int h = 0; h < head_count; h++) begin
-      apb_access(1'b0, 12'(12'h400 + 8*h), '0, value, error);
-      if (value !== sink[h][95:64] || error) begin
-        $display("ERROR: head %0d s read back %0h", h, value);
+      apb_access(1'b0, 12'(12'h404 + 8*h), '0, value, error);
+      if (h == 0 && merge_field != 0) begin
+        logic found;
+        found = 1'b0;
+        for (int k = 0; k < merge_count; k++) begin
+          found |= value === merge[(merge_field - 1) * merge_count + k];
+        end
+        if (!found || error) begin
+          $display("ERROR: head 0 partial %0h after the APB write is no result of an order", value);
+          errors++;
+        end
+      end else if (value !== sink[h][31:0] || error) begin
+        $display("ERROR: head %0d partial %0h, expected %0h", h, value, sink[h][31:0]);
         errors++;
       end
     end
 
-    sink_loaded = 1'b1;
-    wait (received == beat_count);
-    repeat (50) @(posedge clk);
-    for (int h = 0; h < head_count; h++) begin
-      apb_access(1'b0, 12'(12'h404 + 8*h), '0, value, error);
-      if (value !== sink[h][31:0] || error) begin
-        $display("ERROR: head %0d partial %0h, expected %0h", h, value, sink[h][31:0]);
+    if (merge_field == 2) begin
+      apb_access(1'b0, 12'h400, '0, value, error);
+      if (value !== MERGE_S || error) begin
+        $display("ERROR: head 0 s is %0h after the APB write of %0h", value, MERGE_S);
         errors++;
       end
     end
@@ -332,6 +479,11 @@ module abe_engine_smoke_tb;
              real'(received) / real'(last_output_cycle - first_output_cycle + 1));
     $display("latency before the credit window: %0d to %0d cycles", latency_min, latency_max);
     $display("stall register set %0d cycles, mc_in_ready low %0d cycles", stall_cycles, full_cycles);
+    $display("longest sink-store access %0d apb_clk cycles from its setup phase", apb_longest);
+    if (apb_longest > 12) begin
+      $display("ERROR: an APB access took more than 12 cycles");
+      errors++;
+    end
     if (errors == 0) begin
       $display("PASS");
     end else begin
@@ -341,9 +493,9 @@ module abe_engine_smoke_tb;
   end
 
   initial begin
-    #200000000;
+    #400000000;
     $display("ERROR: time-out with %0d of %0d beats received, %0d sent", received, beat_count, sent);
-    $display("input buffer: held %0d stored %0d rows %0d, front tag %0d valid %0b, throttle %0b",
+    $display("input buffer: held %0d stored %0d rows %0d, front tag %0d ready %0b, throttle %0b",
              dut.input_buffer.held_count, dut.input_buffer.stored_count, dut.input_buffer.row_count,
              dut.front_tag, dut.input_buffer.front_ready_q, dut.throttle);
     $display("holding buffer %0d, front free %0b; credits %0d, staging %0d",

@@ -1,6 +1,6 @@
 #!/bin/sh
 # Engine smoke test in Verilator: vectors from the reference model, then the bench
-# Usage: tb/unit/run_smoke.sh [rows] [seed] [mixed|uniform] [bench options]
+# Usage: tb/unit/run_smoke.sh [rows] [seed] [mixed|uniform|sink] [bench options]
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=$root/build/top/smoke
