@@ -35,6 +35,24 @@ module abe_sink
   localparam logic [1:0] SLOT_WRITE = 2'd2;
   localparam logic [1:0] SLOT_APB = 2'd3;
 
+  // Schedule in cycles after the s read of a row, from the unit depths. A
+  // row is in stage k from 4k+1 to 4k+4 cycles after its s read. s - L starts
+  // 2 cycles after the read and e * D at D_CYCLE; the product is ready at
+  // PRODUCT_CYCLE and waits TERM_DELAY cycles for the g read of stage
+  // G_STAGE, whose sum is written in the stage after.
+  localparam int D_CYCLE = 2 + FP_ADD_DEPTH + EXP2_DEPTH;
+  localparam int PRODUCT_CYCLE = D_CYCLE + FP_MUL_DEPTH;
+  localparam int G_STAGE = (PRODUCT_CYCLE + 1) / 4;
+  localparam int TERM_DELAY = 4 * G_STAGE + 2 - PRODUCT_CYCLE;
+  localparam int D_STAGE = (D_CYCLE - 1) / 4;
+  localparam int STAGES = G_STAGE + 2;
+  localparam int W_STAGE = G_STAGE + 1;
+
+  // The sum must be ready in the slot 1 before the write
+  if (FP_ADD_DEPTH != 2) begin : g_depth_check
+    $error("abe_sink writes the sum two cycles after g + t starts and needs FP_ADD_DEPTH = 2");
+  end
+
   logic [1:0] slot;
 
   always_ff @(posedge clk) begin
@@ -72,21 +90,20 @@ module abe_sink
     end
   end
 
-  // Row contexts, advanced after every slot 0: a row is in stage k from
-  // 4k+1 to 4k+4 cycles after its s read
-  logic        stage_valid [4];
-  logic [6:0]  stage_head [4];
+  // Row contexts, advanced after every slot 0
+  logic        stage_valid [STAGES];
+  logic [6:0]  stage_head [STAGES];
   logic [31:0] stage_l;
-  logic [31:0] stage_d [2];
+  logic [31:0] stage_d [D_STAGE + 1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < STAGES; k++) begin
         stage_valid[k] <= 1'b0;
       end
     end else if (slot == SLOT_S_READ) begin
       stage_valid[0] <= start;
-      for (int k = 1; k < 4; k++) begin
+      for (int k = 1; k < STAGES; k++) begin
         stage_valid[k] <= stage_valid[k-1];
       end
     end
@@ -97,9 +114,11 @@ module abe_sink
       stage_head[0] <= pending_head;
       stage_l <= pending_l;
       stage_d[0] <= pending_d;
-      stage_d[1] <= stage_d[0];
-      for (int k = 1; k < 4; k++) begin
+      for (int k = 1; k < STAGES; k++) begin
         stage_head[k] <= stage_head[k-1];
+      end
+      for (int k = 1; k <= D_STAGE; k++) begin
+        stage_d[k] <= stage_d[k-1];
       end
     end
   end
@@ -125,13 +144,13 @@ module abe_sink
         port_address = pending_head;
       end
       SLOT_G_READ: begin
-        port_enable = stage_valid[2];
-        port_address = stage_head[2];
+        port_enable = stage_valid[G_STAGE];
+        port_address = stage_head[G_STAGE];
       end
       SLOT_WRITE: begin
-        port_enable = stage_valid[3];
+        port_enable = stage_valid[W_STAGE];
         port_write = 1'b1;
-        port_address = stage_head[3];
+        port_address = stage_head[W_STAGE];
       end
       default: begin
         port_enable = operation_pending;
@@ -185,9 +204,20 @@ module abe_sink
   ) e_times_d (
     .clk(clk),
     .a(e),
-    .b(stage_d[1]),
+    .b(stage_d[D_STAGE]),
     .product(product)
   );
+
+  // Product aligned to the g read
+  logic [31:0] product_delay [TERM_DELAY + 1];
+
+  assign product_delay[0] = product;
+
+  for (genvar k = 1; k <= TERM_DELAY; k++) begin : g_product_delay
+    always_ff @(posedge clk) begin
+      product_delay[k] <= product_delay[k-1];
+    end
+  end
 
   // t = -(e * D), and g and s as read or from the row ahead, registered after slot 2
   logic        forward;
@@ -195,11 +225,11 @@ module abe_sink
   logic [31:0] g_q;
   logic [31:0] s_keep;
 
-  assign forward = stage_valid[3] && stage_head[3] == stage_head[2];
+  assign forward = stage_valid[W_STAGE] && stage_head[W_STAGE] == stage_head[G_STAGE];
 
   always_ff @(posedge clk) begin
     if (slot == SLOT_WRITE) begin
-      term_q <= {~product[31], product[30:0]};
+      term_q <= {~product_delay[TERM_DELAY][31], product_delay[TERM_DELAY][30:0]};
       g_q <= forward ? write_word_q[63:32] : port_read_data[63:32];
       s_keep <= forward ? write_word_q[31:0] : port_read_data[31:0];
     end
@@ -242,7 +272,7 @@ module abe_sink
   always_ff @(posedge clk) begin
     if (operation_read_q) begin
       apb_word <= with_field(port_read_data, operation_partial, operation_data);
-    end else if (slot == SLOT_WRITE && stage_valid[3] && stage_head[3] == operation_head) begin
+    end else if (slot == SLOT_WRITE && stage_valid[W_STAGE] && stage_head[W_STAGE] == operation_head) begin
       apb_word <= with_field(write_word_q, operation_partial, operation_data);
     end
   end
@@ -261,7 +291,7 @@ module abe_sink
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       merge_valid <= 1'b0;
-    end else if (apb_write_now && stage_valid[2] && stage_head[2] == operation_head) begin
+    end else if (apb_write_now && stage_valid[G_STAGE] && stage_head[G_STAGE] == operation_head) begin
       merge_valid <= 1'b1;
     end else if (slot == SLOT_G_READ) begin
       merge_valid <= 1'b0;
