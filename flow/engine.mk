@@ -1,0 +1,119 @@
+# Engine flow through placement
+#
+# Include tools/tools.mk and flow/flow.mk first. Stages follow the tile
+# flow's rule: each depends on a stamp of its inputs' checksums and the
+# settings, which is rewritten only when one of them changes.
+
+ENGINE := build/engine
+ENGINE_RTL := $(shell python3 -c 'import json; print(*json.load(open("designs/abe_engine.json"))["files"])')
+ENGINE_FUNC_SDC := constraints/abe_engine.func.sdc
+
+SRAM_MASTERS := fakeram7_64x256 fakeram_256x128 fakeram_256x64 fakeram7_128x64
+SRAM_LEFS := $(SRAM_MASTERS:%=$(KIT_DIR)/lef/%.lef)
+SRAM_LIBS := $(SRAM_MASTERS:%=$(KIT_LIB)/%.lib)
+
+# The tile as placed by the tile flow: its abstract, and its slow timing
+# view once the tile flow writes one (a black box until then)
+TILE_LEF := $(TILE)/abe_tile.lef
+TILE_LIB := $(wildcard $(TILE)/abe_tile_slow.lib)
+
+# The reset synchronizers are the only flip-flops with a clear
+ENGINE_SYNTH_DONT_USE := $(filter-out DFFASR*,$(SYNTH_DONT_USE))
+
+ENGINE_ROUTING_LAYERS := M2-M7
+ENGINE_PLACE_DENSITY := 0.60
+
+# Every engine run takes 4 threads
+$(ENGINE)/%: THREADS := 4
+
+ENGINE_SETTINGS = $(FLOW_SETTINGS) $(SRAM_MASTERS) $(ENGINE_SYNTH_DONT_USE) $(ENGINE_ROUTING_LAYERS) $(ENGINE_PLACE_DENSITY)
+
+define engine_stamp
+	@mkdir -p $(@D)/logs
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(ENGINE_SETTINGS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+ENGINE_ENV = DESIGN=abe_engine SDC=$(ENGINE_FUNC_SDC) STAGE_DIR=$(ENGINE) \
+    SRAM_LEFS="$(SRAM_LEFS)" SRAM_LIBS="$(SRAM_LIBS)" TILE_LEF=$(TILE_LEF) TILE_LIB="$(TILE_LIB)" \
+    ROUTING_LAYERS=$(ENGINE_ROUTING_LAYERS) PLACE_DENSITY=$(ENGINE_PLACE_DENSITY)
+ENGINE_SCRIPTS := flow/common.tcl flow/engine/setup.tcl
+
+# Synthesis, with the tile as a black box
+$(ENGINE)/synth.sum: $(ENGINE_RTL) $(ENGINE_FUNC_SDC) tools/synth.tcl FORCE
+	$(engine_stamp)
+
+$(ENGINE)/synth/abe_engine.v: $(ENGINE)/synth.sum
+	@echo "Synthesis of abe_engine"
+	@SYNTH_TOP=abe_engine SYNTH_RTL="$(ENGINE_RTL)" SYNTH_BLACKBOXES=abe_tile SYNTH_SDC=$(ENGINE_FUNC_SDC) \
+	SYNTH_RESETS="rst_n apb_rst_n" SYNTH_LIBS="$(SLOW_LIBS) $(SRAM_LIBS)" \
+	SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" SYNTH_DONT_USE="$(ENGINE_SYNTH_DONT_USE)" \
+	SYNTH_NETLIST=$@ SYNTH_STAGES=$(ENGINE)/synth/stages SYNTH_REPORTS=$(ENGINE)/synth/reports \
+	$(call synthesize,$(ENGINE)/logs/synth.log)
+
+# $(call engine_stage,NAME,INPUT,SCRIPT,EXTRA_PREREQUISITES,TITLE)
+define engine_stage
+$(ENGINE)/$(1).sum: $(2) $(3) $(ENGINE_SCRIPTS) $(4) FORCE
+	$$(engine_stamp)
+
+$(ENGINE)/$(1).odb: $(ENGINE)/$(1).sum
+	@echo "$(5) of abe_engine"
+	@$$(ENGINE_ENV) INPUT_DB=$(2) NETLIST=$(2) $$(call layout,$(3),$(ENGINE)/logs/$(1).log)
+endef
+
+$(eval $(call engine_stage,floorplan,$(ENGINE)/synth/abe_engine.v,flow/engine/floorplan.tcl,flow/engine/outline.tcl $(ENGINE_FUNC_SDC) $(TILE_LEF),Floorplan))
+$(eval $(call engine_stage,scan,$(ENGINE)/floorplan.odb,flow/engine/scan_swap.tcl,,Scan flip-flops))
+$(eval $(call engine_stage,macros,$(ENGINE)/scan.odb,flow/engine/macros.tcl,flow/engine/outline.tcl,SRAM placement))
+$(eval $(call engine_stage,tiles,$(ENGINE)/macros.odb,flow/engine/tiles.tcl,flow/engine/outline.tcl,Tile placement))
+$(eval $(call engine_stage,pins,$(ENGINE)/tiles.odb,flow/engine/pins.tcl,flow/engine/outline.tcl,Pin placement))
+$(eval $(call engine_stage,grid,$(ENGINE)/pins.odb,flow/engine/power_grid.tcl,flow/engine/outline.tcl,Power grid))
+$(eval $(call engine_stage,global,$(ENGINE)/grid.odb,flow/engine/global_place.tcl,$(ENGINE_FUNC_SDC),Global placement))
+$(eval $(call engine_stage,stitched,$(ENGINE)/global.odb,flow/engine/scan_stitch.tcl,,Scan chains))
+$(eval $(call engine_stage,placed,$(ENGINE)/stitched.odb,flow/engine/detail_place.tcl,$(ENGINE_FUNC_SDC),Detailed placement))
+
+$(ENGINE)/grid.def: $(ENGINE)/grid.odb ;
+$(ENGINE)/placed.def $(ENGINE)/placed.v: $(ENGINE)/placed.odb ;
+
+# Timing at SS and the wire count at global routing
+$(ENGINE)/timing.sum: $(ENGINE)/placed.odb $(ENGINE_FUNC_SDC) $(ENGINE_SCRIPTS) flow/engine/timing.tcl \
+    flow/engine/outline.tcl FORCE
+	$(engine_stamp)
+
+$(ENGINE)/reports/summary.rpt: $(ENGINE)/timing.sum
+	@echo "Timing of abe_engine at SS"
+	@$(ENGINE_ENV) INPUT_DB=$(ENGINE)/placed.odb REPORT_DIR=$(ENGINE)/reports \
+	$(call layout,flow/engine/timing.tcl,$(ENGINE)/logs/timing.log)
+	@cat $@
+
+# Picture of the placed engine, drawn by OpenROAD from the DEF
+$(ENGINE)/placed.png: $(ENGINE)/placed.def flow/engine/picture.tcl
+	@echo "Picture of abe_engine"
+	@QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT_DIR) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+	SRAM_LEFS="$(SRAM_LEFS)" TILE_LEF=$(TILE_LEF) DEF=$< IMAGE=$(abspath $@) \
+	openroad -no_init -no_splash -threads 4 -exit flow/engine/picture.tcl > $(ENGINE)/logs/picture.log 2>&1 \
+	|| { tail -n 20 $(ENGINE)/logs/picture.log; exit 1; }
+
+# Floorplan and scan targets on the placed engine
+$(ENGINE)/check.sum: $(ENGINE)/placed.def $(ENGINE)/reports/summary.rpt $(TILE)/reports/summary.rpt \
+    scripts/check_floorplan.tcl flow/engine.mk flow/flow.mk FORCE
+	$(engine_stamp)
+
+$(ENGINE)/floorplan_check.ok: $(ENGINE)/check.sum
+	@$(ENGINE_ENV) DEF=$(ENGINE)/placed.def ENGINE_SUMMARY=$(ENGINE)/reports/summary.rpt \
+	TILE_SUMMARY=$(TILE)/reports/summary.rpt TILE_ROUTING_LAYERS=$(ROUTING_LAYERS) \
+	$(call layout,scripts/check_floorplan.tcl,$(ENGINE)/logs/floorplan_check.log)
+	@tail -n 1 $(ENGINE)/logs/floorplan_check.log
+	@touch $@
+
+# Constraints and taps by the sign-off command, before routing
+.PHONY: engine-early
+engine-early: $(ENGINE)/placed.def
+	signoff run signoff/abe_engine.toml --early $(ENGINE)/placed.def
+
+.PHONY: engine-synth engine-floorplan engine-place engine-timing engine-picture engine-check
+engine-synth: $(ENGINE)/synth/abe_engine.v
+engine-floorplan: $(ENGINE)/grid.odb
+engine-place: $(ENGINE)/placed.odb
+engine-timing: $(ENGINE)/reports/summary.rpt
+engine-picture: $(ENGINE)/placed.png
+engine-check: $(ENGINE)/floorplan_check.ok

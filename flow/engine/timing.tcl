@@ -1,0 +1,116 @@
+# Setup timing, size and wire demand of the placed engine at the slow corner
+
+source flow/engine/setup.tcl
+read_db $::env(INPUT_DB)
+read_constraints $::env(SDC)
+load_wire_model
+estimate_parasitics -placement
+
+set reports $::env(REPORT_DIR)
+file mkdir $reports
+set block [ord::get_db_block]
+
+# Size
+set cells 0
+set area 0.0
+set taps 0.0
+set macros 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set size [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macros [expr {$macros + $size}]
+    } elseif {[string match $::env(PHYSICAL_CELLS) [$master getName]]} {
+        set taps [expr {$taps + $size}]
+    } else {
+        incr cells
+        set area [expr {$area + $size}]
+    }
+}
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set die [$block getDieArea]
+
+set summary [open $reports/summary.rpt w]
+puts $summary [format "outline_um         %.3f x %.3f" [um [$die dx]] [um [$die dy]]]
+puts $summary [format "placed_cells       %d" $cells]
+puts $summary [format "cell_area_um2      %.1f" $area]
+puts $summary [format "macro_area_um2     %.1f" $macros]
+puts $summary [format "utilization_pct    %.1f" [expr {100 * ($area + $taps + $macros) / $core_area}]]
+puts $summary [format "free_area_use_pct  %.1f" [expr {100 * ($area + $taps) / ($core_area - $macros)}]]
+puts $summary [format "setup_wns_ps       %.1f" [worst_slack -max]]
+puts $summary [format "setup_tns_ps       %.1f" [total_negative_slack -max]]
+puts $summary [format "tile_timing        %s" [expr {$::env(TILE_LIB) eq "" ? "black box" : [file tail $::env(TILE_LIB)]}]]
+close $summary
+
+# Paths
+report_checks -path_delay max -group_path_count 50 -format end > $reports/endpoints.rpt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/paths.rpt
+
+# Wire demand at global routing, counted where the buses leave the east
+# strip and between tiles: nets whose guide crosses the cut on M6 over the
+# whole height, and on M2 and M4 inside the spine
+source flow/engine/outline.tcl
+global_route -guide_file $reports/route.guide -congestion_report_file $reports/congestion.rpt -allow_congestion
+
+set guides {}
+set stream [open $reports/route.guide]
+while {[gets $stream line] >= 0} {
+    if {$line eq "(" || $line eq ")"} {
+        continue
+    }
+    if {[llength $line] == 1} {
+        set net $line
+    } else {
+        lappend guides [list $net {*}$line]
+    }
+}
+close $stream
+
+set spine_top [expr {$tile_y - $halo}]
+set cuts [list [list "east strip to tile 0" [expr {$tile_x - $halo / 2}]]]
+for {set t 1} {$t < 8} {incr t} {
+    lappend cuts [list "tile [expr {$t - 1}] to tile $t" [expr {$tile_x + $t * $tile_pitch - $tile_channel / 2}]]
+}
+proc tracks {layer from to} {
+    set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    set count 0
+    for {set i 0} {$i < [$grid getNumGridPatternsY]} {incr i} {
+        lassign [$grid getGridPatternY $i] origin lines step
+        for {set k 0} {$k < $lines} {incr k} {
+            set y [um [expr {$origin + $k * $step}]]
+            if {$y >= $from && $y <= $to} {
+                incr count
+            }
+        }
+    }
+    return $count
+}
+set m6_tracks [tracks M6 $core_margin $core_top]
+set m2_tracks [tracks M2 $core_margin $spine_top]
+set m4_tracks [tracks M4 $core_margin $spine_top]
+
+set wires [open $reports/wires.rpt w]
+puts $wires [format "%-22s %6s %6s %6s %6s %7s" cut M6 M2 M4 tracks use_pct]
+foreach cut $cuts {
+    lassign $cut name x
+    set x [dbu $x]
+    set crossing {M6 {} M2 {} M4 {}}
+    foreach guide $guides {
+        lassign $guide net x0 y0 x1 y1 layer
+        if {![dict exists $crossing $layer] || $x0 >= $x || $x1 <= $x} {
+            continue
+        }
+        if {$layer ne "M6" && $y1 > [dbu $spine_top]} {
+            continue
+        }
+        dict set crossing $layer $net 1
+    }
+    set m6 [dict size [dict get $crossing M6]]
+    set m2 [dict size [dict get $crossing M2]]
+    set m4 [dict size [dict get $crossing M4]]
+    set total [expr {$m6_tracks + $m2_tracks + $m4_tracks}]
+    puts $wires [format "%-22s %6d %6d %6d %6d %7.1f" $name $m6 $m2 $m4 $total [expr {100.0 * ($m6 + $m2 + $m4) / $total}]]
+}
+puts $wires [format "tracks: M6 %d over the core height, M2 %d and M4 %d in the spine" $m6_tracks $m2_tracks $m4_tracks]
+close $wires
