@@ -258,14 +258,33 @@ module abe_input_buffer
   logic       written_q;
   logic       issue;
 
+  // The late signals accept and issue choose among counts worked out ahead
+  logic [7:0] held_up;
+  logic [7:0] held_down;
+  logic [7:0] stored_up;
+  logic [7:0] stored_down;
+
+  assign held_up = held_count + 8'd1;
+  assign held_down = held_count - 8'd1;
+  assign stored_up = stored_count + 8'd1;
+  assign stored_down = stored_count - 8'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_count <= '0;
       stored_count <= '0;
       written_q <= 1'b0;
     end else begin
-      held_count <= held_count + 8'(accept) - 8'(issue);
-      stored_count <= stored_count + 8'(port_write) - 8'(issue);
+      if (accept && !issue) begin
+        held_count <= held_up;
+      end else if (!accept && issue) begin
+        held_count <= held_down;
+      end
+      if (port_write && !issue) begin
+        stored_count <= stored_up;
+      end else if (!port_write && issue) begin
+        stored_count <= stored_down;
+      end
       written_q <= port_write;
     end
   end

@@ -30,10 +30,10 @@ module abe_sink
   output logic [31:0] acknowledge_data
 );
 
-  localparam logic [1:0] SLOT_S_READ = 2'd0;
-  localparam logic [1:0] SLOT_G_READ = 2'd1;
-  localparam logic [1:0] SLOT_WRITE = 2'd2;
-  localparam logic [1:0] SLOT_APB = 2'd3;
+  localparam int SLOT_S_READ = 0;
+  localparam int SLOT_G_READ = 1;
+  localparam int SLOT_WRITE = 2;
+  localparam int SLOT_APB = 3;
 
   // Schedule in cycles after the s read of a row, from the unit depths. A
   // row is in stage k from 4k+1 to 4k+4 cycles after its s read. s - L starts
@@ -53,13 +53,14 @@ module abe_sink
     $error("abe_sink writes the sum two cycles after g + t starts and needs FP_ADD_DEPTH = 2");
   end
 
-  logic [1:0] slot;
+  // One-hot slot ring, so that each slot's enables come straight from a flop
+  logic [3:0] slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot <= '0;
+      slot <= 4'b0001;
     end else begin
-      slot <= slot + 2'd1;
+      slot <= {slot[2:0], slot[3]};
     end
   end
 
@@ -70,7 +71,7 @@ module abe_sink
   logic [31:0] pending_d;
   logic        start;
 
-  assign start = pending_valid && slot == SLOT_S_READ;
+  assign start = pending_valid && slot[SLOT_S_READ];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -101,7 +102,7 @@ module abe_sink
       for (int k = 0; k < STAGES; k++) begin
         stage_valid[k] <= 1'b0;
       end
-    end else if (slot == SLOT_S_READ) begin
+    end else if (slot[SLOT_S_READ]) begin
       stage_valid[0] <= start;
       for (int k = 1; k < STAGES; k++) begin
         stage_valid[k] <= stage_valid[k-1];
@@ -110,7 +111,7 @@ module abe_sink
   end
 
   always_ff @(posedge clk) begin
-    if (slot == SLOT_S_READ) begin
+    if (slot[SLOT_S_READ]) begin
       stage_head[0] <= pending_head;
       stage_l <= pending_l;
       stage_d[0] <= pending_d;
@@ -138,27 +139,22 @@ module abe_sink
   always_comb begin
     port_write = 1'b0;
     port_write_data = write_word_q;
-    case (slot)
-      SLOT_S_READ: begin
-        port_enable = pending_valid;
-        port_address = pending_head;
-      end
-      SLOT_G_READ: begin
-        port_enable = stage_valid[G_STAGE];
-        port_address = stage_head[G_STAGE];
-      end
-      SLOT_WRITE: begin
-        port_enable = stage_valid[W_STAGE];
-        port_write = 1'b1;
-        port_address = stage_head[W_STAGE];
-      end
-      default: begin
-        port_enable = operation_pending;
-        port_write = operation_step;
-        port_address = operation_head;
-        port_write_data = apb_word;
-      end
-    endcase
+    if (slot[SLOT_S_READ]) begin
+      port_enable = pending_valid;
+      port_address = pending_head;
+    end else if (slot[SLOT_G_READ]) begin
+      port_enable = stage_valid[G_STAGE];
+      port_address = stage_head[G_STAGE];
+    end else if (slot[SLOT_WRITE]) begin
+      port_enable = stage_valid[W_STAGE];
+      port_write = 1'b1;
+      port_address = stage_head[W_STAGE];
+    end else begin
+      port_enable = operation_pending;
+      port_write = operation_step;
+      port_address = operation_head;
+      port_write_data = apb_word;
+    end
   end
 
   // A write issued in the cycle the domain enters reset must not reach the store
@@ -171,31 +167,52 @@ module abe_sink
     .read_data(port_read_data)
   );
 
-  // q = s - L, s read in slot 0 and registered after slot 1
-  logic [31:0] s_q;
-  logic [31:0] q;
+  // One adder serves both sums: s - L enters in slot 2 and g + t in slot 3,
+  // from operand registers loaded after slot 1 and slot 2
+  logic [31:0] operand_a;
+  logic [31:0] operand_b;
+  logic        operand_subtract;
+  logic [31:0] sum;
+  logic [31:0] product;
+  logic [31:0] product_delay [TERM_DELAY + 1];
+  logic        forward;
+  logic [31:0] s_keep;
+
+  assign forward = stage_valid[W_STAGE] && stage_head[W_STAGE] == stage_head[G_STAGE];
 
   always_ff @(posedge clk) begin
-    if (slot == SLOT_G_READ) begin
-      s_q <= port_read_data[31:0];
+    if (slot[SLOT_G_READ]) begin
+      operand_a <= port_read_data[31:0];
+      operand_b <= stage_l;
+      operand_subtract <= 1'b1;
+    end else if (slot[SLOT_WRITE]) begin
+      operand_a <= forward ? write_word_q[63:32] : port_read_data[63:32];
+      operand_b <= {~product_delay[TERM_DELAY][31], product_delay[TERM_DELAY][30:0]};
+      operand_subtract <= 1'b0;
     end
   end
 
-  abe_fp_add s_minus_l (
+  abe_fp_add adder (
     .clk(clk),
-    .subtract(1'b1),
-    .a(s_q),
-    .b(stage_l),
-    .sum(q)
+    .subtract(operand_subtract),
+    .a(operand_a),
+    .b(operand_b),
+    .sum(sum)
   );
 
-  // e = exp2(q), then e * D
+  // s as read, or from the row ahead, for the write
+  always_ff @(posedge clk) begin
+    if (slot[SLOT_WRITE]) begin
+      s_keep <= forward ? write_word_q[31:0] : port_read_data[31:0];
+    end
+  end
+
+  // e = exp2(s - L), then e * D
   logic [31:0] e;
-  logic [31:0] product;
 
   abe_exp2 exponential (
     .clk(clk),
-    .x(q),
+    .x(sum),
     .result(e)
   );
 
@@ -208,9 +225,7 @@ module abe_sink
     .product(product)
   );
 
-  // Product aligned to the g read
-  logic [31:0] product_delay [TERM_DELAY + 1];
-
+  // Product aligned to the g read, then negated into t
   assign product_delay[0] = product;
 
   for (genvar k = 1; k <= TERM_DELAY; k++) begin : g_product_delay
@@ -219,33 +234,6 @@ module abe_sink
     end
   end
 
-  // t = -(e * D), and g and s as read or from the row ahead, registered after slot 2
-  logic        forward;
-  logic [31:0] term_q;
-  logic [31:0] g_q;
-  logic [31:0] s_keep;
-
-  assign forward = stage_valid[W_STAGE] && stage_head[W_STAGE] == stage_head[G_STAGE];
-
-  always_ff @(posedge clk) begin
-    if (slot == SLOT_WRITE) begin
-      term_q <= {~product_delay[TERM_DELAY][31], product_delay[TERM_DELAY][30:0]};
-      g_q <= forward ? write_word_q[63:32] : port_read_data[63:32];
-      s_keep <= forward ? write_word_q[31:0] : port_read_data[31:0];
-    end
-  end
-
-  // g + t
-  logic [31:0] sum;
-
-  abe_fp_add accumulate (
-    .clk(clk),
-    .subtract(1'b0),
-    .a(g_q),
-    .b(term_q),
-    .sum(sum)
-  );
-
   // APB operation, one at a time, held from the request
   logic        operation_write;
   logic        operation_partial;
@@ -253,13 +241,13 @@ module abe_sink
   logic        operation_read_q;
   logic        apb_write_now;
 
-  assign apb_write_now = slot == SLOT_APB && operation_pending && operation_step;
+  assign apb_write_now = slot[SLOT_APB] && operation_pending && operation_step;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       operation_read_q <= 1'b0;
     end else begin
-      operation_read_q <= slot == SLOT_APB && operation_pending && !operation_step;
+      operation_read_q <= slot[SLOT_APB] && operation_pending && !operation_step;
     end
   end
 
@@ -272,7 +260,7 @@ module abe_sink
   always_ff @(posedge clk) begin
     if (operation_read_q) begin
       apb_word <= with_field(port_read_data, operation_partial, operation_data);
-    end else if (slot == SLOT_WRITE && stage_valid[W_STAGE] && stage_head[W_STAGE] == operation_head) begin
+    end else if (slot[SLOT_WRITE] && stage_valid[W_STAGE] && stage_head[W_STAGE] == operation_head) begin
       apb_word <= with_field(write_word_q, operation_partial, operation_data);
     end
   end
@@ -293,7 +281,7 @@ module abe_sink
       merge_valid <= 1'b0;
     end else if (apb_write_now && stage_valid[G_STAGE] && stage_head[G_STAGE] == operation_head) begin
       merge_valid <= 1'b1;
-    end else if (slot == SLOT_G_READ) begin
+    end else if (slot[SLOT_G_READ]) begin
       merge_valid <= 1'b0;
     end
   end
@@ -307,7 +295,7 @@ module abe_sink
 
   // Write register, loaded after slot 1 when the sum is ready
   always_ff @(posedge clk) begin
-    if (slot == SLOT_G_READ) begin
+    if (slot[SLOT_G_READ]) begin
       write_word_q[63:32] <= (merge_valid && merge_partial) ? merge_data : sum;
       write_word_q[31:0] <= (merge_valid && !merge_partial) ? merge_data : s_keep;
     end

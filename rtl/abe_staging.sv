@@ -90,8 +90,10 @@ module abe_staging
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       occupancy <= '0;
-    end else begin
-      occupancy <= occupancy + 10'(collect_valid) - 10'(read_issue);
+    end else if (collect_valid && !read_issue) begin
+      occupancy <= occupancy + 10'd1;
+    end else if (!collect_valid && read_issue) begin
+      occupancy <= occupancy - 10'd1;
     end
   end
 
@@ -139,7 +141,11 @@ module abe_staging
       credits <= '0;
     end else begin
       credit_q <= mc_out_credit;
-      credits <= credits + 10'(credit_q) - 10'(read_issue);
+      if (credit_q && !read_issue) begin
+        credits <= credits + 10'd1;
+      end else if (!credit_q && read_issue) begin
+        credits <= credits - 10'd1;
+      end
     end
   end
 
