@@ -51,7 +51,7 @@ report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -di
 # strip and between tiles: nets whose guide crosses the cut on M6 over the
 # whole height, and on M2 and M4 inside the spine
 source flow/engine/outline.tcl
-global_route -guide_file $reports/route.guide -congestion_report_file $reports/congestion.rpt -allow_congestion
+global_route -guide_file $reports/route.guide -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose
 
 set guides {}
 set stream [open $reports/route.guide]
