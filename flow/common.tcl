@@ -2,13 +2,25 @@
 
 set_thread_count $::env(THREADS)
 
-proc read_kit {} {
+# Kit views at one corner, or at several for the steps that repair hold.
+# The Liberty files of a corner are named by the variable CORNER_LIBS, in
+# capitals.
+proc read_kit {{corners slow}} {
     read_lef $::env(TECH_LEF)
     foreach lef $::env(CELL_LEFS) {
         read_lef $lef
     }
-    foreach lib $::env(SLOW_LIBS) {
-        read_liberty $lib
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+        foreach corner $corners {
+            foreach lib $::env([string toupper $corner]_LIBS) {
+                read_liberty -corner $corner $lib
+            }
+        }
+    } else {
+        foreach lib $::env([string toupper $corners]_LIBS) {
+            read_liberty $lib
+        }
     }
     set_dont_use $::env(LAYOUT_DONT_USE)
 }
@@ -23,14 +35,32 @@ proc read_constraints {sdc} {
         error "reading $sdc failed: $message"
     }
     set faults [regexp -all -inline -line {^.*\[(?:WARNING|ERROR) [A-Z]+-[0-9]+\].*$} $log]
+    # The fast RVT library has an extra unconditional arc on some XOR and
+    # XNOR cells that the slow one lacks. The timer skips it when the port
+    # budgets first time the design, which is no fault of the constraints.
+    set faults [lsearch -all -inline -not $faults {*STA-1122*}]
     if {[llength $faults]} {
         error "$sdc does not read cleanly:\n[join $faults \n]"
     }
 }
 
+# The kit's clock wire estimate is for its lowest layers. Our tree is routed
+# on M4 and M5, at about a third of that resistance, so clock wires are
+# estimated on the upper layer.
 proc load_wire_model {} {
     source $::env(KIT_DIR)/setRC.tcl
-    set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
+    set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+    set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
+}
+
+# Taps, fillers and decaps
+proc is_physical {master_name} {
+    foreach pattern $::env(PHYSICAL_CELLS) {
+        if {[string match $pattern $master_name]} {
+            return 1
+        }
+    }
+    return 0
 }
 
 proc save_stage {name} {

@@ -17,7 +17,11 @@ slow_libs = $(KIT_LIB)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
             $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz \
             $(KIT_LIB)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib
 SLOW_LIBS := $(call slow_libs,LVT) $(call slow_libs,RVT)
-export KIT_DIR TECH_LEF CELL_LEFS SLOW_LIBS
+FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
+CELL_GDS := $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+LAYER_TECH := $(KIT_DIR)/KLayout/asap7.lyt
+EXTRACTION_RULES := $(KIT_DIR)/rcx_patterns.rules
+export KIT_DIR TECH_LEF CELL_LEFS SLOW_LIBS FAST_LIBS CELL_GDS LAYER_TECH EXTRACTION_RULES
 
 # Synthesis
 # Flip-flops map to DFFHQNx1 and x2, whose scan twins replace them after the
@@ -30,8 +34,10 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx3* DFFL* DF
 # sequential cell.
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFF* ICG* DHL* DLL*
 ROUTING_LAYERS := M2-M5
-PHYSICAL_CELLS := TAPCELL*
-export LAYOUT_DONT_USE ROUTING_LAYERS PHYSICAL_CELLS
+CLOCK_ROUTING_LAYERS := M4-M5
+CLOCK_WIRE_LAYER := M5
+PHYSICAL_CELLS := TAPCELL* FILLER* DECAP*
+export LAYOUT_DONT_USE ROUTING_LAYERS CLOCK_ROUTING_LAYERS CLOCK_WIRE_LAYER PHYSICAL_CELLS
 
 # Floorplan
 TILE_HEIGHT := 100
@@ -48,10 +54,30 @@ PLACE_REPAIR_TIMING := 1
 SCAN_COLUMNS := 6
 export PLACE_DENSITY PLACE_REPAIR_TIMING SCAN_COLUMNS
 
+# Clock tree and repair, times in ps
+# The tree is built from LVT buffers. Hold keeps a margin inside the tile
+# for flat timing of the engine, which reads it a few picoseconds worse.
+CLOCK_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+CLOCK_ROOT_BUFFER := BUFx12_ASAP7_75t_L
+CLOCK_MAX_SKEW := 30
+SETUP_MARGIN := 0
+HOLD_MARGIN := 10
+export CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_MAX_SKEW SETUP_MARGIN HOLD_MARGIN
+
+# Routing
+# Global routing keeps back a share of every layer for the detailed router.
+ROUTE_ADJUSTMENT := 0.25
+# Each gap takes fill of the threshold voltage of the cells beside it.
+FILL_CELLS := $(foreach vt,L R,DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
+    DECAPx2_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+export ROUTE_ADJUSTMENT FILL_CELLS
+
 FLOW_SETTINGS = $(TOOL_VERSIONS) $(THREADS) $(KIT_DIR) $(SLOW_LIBS) $(SYNTH_DONT_USE) \
     $(LAYOUT_DONT_USE) $(ROUTING_LAYERS) $(PHYSICAL_CELLS) $(TILE_HEIGHT) $(UTILIZATION) \
     $(SITE) $(TAP_CELL) $(TAP_DISTANCE) $(PIN_LAYER) $(PLACE_DENSITY) $(PLACE_REPAIR_TIMING) \
-    $(SCAN_COLUMNS)
+    $(SCAN_COLUMNS) $(FAST_LIBS) $(CELL_GDS) $(LAYER_TECH) $(EXTRACTION_RULES) $(CLOCK_ROUTING_LAYERS) \
+    $(CLOCK_WIRE_LAYER) $(CLOCK_BUFFERS) $(CLOCK_ROOT_BUFFER) $(CLOCK_MAX_SKEW) $(SETUP_MARGIN) $(HOLD_MARGIN) \
+    $(ROUTE_ADJUSTMENT) $(FILL_CELLS)
 
 # Stamp of the prerequisites' checksums and the settings
 define stamp
@@ -124,6 +150,38 @@ $(TILE)/placed.odb: $(TILE)/placed.sum
 
 $(TILE)/placed.def $(TILE)/placed.v: $(TILE)/placed.odb ;
 
+$(TILE)/clock.sum: $(TILE)/placed.odb $(TILE_FUNC_SDC) flow/common.tcl flow/clock_tree.tcl FORCE
+	$(stamp)
+
+$(TILE)/clock.odb: $(TILE)/clock.sum
+	@echo "Clock tree of abe_tile"
+	@$(TILE_ENV) INPUT_DB=$(TILE)/placed.odb $(call layout,flow/clock_tree.tcl,$(TILE)/logs/clock.log)
+
+$(TILE)/routes.sum: $(TILE)/clock.odb $(TILE_FUNC_SDC) flow/common.tcl flow/global_route.tcl FORCE
+	$(stamp)
+
+$(TILE)/routes.odb: $(TILE)/routes.sum
+	@echo "Global routing of abe_tile"
+	@$(TILE_ENV) INPUT_DB=$(TILE)/clock.odb $(call layout,flow/global_route.tcl,$(TILE)/logs/routes.log)
+
+$(TILE)/routed.sum: $(TILE)/routes.odb $(TILE_FUNC_SDC) flow/common.tcl flow/detail_route.tcl FORCE
+	$(stamp)
+
+$(TILE)/routed.odb: $(TILE)/routed.sum
+	@echo "Detailed routing of abe_tile"
+	@$(TILE_ENV) INPUT_DB=$(TILE)/routes.odb $(call layout,flow/detail_route.tcl,$(TILE)/logs/routed.log)
+
+$(TILE)/final/abe_tile.def $(TILE)/final/abe_tile.odb $(TILE)/final/abe_tile.v: $(TILE)/routed.odb ;
+
+$(TILE)/final_timing.sum: $(TILE)/routed.odb $(TILE_FUNC_SDC) flow/common.tcl flow/timing.tcl FORCE
+	$(stamp)
+
+$(TILE)/final/reports/summary.rpt: $(TILE)/final_timing.sum
+	@echo "Timing of the routed abe_tile at SS and FF"
+	@$(TILE_ENV) INPUT_DB=$(TILE)/final/abe_tile.odb REPORT_DIR=$(TILE)/final/reports CORNERS="slow fast" \
+	CLOCK_TREE_BUILT=1 PARASITICS=extracted $(call layout,flow/timing.tcl,$(TILE)/logs/final_timing.log)
+	@cat $@
+
 $(TILE)/timing.sum: $(TILE)/placed.odb $(TILE_FUNC_SDC) flow/common.tcl flow/timing.tcl FORCE
 	$(stamp)
 
@@ -132,6 +190,56 @@ $(TILE)/reports/summary.rpt: $(TILE)/timing.sum
 	@$(TILE_ENV) INPUT_DB=$(TILE)/placed.odb REPORT_DIR=$(TILE)/reports \
 	$(call layout,flow/timing.tcl,$(TILE)/logs/timing.log)
 	@cat $@
+
+# GDS, merged with the kit's cell layouts
+$(TILE)/gds.sum: $(TILE)/final/abe_tile.def flow/stream_gds.py FORCE
+	$(stamp)
+
+$(TILE)/final/abe_tile.gds: $(TILE)/gds.sum
+	@echo "GDS of abe_tile"
+	@$(PYTHON_EXE) flow/stream_gds.py --tech $(LAYER_TECH) --lef $(TECH_LEF) $(CELL_LEFS) --cells $(CELL_GDS) \
+	--top abe_tile --output $@ $(TILE)/final/abe_tile.def > $(TILE)/logs/gds.log 2>&1 \
+	|| { tail -n 20 $(TILE)/logs/gds.log; exit 1; }
+
+# Picture of the routed tile, drawn by OpenROAD from the DEF
+$(TILE)/picture.sum: $(TILE)/final/abe_tile.def flow/picture.tcl FORCE
+	$(stamp)
+
+$(TILE)/abe_tile.png: $(TILE)/picture.sum
+	@echo "Picture of abe_tile"
+	@QT_QPA_PLATFORM=offscreen DEF=$(TILE)/final/abe_tile.def IMAGE=$(abspath $@) IMAGE_WIDTH=300 \
+	openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(TILE)/logs/picture.log 2>&1 \
+	|| { tail -n 20 $(TILE)/logs/picture.log; exit 1; }
+
+# Hand-off views for the engine
+TILE_VIEWS_SDC := constraints/abe_tile.views.sdc
+
+$(TILE)/abstract.sum: $(TILE)/routed.odb flow/common.tcl flow/abstract.tcl FORCE
+	$(stamp)
+
+$(TILE)/abe_tile.lef: $(TILE)/abstract.sum
+	@echo "Abstract of abe_tile"
+	@$(TILE_ENV) INPUT_DB=$(TILE)/final/abe_tile.odb LEF=$@ $(call layout,flow/abstract.tcl,$(TILE)/logs/abstract.log)
+
+$(TILE)/views_%.sum: $(TILE)/routed.odb $(TILE_VIEWS_SDC) $(TILE_FUNC_SDC) flow/common.tcl flow/views.tcl FORCE
+	$(stamp)
+
+.PRECIOUS: $(TILE)/views_%.sum
+
+$(TILE)/abe_tile_%.lib $(TILE)/abe_tile_%.spef: $(TILE)/views_%.sum
+	@echo "Timing view of abe_tile, $* corner"
+	@$(TILE_ENV) SDC=$(TILE_VIEWS_SDC) INPUT_DB=$(TILE)/final/abe_tile.odb CORNER=$* \
+	LIBERTY=$(TILE)/abe_tile_$*.lib SPEF=$(TILE)/abe_tile_$*.spef \
+	$(call layout,flow/views.tcl,$(TILE)/logs/views_$*.log)
+
+$(TILE)/abe_tile.v: $(TILE)/final/abe_tile.v
+	@cp $< $@
+
+$(TILE)/abe_tile.sdc: $(TILE_FUNC_SDC)
+	@cp $< $@
+
+TILE_HANDOFF := $(addprefix $(TILE)/,abe_tile.lef abe_tile_slow.lib abe_tile_fast.lib abe_tile_slow.spef \
+    abe_tile_fast.spef abe_tile.v abe_tile.sdc abe_tile.png final/abe_tile.gds)
 
 # Placement checks in every mode
 TILE_CHECK_DB ?= $(TILE)/placed.odb
@@ -165,11 +273,16 @@ $(TILE)/equivalence.ok: $(TILE)/equivalence.sum
 tile-early: $(TILE)/placed.def
 	signoff run signoff/abe_tile.toml --early $(TILE)/placed.def
 
-.PHONY: tile-synth tile-floorplan tile-place tile-timing tile-check tile-equivalence tile-ci
+.PHONY: tile-synth tile-floorplan tile-place tile-timing tile-clock tile-route tile-final-timing tile-views \
+    tile-check tile-equivalence tile-ci
 tile-synth: $(TILE)/synth/abe_tile.v
 tile-floorplan: $(TILE)/grid.odb
 tile-place: $(TILE)/placed.odb
 tile-timing: $(TILE)/reports/summary.rpt
+tile-clock: $(TILE)/clock.odb
+tile-route: $(TILE)/routed.odb
+tile-final-timing: $(TILE)/final/reports/summary.rpt
+tile-views: $(TILE_HANDOFF)
 tile-check: $(TILE)/check.ok
 tile-equivalence: $(TILE)/equivalence.ok
 tile-ci: tile-check tile-equivalence tile-early

@@ -1,0 +1,42 @@
+# Clock tree, then setup and hold repair at the slow and fast corners
+
+source flow/common.tcl
+read_kit {slow fast}
+read_db $::env(INPUT_DB)
+read_constraints $::env(SDC)
+load_wire_model
+
+# Tree
+# The skew bound keeps the tree builder from spending skew on timing, which
+# would move the registers at the ports away from the mean arrival that
+# the port budgets count from.
+clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT_BUFFER) \
+    -max_skew $::env(CLOCK_MAX_SKEW)
+
+# The port delays count from the mean arrival of the tree just built, so the
+# constraints are read again now that they can measure it
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+estimate_parasitics -placement
+
+report_clock_skew
+report_clock_latency
+
+# Repairs
+# Hold is repaired with a margin at both corners, because flat timing of the
+# engine reads hold inside the tile a few picoseconds worse than the tile
+# alone does.
+repair_design -case_ports
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+detailed_placement
+global_connect
+check_placement
+
+foreach corner {slow fast} {
+    puts [format "Corner %s: setup WNS %.1f ps, hold WNS %.1f ps" $corner \
+        [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
+
+save_stage clock
