@@ -97,9 +97,9 @@ then issued with at least four entries free, and the sum cannot reach 510
 before the data arrives. Every read is therefore taken, so the read pointer,
 the release of a row-statistics entry and the sink trigger move when the
 read is issued, two edges before the broadcast register takes the data, and
-no read is ever issued twice. The
-broadcast valid bit still holds while the stall register is set, so the beat
-that the tile port registers took before their hold is not offered again.
+no read is ever issued twice. The broadcast valid bit still holds while the
+stall register is set, so the beat that the tile port registers took before
+their hold is not offered again.
 
 When the staging is full, reads stop, the input buffer fills and
 ``mc_in_ready`` falls.
