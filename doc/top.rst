@@ -1,20 +1,20 @@
 Top level
 ---------
 
-The top takes each score beat into its input port register and writes it
-into the input buffer. A beat is read in arrival order once its row's
-statistics are valid, and the broadcast register hands it, with the row's L
-and D, to the eight tiles. Their results come back into the collection
-register, wait in the dS staging and leave on the credit link. Beside this
-path sit the row-statistics store, the sink unit with its store, and the APB
-slave in its own clock.
+The top takes each score beat into its input port register and writes it into
+the input buffer. A beat is read in arrival order once its row's statistics
+are valid, and the broadcast register hands it, with the row's L and D, to the
+eight tiles. Their results come back into the collection register, wait in the
+dS staging and leave on the credit link. Beside this path sit the
+row-statistics store, the sink unit with its store, and the APB slave in its
+own clock.
 
 Pipeline and latency
 ~~~~~~~~~~~~~~~~~~~~
 
-The table follows one beat with no stall, its row's L and D valid and a
-credit held. N is ``LANE_DEPTH`` from ``abe_pkg``, the edges from the tile
-port registers to the tile output register, 9 at present.
+The table follows one beat with no stall, its row's L and D valid and a credit
+held. N is ``LANE_DEPTH`` from ``abe_pkg``, the edges from the tile port
+registers to the tile output register, 9 at present.
 
 +-----------+-------------------------------------------------------------+
 | Edge      | Step                                                        |
@@ -47,14 +47,14 @@ The latency is 10 + N, which is 19 cycles with N = 9, and N may grow to 14
 within the limit of 24. The input buffer reads a beat three edges after its
 write, not one, for two reasons. The distance between a beat's write and its
 read must be odd, because at full rate the write of one beat and the read of
-an earlier one then fall on opposite banks at every edge. And with three
-edges every input of the issue decision, the statistics lookup of a new row
+an earlier one then fall on opposite banks at every edge. And with three edges
+every input of the issue decision, the statistics lookup of a new row
 included, starts from a register.
 
 With ``LANES`` = 2 the top takes and returns one beat every cycle for rows of
 four or more beats. Rows of one to three beats run at the same rate unless
-they are flagged for the sink unit, which takes one row every four cycles.
-The top supports ``LANES`` = 2 only and stops elaboration otherwise.
+they are flagged for the sink unit, which takes one row every four cycles. The
+top supports ``LANES`` = 2 only and stops elaboration otherwise.
 
 Stall
 ~~~~~
@@ -63,10 +63,10 @@ The staging counts its occupancy, the beats written and not yet read. The
 stall request is raised while the occupancy plus the valid beat in the
 collection register plus the beat that the tile output registers present
 reaches 510 of 512, that is while two or fewer entries are free beyond the
-beats already on their way. The top knows the beat that the tiles present
-from a shadow of the tiles' control. The shadow is a copy of the tiles'
-stall register and of the valid bits of their port register and lane stages,
-and it holds exactly as the tiles hold.
+beats already on their way. The top knows the beat that the tiles present from
+a shadow of the tiles' control. The shadow is a copy of the tiles' stall
+register and of the valid bits of their port register and lane stages, and it
+holds exactly as the tiles hold.
 
 +------------+--------------------------------------------------------------+
 | Edge       | Request raised in cycle k                                    |
@@ -84,10 +84,10 @@ and it holds exactly as the tiles hold.
 +------------+--------------------------------------------------------------+
 
 When the request falls in cycle r, the stall register clears at r+1, the
-tiles' at r+2, and the lanes move again at edge r+3. The sum that the
-request tests rises by one beat a cycle at most, since it counts a beat from
-the moment a tile presents it, so a request always begins with two free
-entries and the two late beats fill them.
+tiles' at r+2, and the lanes move again at edge r+3. The sum that the request
+tests rises by one beat a cycle at most, since it counts a beat from the
+moment a tile presents it, so a request always begins with two free entries
+and the two late beats fill them.
 
 The input buffer issues a read only while the stall register is sure to be
 clear in the cycle in which the read data arrives, so that the broadcast
@@ -95,11 +95,11 @@ register and then the tile port registers take the beat. Its read throttle is
 a register set while, one cycle earlier, the same sum reached 508. A read is
 then issued with at least four entries free, and the sum cannot reach 510
 before the data arrives. Every read is therefore taken, so the read pointer,
-the release of a row-statistics entry and the sink trigger move when the
-read is issued, two edges before the broadcast register takes the data, and
-no read is ever issued twice. The broadcast valid bit still holds while the
-stall register is set, so the beat that the tile port registers took before
-their hold is not offered again.
+the release of a row-statistics entry and the sink trigger move when the read
+is issued, two edges before the broadcast register takes the data, and no read
+is ever issued twice. The broadcast valid bit still holds while the stall
+register is set, so the beat that the tile port registers took before their
+hold is not offered again.
 
 When the staging is full, reads stop, the input buffer fills and
 ``mc_in_ready`` falls.
@@ -110,8 +110,8 @@ Input buffer
 A beat taken on the link gets the next sequence number (7 bits). Its parity
 selects the bank and the other six bits the address, and macro column m of a
 bank holds S and dP of key columns 4m to 4m+3. The port register holds the
-beat until it is written. In a cycle in which the read control register
-reads the same bank, the read goes first and the beat waits one cycle.
+beat until it is written. In a cycle in which the read control register reads
+the same bank, the read goes first and the beat waits one cycle.
 
 ``mc_in_ready`` is a register, worked out in the cycle before for both cases
 of that cycle's transfer and chosen by the transfer at the end. It is low
@@ -138,21 +138,20 @@ The flag and row-store entries that the next beat would use load the link in
 every cycle in which they are free, and keep their value once the beat is
 taken. This keeps ``mc_in_valid`` off their load enables.
 
-A beat can be issued from the cycle after the one that begins with its
-write, while the read throttle is clear, and, if it is a row's first beat, the front row's
-statistics are valid and, for a flagged row, four cycles have passed since
-the last flagged row was issued. The front row's valid bit is a register.
-When the front moves on, the bit of the row behind it is taken from a lookup
-of the valid bits in the same cycle, cleared if the front's release frees
-the same tag. A row that enters an empty row store is looked up in the next
-cycle, still ahead of its first read. A store write in the cycle of a lookup
-counts as done.
+A beat can be issued from the cycle after the one that begins with its write,
+while the read throttle is clear, and, if it is a row's first beat, the front
+row's statistics are valid and, for a flagged row, four cycles have passed
+since the last flagged row was issued. The front row's valid bit is a
+register. When the front moves on, the bit of the row behind it is taken from
+a lookup of the valid bits in the same cycle, cleared if the front's release
+frees the same tag. A row that enters an empty row store is looked up in the
+next cycle, still ahead of its first read. A store write in the cycle of a
+lookup counts as done.
 
 At issue the read control register takes the bank and address, and a row's
-first beat also starts the row-statistics read, releases the entry if the
-row has ``mc_in_release``, and carries the sink flag and head. One cycle
-after the macro read the broadcast register takes the data of the bank that
-was read.
+first beat also starts the row-statistics read, releases the entry if the row
+has ``mc_in_release``, and carries the sink flag and head. One cycle after the
+macro read the broadcast register takes the data of the bank that was read.
 
 Row statistics
 ~~~~~~~~~~~~~~
@@ -160,14 +159,14 @@ Row statistics
 The holding buffer has two slots, the older in slot 0. ``rs_ready`` is
 ``core_ready`` and a free slot, from registers only. A free slot loads the
 link in every cycle, so ``rs_valid`` sets only the count. The holding buffer
-writes slot 0 into the store when the slot's entry has its valid bit clear
-and no row read uses the port in that cycle. Whether the entry is free comes
-from a register, looked up in the cycle before for the slot that will be
-oldest. An entry that arrives from the link is looked up a cycle after it
-arrives, and a release that the register misses only delays the write by a
-cycle. The store write sets the entry's valid bit, and a releasing row read
-clears it at issue. The two never meet on one entry, because a write needs
-the bit clear and a read needs it set.
+writes slot 0 into the store when the slot's entry has its valid bit clear and
+no row read uses the port in that cycle. Whether the entry is free comes from
+a register, looked up in the cycle before for the slot that will be oldest. An
+entry that arrives from the link is looked up a cycle after it arrives, and a
+release that the register misses only delays the write by a cycle. The store
+write sets the entry's valid bit, and a releasing row read clears it at issue.
+The two never meet on one entry, because a write needs the bit clear and a
+read needs it set.
 
 Broadcast and tiles
 ~~~~~~~~~~~~~~~~~~~
@@ -176,32 +175,32 @@ The broadcast register holds 1,024 bits of S and dP, L, D, the valid bit and
 the row end. S and dP load with every read that arrives, through one clock
 gate for the slice of each tile, and L and D load on a row's first beat
 through a gate of their own. Tile t, instance ``g_tile[t].tile``, takes
-``bc_s`` and ``bc_dp`` bits 64t to 64t+63, which are key columns 2t and
-2t+1, and the shared valid bit, L, D and stall register. Its result is bits
-32t to 32t+31 of the collection register. The tiles' reset is the core
-domain's synchronous reset, which each tile registers again. The tiles'
-``res_valid`` is not used by the top, because the shadow gives the same bit.
+``bc_s`` and ``bc_dp`` bits 64t to 64t+63, which are key columns 2t and 2t+1,
+and the shared valid bit, L, D and stall register. Its result is bits 32t to
+32t+31 of the collection register. The tiles' reset is the core domain's
+synchronous reset, which each tile registers again. The tiles' ``res_valid``
+is not used by the top, because the shadow gives the same bit.
 
 Collection, staging and credit output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The collection register takes the eight tile results in every cycle and its
 valid bit from the shadow. A valid beat is written into the staging at the
-next edge, into the bank of its sequence parity, two 256x128 macros wide.
-The row end goes into a flag register of its entry (512 flags).
+next edge, into the bank of its sequence parity, two 256x128 macros wide. The
+row end goes into a flag register of its entry (512 flags).
 
 A beat is read when it is written by the next edge, a credit is held, and no
-staging write to its bank falls at the edge of the read. The write goes
-first and the read waits a cycle. The read spends the credit at issue. Its
-row-end flag is looked up a cycle later, when it is written even for a beat
-that came straight from the collection register. The output register takes
-the macro data of the bank that was read, and ``mc_out_data`` and
-``mc_out_last`` hold between beats and are zero after reset.
+staging write to its bank falls at the edge of the read. The write goes first
+and the read waits a cycle. The read spends the credit at issue. Its row-end
+flag is looked up a cycle later, when it is written even for a beat that came
+straight from the collection register. The output register takes the macro
+data of the bank that was read, and ``mc_out_data`` and ``mc_out_last`` hold
+between beats and are zero after reset.
 
 The credit counter (10 bits) starts at zero. A pulse on ``mc_out_credit`` is
-registered and counted one cycle later, and a pulse and an issued read in
-one cycle cancel. ``mc_out_valid`` is the output register's valid bit gated
-with ``core_ready``.
+registered and counted one cycle later, and a pulse and an issued read in one
+cycle cancel. ``mc_out_valid`` is the output register's valid bit gated with
+``core_ready``.
 
 Sink unit
 ~~~~~~~~~
@@ -209,8 +208,9 @@ Sink unit
 The sink store holds {g, s} for each head, g in bits 63 to 32. The store's
 port follows a fixed four-cycle schedule from a one-hot slot counter. A
 flagged row waits from the edge at which the broadcast register takes its
-first beat until the next slot 0, in which its s read is driven. The issue rule of the input buffer keeps
-flagged rows four cycles apart, so one waiting row is enough.
+first beat until the next slot 0, in which its s read is driven. The issue
+rule of the input buffer keeps flagged rows four cycles apart, so one waiting
+row is enough.
 
 +------+-------------------------------------------------------------------+
 | Slot | Port use                                                          |
@@ -255,22 +255,21 @@ One adder serves both sums, since s - L enters in slot 2 and g + t in slot 3.
 g is registered after the macro, because the macro's 218 ps output delay and
 the adder's first stage do not fit one cycle together. The write therefore
 comes five edges after the g read, and a row of the same head four cycles
-behind reads g before that write lands. That row takes g and s from the
-write register instead of the macro output. Rows eight or more cycles apart
-read the store. Each update thus adds to the result of the one before, so
-the unit keeps up with one flagged row every four cycles for any sequence of
-heads. The s read is its own access for every row, so an s written over APB
-is used by every row whose s read comes after the APB write.
+behind reads g before that write lands. That row takes g and s from the write
+register instead of the macro output. Rows eight or more cycles apart read the
+store. Each update thus adds to the result of the one before, so the unit
+keeps up with one flagged row every four cycles for any sequence of heads. The
+s read is its own access for every row, so an s written over APB is used by
+every row whose s read comes after the APB write.
 
 An APB read takes one slot 3. An APB write reads the word in one slot 3 and
 writes it with the new field in the next. Between the two, one sink write
-lands (slot 2), and if it is for the same head the APB word takes that
-write's word before its own field goes in. The row whose g read lands before
-the APB write and whose write lands after it is the only row in flight on
-that head between read and write, and its write carries the APB field. A
-new s is kept and the row's term is still added. A new g replaces the sum,
-and the term is lost. An APB read returns the store as the writes that have landed
-left it.
+lands (slot 2), and if it is for the same head the APB word takes that write's
+word before its own field goes in. The row whose g read lands before the APB
+write and whose write lands after it is the only row in flight on that head
+between read and write, and its write carries the APB field. A new s is kept
+and the row's term is still added. A new g replaces the sum, and the term is
+lost. An APB read returns the store as the writes that have landed left it.
 
 A write issued in the cycle in which the core domain enters reset is blocked
 at the macro, so an update is in the store exactly when its write was issued
@@ -281,23 +280,23 @@ APB slave and crossing
 
 The slave decodes in the setup phase. A read of ``STATUS`` (bit 0 is
 ``core_ready`` through a two-flop synchronizer), an access to any other
-address outside the sink store, and a store access while that synchronized
-bit is low complete in the next cycle, the errors with ``apb_pslverr``. A
-store access raises the request, with the head, field, direction and write
-data held in registers until the request falls. The core side takes the
-request through a two-flop synchronizer, performs the access in its next
-slot 3, raises the acknowledge with the read data held in a register, and
-drops the acknowledge when it sees the request low. The APB side completes
-the access when it sees the acknowledge through its own two-flop
-synchronizer, and drops the request at the same edge. ``apb_pready``,
-``apb_pslverr`` and ``apb_prdata`` come from registers gated with the APB
-domain's reset, and ``apb_prdata`` is zero outside the completing cycle.
+address outside the sink store, and a store access while that synchronized bit
+is low complete in the next cycle, the errors with ``apb_pslverr``. A store
+access raises the request, with the head, field, direction and write data held
+in registers until the request falls. The core side takes the request through
+a two-flop synchronizer, performs the access in its next slot 3, raises the
+acknowledge with the read data held in a register, and drops the acknowledge
+when it sees the request low. The APB side completes the access when it sees
+the acknowledge through its own two-flop synchronizer, and drops the request
+at the same edge. ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` come from
+registers gated with the APB domain's reset, and ``apb_prdata`` is zero
+outside the completing cycle.
 
-Each side keeps the handshake safe across a reset of the other. After its
-own reset the APB side starts a request only once it sees the acknowledge
-low. After its reset the core side serves a request only after it has seen
-the request low, so a request left high from before the reset is not served.
-An access in progress when the synchronized ``core_ready`` falls completes at
+Each side keeps the handshake safe across a reset of the other. After its own
+reset the APB side starts a request only once it sees the acknowledge low.
+After its reset the core side serves a request only after it has seen the
+request low, so a request left high from before the reset is not served. An
+access in progress when the synchronized ``core_ready`` falls completes at
 once with ``apb_pslverr`` and drops its request.
 
 +------------------------------------------------------------+---------------+
@@ -320,18 +319,16 @@ once with ``apb_pslverr`` and drops its request.
 The store access itself takes at most 13 ``clk`` cycles after the request
 rises. Three synchronize and start it, up to four pass until its slot 3, and
 five cover a write's read, write and acknowledge. That is 14.4 ns, within two
-``apb_clk`` periods. The rest is the two synchronizer flops and the
-registered outputs. After an APB reset the domain's own reset lasts four
-edges past ``apb_rst_n``, which an access that starts at that moment waits
-out.
+``apb_clk`` periods. The rest is the two synchronizer flops and the registered
+outputs. After an APB reset the domain's own reset lasts four edges past
+``apb_rst_n``, which an access that starts at that moment waits out.
 
 Resets
 ~~~~~~
 
-Each domain has one synchronizer. It is made of two flops with an
-asynchronous clear, a multiplexer that passes the raw reset in
-``test_mode``, and two plain flops whose output is the domain's synchronous
-reset. For the core domain that
+Each domain has one synchronizer. It is made of two flops with an asynchronous
+clear, a multiplexer that passes the raw reset in ``test_mode``, and two plain
+flops whose output is the domain's synchronous reset. For the core domain that
 output is also ``core_ready``. The two synchronizer flops of each domain are
 the only flops of the top with an asynchronous reset.
 
@@ -353,8 +350,8 @@ the only flops of the top with an asynchronous reset.
 
 When ``rst_n`` rises before edge m, ``core_ready`` rises at edge m+3, and the
 logic runs from edge m+4. A credit pulse at that edge counts. The APB domain
-follows the same sequence in ``apb_clk``. Its outputs fall at the second
-edge and its registers clear at the third.
+follows the same sequence in ``apb_clk``. Its outputs fall at the second edge
+and its registers clear at the third.
 
 Clock gates, scan and memories
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -375,8 +372,8 @@ Clock gates, scan and memories
 +---------------------------------------+----------+------------------------+
 
 Every gate takes ``scan_en`` as its test enable. ``scan_out`` is zero in the
-RTL and the tiles' scan inputs are tied to zero, since the chains are
-stitched by location after placement.
+RTL and the tiles' scan inputs are tied to zero, since the chains are stitched
+by location after placement.
 
 +----------------------------------------------+---------------------+--------+
 | Macro instance                               | Macro               | Number |
@@ -395,18 +392,18 @@ Each wrapper (``abe_sram_64x256`` and the others) holds one macro as
 unknown read data except in the cycle after a read. Every macro input comes
 from a register through at most a bank or slot multiplexer and a few gates.
 Every macro output goes straight into a register. The input buffer and the
-row-statistics store feed the broadcast register, the staging feeds the
-output register, and the sink store feeds the adder's operand registers.
-The row-statistics data crosses from the west strip to the broadcast
-register in the east strip within that cycle, which the layout must watch.
+row-statistics store feed the broadcast register, the staging feeds the output
+register, and the sink store feeds the adder's operand registers. The
+row-statistics data crosses from the west strip to the broadcast register in
+the east strip within that cycle, which the layout must watch.
 
 Size
 ~~~~
 
 Trial synthesis at SS with the tiles as black boxes gives the following
 counts. Registers are about a quarter of the cells, and most of the rest are
-their load multiplexers and output inverters. The estimate meets 1.111 ns,
-and the longest paths are inside the sink unit's exp2 and multiplier.
+their load multiplexers and output inverters. The estimate meets 1.111 ns, and
+the longest paths are inside the sink unit's exp2 and multiplier.
 
 +-------------------------------+--------+-----------+
 | Unit                          | Cells  | Registers |
