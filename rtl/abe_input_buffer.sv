@@ -1,13 +1,9 @@
-// Input buffer. A beat taken on the score link waits in the port register and
-// is written into the bank of its sequence parity, four 64x256 macros wide;
-// a read of the same bank in that cycle goes first and the beat waits one
-// cycle. Beats are read in arrival order, three edges or more after their
-// write, so that at full rate reads and writes fall on opposite banks. A
-// row's first beat waits until the row's statistics are valid and, for a
-// flagged row, until four cycles have passed since the last flagged row. No
-// read is issued while the staging is near full, so every read reaches the
-// broadcast register two edges later and is taken there, and the read
-// pointer, release and sink trigger move at issue.
+// Input buffer: beats wait in the port register and are written into the
+// bank of their sequence parity, where a read of the same bank goes first.
+// Beats are read in arrival order three edges after their write, a row's
+// first beat once its statistics are valid and, when flagged, four cycles
+// after the last flagged row. Reads stop while the staging is near full, so
+// every read is taken and the pointer, release and sink trigger move at issue.
 module abe_input_buffer
   import abe_pkg::*;
 (

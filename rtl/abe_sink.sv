@@ -1,14 +1,9 @@
-// Sink unit and sink store. Each flagged row adds t = -(exp2(s - L) * D) to
-// the partial g of its head in the 128x64 macro ({g, s} by head). The macro
-// port runs a fixed four-cycle schedule: slot 0 reads s for a new row, slot 1
-// reads g for the row whose t is ready, slot 2 writes a row's sum and slot 3
-// serves APB. Rows start on slot 0, at most one every four cycles, so their
-// accesses never meet. g is registered after the macro and written five edges
-// after its read, so a row of the same head four cycles behind takes g from
-// the write register instead of the store. An APB write is a read in one
-// slot 3 and a write in the next; it takes in the sink write between them, and
-// the row whose g read comes before the APB write and whose write comes after
-// it carries the APB field into its write.
+// Sink unit and sink store: each flagged row adds t = -(exp2(s - L) * D) to
+// the partial g of its head, in a 128x64 macro holding {g, s} by head. The
+// port runs four slots, s read, g read, write and APB, and rows start on slot
+// 0 at most every four cycles, so their accesses never meet. A row of the
+// same head four cycles behind takes g from the write register, and an APB
+// write lands in its own slot or merges into the row whose write it overtakes.
 module abe_sink
   import abe_pkg::*;
 (

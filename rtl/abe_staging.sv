@@ -1,10 +1,9 @@
-// Collection, dS staging and credit output. The collection register takes the
-// tile results every cycle and writes a valid beat into the staging at the
-// next edge, into the bank of its sequence parity; a staging read of that bank
-// waits. A beat is read once a credit is held and leaves through the output
-// register. The stall request counts the staging's free entries less the beats
-// still to arrive from the tile output registers and the collection register,
-// which a shadow of the lanes' valid bits tells in advance.
+// Collection, dS staging and credit output. The collection register takes
+// the tile results every cycle and writes a valid beat into the staging bank
+// of its sequence parity at the next edge, ahead of any read of that bank. A
+// beat is read once a credit is held, and the stall request counts the free
+// entries less the beats still on their way, which a shadow of the tiles'
+// valid bits tells in advance.
 module abe_staging
   import abe_pkg::*;
 (
