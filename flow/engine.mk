@@ -14,8 +14,8 @@ SRAM_LIBS := $(SRAM_MASTERS:%=$(KIT_LIB)/%.lib)
 
 # The tile as placed by the tile flow: its abstract, and its slow timing
 # view once the tile flow writes one (a black box until then)
-TILE_LEF := $(TILE)/abe_tile.lef
-TILE_LIB := $(wildcard $(TILE)/abe_tile_slow.lib)
+TILE_LEF := $(TILE)/views/abe_tile.lef
+TILE_LIB := $(wildcard $(TILE)/views/abe_tile_ss.lib)
 
 # The reset synchronizers are the only flip-flops with a clear
 ENGINE_SYNTH_DONT_USE := $(filter-out DFFASR*,$(SYNTH_DONT_USE))

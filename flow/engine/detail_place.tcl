@@ -7,7 +7,12 @@ load_wire_model
 
 estimate_parasitics -placement
 buffer_ports
+
+# The scan enable reaches every scan flip-flop and is held by case analysis,
+# which repair passes over, so its tree is built with the case lifted
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 
 detailed_placement

@@ -47,14 +47,15 @@ close $summary
 report_checks -path_delay max -group_path_count 50 -format end > $reports/endpoints.rpt
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/paths.rpt
 
-# Wire demand at global routing, counted where the buses leave the east
-# strip and between tiles: nets whose guide crosses the cut on M6 over the
-# whole height, and on M2 and M4 inside the spine
+# Wire demand at global routing, counted 1 um inside the west edge of each
+# tile, where the top has M6 over the whole height and M2 and M4 only in
+# the spine
 source flow/engine/outline.tcl
-global_route -guide_file $reports/route.guide -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose
+global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose
+write_global_route_segments $reports/route.segments
 
-set guides {}
-set stream [open $reports/route.guide]
+set segments {}
+set stream [open $reports/route.segments]
 while {[gets $stream line] >= 0} {
     if {$line eq "(" || $line eq ")"} {
         continue
@@ -62,15 +63,18 @@ while {[gets $stream line] >= 0} {
     if {[llength $line] == 1} {
         set net $line
     } else {
-        lappend guides [list $net {*}$line]
+        lassign $line x0 y0 layer x1 y1 other
+        if {$layer eq $other && $y0 == $y1} {
+            lappend segments [list $net [expr {min($x0, $x1)}] [expr {max($x0, $x1)}] $y0 $layer]
+        }
     }
 }
 close $stream
 
 set spine_top [expr {$tile_y - $halo}]
-set cuts [list [list "east strip to tile 0" [expr {$tile_x - $halo / 2}]]]
-for {set t 1} {$t < 8} {incr t} {
-    lappend cuts [list "tile [expr {$t - 1}] to tile $t" [expr {$tile_x + $t * $tile_pitch - $tile_channel / 2}]]
+set cuts {}
+foreach tile [instances_of abe_tile] t {0 1 2 3 4 5 6 7} {
+    lappend cuts [list "tile $t" [expr {[um [[$tile getBBox] xMin]] + 1.0}]]
 }
 proc tracks {layer from to} {
     set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
@@ -96,12 +100,9 @@ foreach cut $cuts {
     lassign $cut name x
     set x [dbu $x]
     set crossing {M6 {} M2 {} M4 {}}
-    foreach guide $guides {
-        lassign $guide net x0 y0 x1 y1 layer
+    foreach segment $segments {
+        lassign $segment net x0 x1 y layer
         if {![dict exists $crossing $layer] || $x0 >= $x || $x1 <= $x} {
-            continue
-        }
-        if {$layer ne "M6" && $y1 > [dbu $spine_top]} {
             continue
         }
         dict set crossing $layer $net 1
