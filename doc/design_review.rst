@@ -34,8 +34,9 @@ First review
        broadcast register held, with the pointer already past it; its release
        freed an entry early and its sink trigger could count twice.
      - serious
-     - A read counts only at the edge at which the broadcast register takes
-       its data, and is issued again after the stall.
+     - A read is issued only when the broadcast register is sure to take
+       its data: a throttle register stops reads four beats before the stall
+       threshold. Every read then counts, and none is issued again.
      - bench run ``credit``: stalls that begin on a row's first beat, its
        last beat and a release beat.
    * - R3
@@ -171,3 +172,16 @@ Second review
        the spread of arrival over the port registers, which sign-off holds
        within 30 ps.
      - hold at FF on the input ports in the first full pass.
+   * - S7
+     - The sink partial's read, FP32 add and write cannot turn in four
+       cycles: the macro's 218 ps output delay and the adder's first stage
+       do not fit one cycle, so the write lands five edges after the read,
+       and a flagged row of the same head four cycles later would read the
+       old partial.
+     - serious
+     - The read data is registered, and a row of the same head four cycles
+       behind takes the word from the write register instead of the macro.
+       Each update adds to the one before, so the unit still takes one
+       flagged row every four cycles for any sequence of heads.
+     - bench run ``sink``: flagged rows of one head every four cycles,
+       partials checked against the model.
