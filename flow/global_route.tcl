@@ -33,4 +33,12 @@ foreach corner {slow fast} {
         [worst_slack -min -corner $corner]]
 }
 
+# Detailed routing seldom recovers more than a few picoseconds, so a layout
+# that misses by more is stopped here
+set worst [worst_slack -max -corner slow]
+if {$worst < -$::env(ROUTE_SLACK_FLOOR)} {
+    error [format "setup misses by %.1f ps on the routes, more than the %s ps that detailed routing may recover" \
+        [expr {-$worst}] $::env(ROUTE_SLACK_FLOOR)]
+}
+
 save_stage routes
