@@ -28,3 +28,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# The tile has no reset synchronizer, so nothing in it reads the test
+# bypass. The port stays so that every tile keeps the engine's scan
+# interface.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile holds no asynchronous reset for test_mode to bypass; the port keeps the engine's scan interface"
