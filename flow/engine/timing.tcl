@@ -41,6 +41,22 @@ puts $summary [format "free_area_use_pct  %.1f" [expr {100 * ($area + $taps) / (
 puts $summary [format "setup_wns_ps       %.1f" [worst_slack -max]]
 puts $summary [format "setup_tns_ps       %.1f" [total_negative_slack -max]]
 puts $summary [format "tile_timing        %s" [expr {$::env(TILE_LIB) eq "" ? "black box" : [file tail $::env(TILE_LIB)]}]]
+
+# Static drop, an estimate: activities are the defaults, the SRAMs count by
+# their typical view, and the tiles draw no current until they have a
+# timing view. The kit gives M8 and M9 no resistance, so they take the
+# extraction rules' values here.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+foreach net {VDD VSS} {
+    utl::teeStringBegin
+    analyze_power_grid -net $net -source_type STRAPS -voltage_file $reports/$net.voltage.csv
+    set log [utl::teeStringEnd]
+    if {![regexp {Percentage drop\s*:\s*([0-9.]+)} $log -> drop]} {
+        error "no static drop reported for $net"
+    }
+    puts $summary [format "ir_drop_%s_pct     %.2f" [string tolower $net] $drop]
+}
 close $summary
 
 # Paths
