@@ -35,12 +35,15 @@ CHECK_MODELS := $(CHECK_CELLS) tb/cells/ICGx1_ASAP7_75t_R.v sram/fakeram7_64x256
     sram/fakeram_256x64.sv sram/fakeram7_128x64.sv
 CHECK_RTL = $(shell python3 -c 'import json; print(*json.load(open("designs/abe_engine.json"))["files"])')
 
-check_env = THREADS=4 ENGINE_NETLIST=$(ENGINE_FINAL_NETLIST) TILE_NETLIST=$(TILE_FINAL_NETLIST)
+check_env = ENGINE_NETLIST=$(ENGINE_FINAL_NETLIST) TILE_NETLIST=$(TILE_FINAL_NETLIST)
 
 .PHONY: checks flat-timing clock-skew slvt-share four-state four-state-rtl four-state-netlist \
     scan-shift scan-shift-tile scan-shift-engine $(CHECK_CORNERS:%=clock-skew-%)
 
 checks: flat-timing clock-skew slvt-share four-state scan-shift
+
+# Every timing run takes 4 threads
+flat-timing $(CHECK_CORNERS:%=clock-skew-%) slvt-share: THREADS := 4
 
 $(CHECK_CELLS): $(call check_libs,TT)
 	@mkdir -p $(@D)
