@@ -38,7 +38,7 @@ endef
 ENGINE_ENV = DESIGN=abe_engine SDC=$(ENGINE_FUNC_SDC) STAGE_DIR=$(ENGINE) \
     SRAM_LEFS="$(SRAM_LEFS)" SRAM_LIBS="$(SRAM_LIBS)" TILE_LEF=$(TILE_LEF) TILE_LIB="$(TILE_LIB)" \
     ROUTING_LAYERS=$(ENGINE_ROUTING_LAYERS) CLOCK_ROUTING_LAYERS=$(ENGINE_CLOCK_ROUTING_LAYERS) PLACE_DENSITY=$(ENGINE_PLACE_DENSITY)
-ENGINE_SCRIPTS := flow/common.tcl flow/engine/setup.tcl
+ENGINE_SCRIPTS := flow/common.tcl flow/engine/setup.tcl $(TILE_LEF) $(TILE_LIB)
 
 # Synthesis, with the tile as a black box
 $(ENGINE)/synth.sum: $(ENGINE_RTL) $(ENGINE_FUNC_SDC) tools/synth.tcl FORCE
@@ -62,7 +62,7 @@ $(ENGINE)/$(1).odb: $(ENGINE)/$(1).sum
 	@$$(ENGINE_ENV) INPUT_DB=$(2) NETLIST=$(2) $$(call layout,$(3),$(ENGINE)/logs/$(1).log)
 endef
 
-$(eval $(call engine_stage,floorplan,$(ENGINE)/synth/abe_engine.v,flow/engine/floorplan.tcl,flow/engine/outline.tcl $(ENGINE_FUNC_SDC) $(TILE_LEF),Floorplan))
+$(eval $(call engine_stage,floorplan,$(ENGINE)/synth/abe_engine.v,flow/engine/floorplan.tcl,flow/engine/outline.tcl $(ENGINE_FUNC_SDC),Floorplan))
 $(eval $(call engine_stage,scan,$(ENGINE)/floorplan.odb,flow/engine/scan_swap.tcl,,Scan flip-flops))
 $(eval $(call engine_stage,macros,$(ENGINE)/scan.odb,flow/engine/macros.tcl,flow/engine/outline.tcl,SRAM placement))
 $(eval $(call engine_stage,tiles,$(ENGINE)/macros.odb,flow/engine/tiles.tcl,flow/engine/outline.tcl,Tile placement))
