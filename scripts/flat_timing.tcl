@@ -10,7 +10,7 @@ set collection {}
 foreach tile $tiles {
     set inside($tile) {}
 }
-foreach register [all_registers -cells] {
+foreach register [all_registers -cells -edge_triggered] {
     set name [get_full_name $register]
     if {[string match {staging.stall$*} $name] || [string match {broadcast.*} $name]} {
         lappend sources $register
