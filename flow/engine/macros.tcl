@@ -71,4 +71,15 @@ foreach {bank0 bank1} [buffer_order $buffer] m {0 1 2 3} {
     place_sram $bank1 $x $bank1_y MY
 }
 
+# The top routes over the SRAMs on M5 to M7 only. Their M4 holds the
+# supply stripes, so M4 is blocked over each, short of the pin edge.
+set block [ord::get_db_block]
+set m4 [[ord::get_db_tech] findLayer M4]
+set margin [dbu 0.3]
+foreach inst [concat $rowstat $sink $staging $buffer] {
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $m4 [expr {[$box xMin] + $margin}] [$box yMin] \
+        [expr {[$box xMax] - $margin}] [$box yMax]
+}
+
 save_stage macros
