@@ -9,5 +9,6 @@ read_def $::env(DEF)
 # Cells, macros and pins, without the supply grid and the taps
 set hidden {Nets/Power Nets/Ground Instances/Physical/Welltap}
 set options [concat {*}[lmap control $hidden {list -display_option [list $control false]}]]
+lappend options -display_option [list "Misc/Detailed view" true]
 save_image -width 3000 {*}$options $::env(IMAGE)
 save_image -width 1200 {*}$options [file rootname $::env(IMAGE)]_small.png
