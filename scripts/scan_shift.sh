@@ -1,7 +1,8 @@
 #!/bin/sh
 # Scan shift through every chain of a netlist: the chains are traced from the
 # netlist, then each is shifted in simulation
-# Usage: SIMULATE="simulator command" scripts/scan_shift.sh TOP CHAINS FOLDER NETLISTS.. -- MODELS..
+# Usage: SIMULATE="simulator command" scripts/scan_shift.sh TOP CHAINS FOLDER NETLISTS.. -- MODELS..,
+# the cell models first
 set -eu
 top=$1
 chains=$2
