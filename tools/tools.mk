@@ -20,5 +20,8 @@ layout = $(LAYOUT) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&
 # $(call simulate,TOP,SEED,FILES)
 simulate = $(SIMULATOR) sim --threads 1 --top $(1) --seed $(2) $(3)
 
+# $(call cell_models,OUTPUT,LIBERTY), simulation models of the kit's cells, without delays
+cell_models = $(SYNTHESIS) models $(foreach library,$(2),--lib $(library)) -o $(1) > $(1).log 2>&1 || { tail -n 20 $(1).log; exit 1; }
+
 # $(call equivalence,FOLDER), with the EQUIV_ variables of tools/equivalence.sh
 equivalence = tools/equivalence.sh $(1)
