@@ -1,2 +1,39 @@
+# Pediment-ABE build
+
+.DEFAULT_GOAL := ci
+
 include tools/tools.mk
 include flow/flow.mk
+include flow/engine.mk
+include scripts/checks.mk
+
+SIGNOFF_OUT := build/signoff
+
+# Reference model against its typed cases
+.PHONY: model-test
+model-test:
+	python3 tests/test_model.py
+
+# Locked limits against the project's copies
+.PHONY: lock
+lock:
+	signoff lock
+
+# Bench, mutants and coverage on the RTL, each level in a folder of its own
+.PHONY: function-ci function-tile function-engine
+function-tile:
+	signoff run signoff/abe_tile.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci-abe_tile-function
+
+function-engine:
+	signoff run signoff/abe_engine.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-abe_engine-function
+
+function-ci: function-tile function-engine
+
+# Constraints of the engine on its synthesized netlist
+.PHONY: engine-early-synth
+engine-early-synth: $(ENGINE)/synth/abe_engine.v
+	signoff run signoff/abe_engine.toml --early $(ENGINE)/synth/abe_engine.v --out $(SIGNOFF_OUT)/ci-abe_engine-early
+
+# The landing check
+.PHONY: ci
+ci: lock model-test function-ci tile-ci engine-early-synth

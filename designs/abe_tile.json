@@ -42,13 +42,25 @@
       "sram/fakeram_256x128.sv",
       "sram/fakeram_256x64.sv",
       "sram/fakeram7_128x64.sv",
+      "tb/abe_tb_pkg.sv",
+      "tb/abe_ref_pkg.sv",
+      "tb/abe_sink_model_pkg.sv",
+      "tb/abe_port_monitor.sv",
       "tb/abe_engine_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=credit +seed=2",
+      "+test=credit +seed=3",
+      "+test=fill +seed=4",
+      "+test=gaps +seed=5",
+      "+test=sink +seed=6",
+      "+test=rs_block +seed=7",
+      "+test=resets +seed=8",
+      "+test=short +seed=9"
     ],
     "instance": "dut.g_tile[0].tile"
   },
