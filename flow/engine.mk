@@ -7,6 +7,7 @@
 ENGINE := build/engine
 ENGINE_RTL := $(shell python3 -c 'import json; print(*json.load(open("designs/abe_engine.json"))["files"])')
 ENGINE_FUNC_SDC := constraints/abe_engine.func.sdc
+ENGINE_LIMITS := signoff/abe_engine.limits.toml
 
 SRAM_MASTERS := fakeram7_64x256 fakeram_256x128 fakeram_256x64 fakeram7_128x64
 SRAM_LEFS := $(SRAM_MASTERS:%=$(KIT_DIR)/lef/%.lef)
@@ -77,12 +78,12 @@ $(ENGINE)/placed.def $(ENGINE)/placed.v: $(ENGINE)/placed.odb ;
 
 # Timing at SS and the wire count at global routing
 $(ENGINE)/timing.sum: $(ENGINE)/placed.odb $(ENGINE_FUNC_SDC) $(ENGINE_SCRIPTS) flow/engine/timing.tcl \
-    flow/engine/outline.tcl FORCE
+    flow/engine/outline.tcl $(ENGINE_LIMITS) FORCE
 	$(engine_stamp)
 
 $(ENGINE)/reports/summary.rpt: $(ENGINE)/timing.sum
 	@echo "Timing of abe_engine at SS"
-	@$(ENGINE_ENV) INPUT_DB=$(ENGINE)/placed.odb REPORT_DIR=$(ENGINE)/reports \
+	@$(ENGINE_ENV) INPUT_DB=$(ENGINE)/placed.odb REPORT_DIR=$(ENGINE)/reports LIMITS=$(ENGINE_LIMITS) \
 	$(call layout,flow/engine/timing.tcl,$(ENGINE)/logs/timing.log)
 	@cat $@
 

@@ -42,10 +42,21 @@ puts $summary [format "setup_wns_ps       %.1f" [worst_slack -max]]
 puts $summary [format "setup_tns_ps       %.1f" [total_negative_slack -max]]
 puts $summary [format "tile_timing        %s" [expr {$::env(TILE_LIB) eq "" ? "black box" : [file tail $::env(TILE_LIB)]}]]
 
-# Static drop, an estimate: activities are the defaults, the SRAMs count by
-# their typical view, and the tiles draw no current until they have a
-# timing view. The kit gives M8 and M9 no resistance, so they take the
-# extraction rules' values here.
+# Static drop, an estimate: cell activities are the defaults, each SRAM
+# draws the power that the locked limits give it, and the tiles draw none
+# here, since their abstract has no grid to spread it. The kit gives M8 and
+# M9 no resistance, so they take the extraction rules' values here.
+set stream [open $::env(LIMITS)]
+set limits [read $stream]
+close $stream
+if {![regexp -line {^macro_mw\s*=\s*\{(.*)\}} $limits -> table]} {
+    error "$::env(LIMITS) gives no macro_mw"
+}
+foreach {master power} [string map {= " " , " "} $table] {
+    foreach inst [instances_of $master] {
+        set_pdnsim_inst_power -inst [$inst getName] -power [expr {$power / 1000.0}]
+    }
+}
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 foreach net {VDD VSS} {
