@@ -32,6 +32,13 @@ set buffer_channel 10.0
 # Broadcast, stall and collection registers
 set east_strip 24.0
 
+# Lower left corner of a macro of height h whose top meets the core's top,
+# on a row boundary
+proc north_y {height} {
+    global core_top core_margin row_h
+    return [expr {$core_margin + [snap_down [expr {$core_top - $core_margin - $height}] $row_h]}]
+}
+
 # Height: the tile row over its spine, which also fits an input-buffer
 # column over the mc_in_ port registers
 set core_h [snap_up [expr {$tile_h + $halo + $spine_height}] $row_h]
@@ -57,14 +64,7 @@ set east_x $buffer_end
 set tile_x [expr {$east_x + $east_strip}]
 set tile_pitch [expr {$tile_w + $tile_channel}]
 set tile_end [expr {$tile_x + 8 * $tile_w + 7 * $tile_channel}]
-set tile_y [expr {$core_top - $tile_h}]
+set tile_y [north_y $tile_h]
 
 set die_w [snap_up [expr {$tile_end + $core_margin}] $site_w]
 set core_w [expr {$die_w - 2 * $core_margin}]
-
-# Lower left corner of a macro of height h whose top meets the core's top,
-# on a row boundary
-proc north_y {height} {
-    global core_top core_margin row_h
-    return [expr {$core_margin + [snap_down [expr {$core_top - $core_margin - $height}] $row_h]}]
-}

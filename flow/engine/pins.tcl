@@ -15,7 +15,7 @@ proc bus {name width} {
 # Pins spread evenly from one point to another along an edge, alternating
 # over the given layers, each centred on a track of its layer
 proc pin_row {edge layers from to pins} {
-    global die_w die_h
+    global die_h
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
     set step [expr {($to - $from) / [llength $pins]}]
@@ -72,5 +72,12 @@ for {set column 0} {$column < 16} {incr column} {
     }
 }
 pin_row bottom [list M3 M5] $buffer_x $buffer_end $score_pins
+
+set unplaced [lmap bterm [[ord::get_db_block] getBTerms] {
+    if {![llength [$bterm getBPins]] && [$bterm getSigType] ni {POWER GROUND}} { $bterm getName } else continue
+}]
+if {[llength $unplaced]} {
+    error "ports without a pin: [lrange $unplaced 0 9]"
+}
 
 save_stage pins

@@ -9,9 +9,9 @@ set tiles [instances_of abe_tile]
 if {[llength $tiles] != 8} {
     error "expected 8 tiles, found [llength $tiles]"
 }
-set row_y [north_y $tile_h]
+
 foreach inst $tiles t {0 1 2 3 4 5 6 7} {
-    place_macro -macro_name [$inst getName] -location [list [expr {$tile_x + $t * $tile_pitch}] $row_y] -orientation R0
+    place_macro -macro_name [$inst getName] -location [list [expr {$tile_x + $t * $tile_pitch}] $tile_y] -orientation R0
     $inst setPlacementStatus FIRM
 }
 
