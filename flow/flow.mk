@@ -269,6 +269,11 @@ $(TILE)/equivalence.ok: $(TILE)/equivalence.sum
 	$(call equivalence,$(TILE)/equivalence)
 	@touch $@
 
+# Whole sign-off of the routed tile, which takes several minutes
+.PHONY: tile-signoff
+tile-signoff: $(TILE)/synth/abe_tile.v $(TILE)/final/abe_tile.def $(TILE)/final/abe_tile.gds
+	signoff run signoff/abe_tile.toml
+
 # Constraints and taps by the sign-off command, before routing
 .PHONY: tile-early
 tile-early: $(TILE)/placed.def

@@ -33,3 +33,15 @@ Figures that rest on the macros' typical-only timing are estimates.
      - 11,707
      - 1,640.9 (61.3% of 27.2 x 99.9 um)
      - tile_first_placement.rst
+   * - 2026-12-23 tile-pass-1
+     - 52585b8
+     - abe_tile
+     - sign-off (routed, filled, GDS)
+     - +28.0
+     - 0
+     - +10.8 (FF)
+     - 0
+     - 0
+     - 12,181
+     - 1,683.4 (62.9% of 27.2 x 99.9 um)
+     - abe_tile-first-pass.rst
