@@ -1,0 +1,1655 @@
+`timescale 1ns/1ps
+
+module abe_engine_tb;
+
+  import abe_tb_pkg::*;
+  import abe_ref_pkg::*;
+  import abe_sink_model_pkg::*;
+
+  localparam int LANES = abe_pkg::LANES;
+  localparam int LATENCY_LIMIT = 24;
+  localparam realtime APB_PERIOD = 10.0;
+  localparam int SINK_MARGIN_CYCLES = 40;
+
+  // Run settings
+  string test_name = "workload";
+  int seed = 1;
+  real period_ns = 1.111;
+  realtime mc_drive_delay;
+  realtime rs_drive_delay;
+  realtime apb_drive_delay = 4.0;
+  realtime reset_length;
+
+  // Engine ports
+  logic clk = 0;
+  logic rst_n = 0;
+  logic apb_clk = 0;
+  logic apb_rst_n = 0;
+  logic apb_psel = 0;
+  logic apb_penable = 0;
+  logic apb_pwrite = 0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+  logic mc_in_valid = 0;
+  wire mc_in_ready;
+  logic [1023:0] mc_in_data = '0;
+  logic [7:0] mc_in_tag = '0;
+  logic [6:0] mc_in_head = '0;
+  logic mc_in_last = 0;
+  logic mc_in_sink = 0;
+  logic mc_in_release = 0;
+  wire mc_out_valid;
+  wire [255:0] mc_out_data;
+  wire mc_out_last;
+  logic mc_out_credit = 0;
+  logic rs_valid = 0;
+  wire rs_ready;
+  logic [63:0] rs_data = '0;
+  logic [7:0] rs_tag = '0;
+  wire core_ready;
+  logic scan_en = 0;
+  logic test_mode = 0;
+  logic [4:0] scan_in = '0;
+  wire [4:0] scan_out;
+
+  abe_engine dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .apb_clk(apb_clk),
+    .apb_rst_n(apb_rst_n),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .mc_in_valid(mc_in_valid),
+    .mc_in_ready(mc_in_ready),
+    .mc_in_data(mc_in_data),
+    .mc_in_tag(mc_in_tag),
+    .mc_in_head(mc_in_head),
+    .mc_in_last(mc_in_last),
+    .mc_in_sink(mc_in_sink),
+    .mc_in_release(mc_in_release),
+    .mc_out_valid(mc_out_valid),
+    .mc_out_data(mc_out_data),
+    .mc_out_last(mc_out_last),
+    .mc_out_credit(mc_out_credit),
+    .rs_valid(rs_valid),
+    .rs_ready(rs_ready),
+    .rs_data(rs_data),
+    .rs_tag(rs_tag),
+    .core_ready(core_ready),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  abe_port_monitor monitor (
+    .clk(clk),
+    .rst_n(rst_n),
+    .apb_clk(apb_clk),
+    .apb_rst_n(apb_rst_n),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .mc_in_valid(mc_in_valid),
+    .mc_in_ready(mc_in_ready),
+    .mc_out_valid(mc_out_valid),
+    .mc_out_data(mc_out_data),
+    .mc_out_last(mc_out_last),
+    .mc_out_credit(mc_out_credit),
+    .rs_valid(rs_valid),
+    .rs_ready(rs_ready),
+    .core_ready(core_ready)
+  );
+
+  // ---------------------------------------------------------------------
+  // Schedule of rows and their row statistics
+  // ---------------------------------------------------------------------
+
+  row_t rows[$];
+  stats_t generations[$];
+  int open_generation[256];
+  int last_release_row[256];
+
+  realtime row_accept_time[$];
+  longint row_first_out_cycle[$];
+  bit row_accepted[$];
+  int row_update[$];
+
+  longint generation_accept_cycle[$];
+  longint generation_present_cycle[$];
+  int generation_position[$];
+
+  int rs_order[$];
+  int rs_position = 0;
+  int present_position = 0;
+  longint present_last = 0;
+  int epoch_restart_row = 0;
+
+  // Data profile
+  int special_percent = 0;
+  int masked_percent = 2;
+
+  // ---------------------------------------------------------------------
+  // Scoreboard and bench state
+  // ---------------------------------------------------------------------
+
+  typedef struct {
+    logic [255:0] data;
+    bit last;
+    int row;
+    bit first;
+    longint accept_cycle;
+    bit clean;
+    int epoch;
+  } expected_t;
+
+  expected_t expected[$];
+
+  longint cycle = 0;
+  longint beats_in = 0;
+  longint beats_out = 0;
+  int in_flight = 0;
+  int rows_in_flight = 0;
+  int one_beat_rows_in_flight = 0;
+  longint last_one_beat_out_cycle = -1000;
+  int first_incomplete_row = 0;
+  longint beat_out_cycle[$];
+  longint last_out_cycle = 0;
+
+  bit dirty = 1;
+  int dirty_epoch = 0;
+  longint latency_checked = 0;
+  int latency_max = 0;
+  longint last_flag_cycle = -1000;
+
+  bit previous_ready = 0;
+  bit previous_transfer = 0;
+  bit reset_flushed = 0;
+  int core_resets = 0;
+  longint stats_taken = 0;
+  longint last_rs_take_cycle = -1000;
+
+  // score-beat driver
+  int mc_row = 0;
+  int mc_beat = 0;
+  bit mc_pause = 0;
+  int mc_gap_mode = 0;
+  int mc_gap_percent = 0;
+  bit mc_idle_next = 0;
+  bit sink_restored = 0;
+  bit offer_valid = 0;
+  logic [1023:0] offer_data = '0;
+  logic [255:0] offer_expected;
+  logic [31:0] offer_l;
+  logic [31:0] offer_d;
+  longint first_cycle_transfers = 0;
+  longint first_cycle_credits = 0;
+
+  // row-statistics driver
+  bit rs_pause = 0;
+  int rs_gap_percent = 0;
+  bit rs_offer_valid = 0;
+  logic [63:0] rs_offer_data = '0;
+  logic [7:0] rs_offer_tag = '0;
+
+  // receiver and credit driver
+  int rx_depth = 1023;
+  int rx_owed = 0;
+  int rx_held = 0;
+  int dut_credit_balance = 0;
+  bit credit_enable = 1;
+  int credit_mode = 0;
+  int credit_percent = 100;
+  int credit_step = 0;
+  bit next_credit = 0;
+  int consume_mode = 0;
+  int consume_percent = 100;
+
+  // sink store model
+  sink_head_model head_model[128];
+  int heads_used[$];
+  longint sink_updates = 0;
+
+  // core_ready history for the APB side
+  realtime ready_change_time[$];
+  bit ready_change_value[$];
+  realtime last_ready_fall_time = -1;
+
+  // ---------------------------------------------------------------------
+  // Clocks
+  // ---------------------------------------------------------------------
+
+  initial begin
+    realtime apb_phase;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.111;
+    if ($value$plusargs("trace_from=%d", trace_from)) trace_count = 200;
+    if ($value$plusargs("trace_count=%d", trace_count)) ;
+    seed_random(seed * 7919 + test_name.len());
+    mc_drive_delay = 0.40 * period_ns;
+    rs_drive_delay = 0.45 * period_ns;
+    reset_length = (8 * period_ns > 4 * APB_PERIOD) ? 8 * period_ns : 4 * APB_PERIOD;
+    apb_phase = 0.1 + 0.001 * random_range(0, 9800);
+    scan_in = 5'(random32());
+    fork
+      forever begin
+        #(period_ns / 2.0) clk = 1;
+        #(period_ns - period_ns / 2.0) clk = 0;
+      end
+      begin
+        #(apb_phase);
+        forever #(APB_PERIOD / 2.0) apb_clk = ~apb_clk;
+      end
+    join_none
+  end
+
+  always @(posedge core_ready or negedge core_ready) begin
+    ready_change_time.push_back($realtime);
+    ready_change_value.push_back(core_ready === 1'b1);
+    if (core_ready !== 1'b1) last_ready_fall_time = $realtime;
+  end
+
+  // 1 if core_ready was high over the whole interval, 0 if low, -1 if it changed
+  function automatic int ready_over(realtime from, realtime to);
+    int value;
+    value = 0;
+    foreach (ready_change_time[k]) begin
+      if (ready_change_time[k] <= from) value = ready_change_value[k];
+      else if (ready_change_time[k] <= to) return -1;
+    end
+    return value;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Stimulus values
+  // ---------------------------------------------------------------------
+
+  function automatic logic [31:0] random_fp32(int exponent_low, int exponent_high, int negative_percent);
+    return {chance(negative_percent), 8'(random_range(exponent_low, exponent_high)), 23'(random32())};
+  endfunction
+
+  function automatic logic [31:0] special_value();
+    case (random_range(0, 11))
+      0: return 32'h7FC0_0000;
+      1: return 32'hFFC1_2345;
+      2: return 32'h7F80_0000;
+      3: return 32'hFF80_0000;
+      4: return 32'h0000_0000;
+      5: return 32'h8000_0000;
+      6: return {1'b0, 8'd0, 23'(random32())};
+      7: return {1'b1, 8'd0, 23'(random32())};
+      8: return 32'h7F7F_FFFF;
+      9: return 32'h0080_0000;
+      10: return random_fp32(131, 135, 10);
+      default: return random_fp32(1, 20, 50);
+    endcase
+  endfunction
+
+  function automatic logic [63:0] new_stats();
+    logic [31:0] l;
+    logic [31:0] d;
+    l = random_fp32(126, 131, 25);
+    d = random_fp32(112, 128, 50);
+    if (special_percent > 0 && chance(special_percent)) l = special_value();
+    if (special_percent > 0 && chance(special_percent)) d = special_value();
+    return {d, l};
+  endfunction
+
+  function automatic logic [1023:0] new_beat_data(logic [31:0] l);
+    logic [1023:0] data;
+    for (int c = 0; c < 16; c++) begin
+      logic [31:0] s;
+      logic [31:0] dp;
+      s = fp_sub(l, random_fp32(118, 132, 8));
+      if (chance(masked_percent)) s = 32'hFF80_0000;
+      dp = random_fp32(112, 129, 50);
+      if (special_percent > 0 && chance(special_percent)) s = special_value();
+      if (special_percent > 0 && chance(special_percent)) dp = special_value();
+      data[32*c +: 32] = s;
+      data[512 + 32*c +: 32] = dp;
+    end
+    return data;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Schedule building
+  // ---------------------------------------------------------------------
+
+  function automatic void add_row(int tag, int head, bit sink, bit last_use, int beats, int pass);
+    row_t row;
+    if (open_generation[tag] < 0) begin
+      stats_t stats;
+      stats.tag = tag;
+      {stats.d, stats.l} = new_stats();
+      stats.previous_release = last_release_row[tag];
+      generations.push_back(stats);
+      generation_accept_cycle.push_back(-1);
+      generation_present_cycle.push_back(-1);
+      rs_order.push_back(generations.size() - 1);
+      generation_position.push_back(rs_order.size() - 1);
+      open_generation[tag] = generations.size() - 1;
+    end
+    row.tag = tag;
+    row.head = head;
+    row.sink = sink;
+    row.last_use = last_use;
+    row.beats = beats;
+    row.generation = open_generation[tag];
+    row.pass = pass;
+    rows.push_back(row);
+    row_accept_time.push_back(0);
+    row_first_out_cycle.push_back(-1);
+    row_accepted.push_back(0);
+    row_update.push_back(-1);
+    if (last_use) begin
+      last_release_row[tag] = rows.size() - 1;
+      open_generation[tag] = -1;
+    end
+  endfunction
+
+  // Rows of one query block, each pass through all rows in order
+  function automatic void add_block(int half, int row_count, int passes, int head, bit flag, int beats,
+                                    int pass_base);
+    for (int p = 0; p < passes; p++)
+      for (int r = 0; r < row_count; r++)
+        add_row(half * 128 + r, head, flag && p == 0, p == passes - 1, beats, pass_base + p);
+  endfunction
+
+  // Random rows over a pool of open tags, each tag used one to three times
+  int pool_tag[$];
+  int pool_uses[$];
+  int pass_counter = 0;
+
+  function automatic void add_random_rows(int count, int pass_length, int flag_percent, int short_percent,
+                                          int one_beat_percent, int flag_heads[$]);
+    for (int i = 0; i < count; i++) begin
+      int pick;
+      int tag;
+      int beats;
+      bit first_use;
+      bit flag;
+      bit last_use;
+      if (pool_tag.size() < 3 || (pool_tag.size() < 12 && chance(40))) begin
+        do tag = random_range(0, 255); while (open_generation[tag] >= 0 || tag inside {pool_tag});
+        pool_tag.push_back(tag);
+        pool_uses.push_back(random_range(1, 3));
+        pick = pool_tag.size() - 1;
+        first_use = 1;
+      end else begin
+        pick = random_range(0, pool_tag.size() - 1);
+        tag = pool_tag[pick];
+        first_use = 0;
+      end
+      pool_uses[pick]--;
+      last_use = pool_uses[pick] == 0;
+      if (last_use) begin
+        pool_tag.delete(pick);
+        pool_uses.delete(pick);
+      end
+      if (chance(one_beat_percent)) beats = 1;
+      else if (chance(short_percent)) beats = random_range(1, 7);
+      else beats = 4;
+      flag = first_use && flag_heads.size() > 0 && chance(flag_percent);
+      if (pass_length > 1 && (i % pass_length) < pass_length / 2) flag = 0;
+      add_row(tag, flag ? flag_heads[random_range(0, flag_heads.size() - 1)] : random_range(0, 127),
+              flag, last_use, beats, pass_counter + i / pass_length);
+    end
+    pass_counter += count / pass_length + 1;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Core-side step, once per clk edge
+  // ---------------------------------------------------------------------
+
+  function automatic void mark_dirty();
+    dirty = 1;
+    dirty_epoch++;
+  endfunction
+
+  // L and D are surely in the store by this cycle
+  function automatic bit stats_present(int generation);
+    int position;
+    position = generation_position[generation];
+    if (position < 0) return 0;
+    while (present_position <= position && present_position < rs_order.size()) begin
+      int g;
+      longint ready_cycle;
+      int release_row;
+      g = rs_order[present_position];
+      if (generation_accept_cycle[g] < 0) break;
+      ready_cycle = generation_accept_cycle[g] + 24;
+      release_row = generations[g].previous_release;
+      if (release_row >= epoch_restart_row) begin
+        if (row_first_out_cycle[release_row] < 0) break;
+        if (row_first_out_cycle[release_row] + 24 > ready_cycle) ready_cycle = row_first_out_cycle[release_row] + 24;
+      end
+      if (present_last + 1 > ready_cycle) ready_cycle = present_last + 1;
+      generation_present_cycle[g] = ready_cycle;
+      present_last = ready_cycle;
+      present_position++;
+    end
+    if (present_position <= position) return 0;
+    return generation_present_cycle[generation] <= cycle && one_beat_rows_in_flight == 0;
+  endfunction
+
+  function automatic bit all_stats_present();
+    for (int p = 0; p < rs_position; p++)
+      if (!stats_present(rs_order[p])) return 0;
+    return 1;
+  endfunction
+
+  function automatic void receive_beat();
+    expected_t item;
+    if (expected.size() == 0) begin
+      fail("dS beat with no score beat in flight");
+      return;
+    end
+    item = expected.pop_front();
+    if (mc_out_data !== item.data || mc_out_last !== item.last) begin
+      string detail;
+      detail = "";
+      for (int c = 0; c < 16; c++)
+        if (mc_out_data[16*c +: 16] !== item.data[16*c +: 16] && detail.len() < 200)
+          detail = {detail, $sformatf(" column %0d got %h expected %h;", c, mc_out_data[16*c +: 16],
+                                      item.data[16*c +: 16])};
+      fail($sformatf("dS beat %0d of row %0d (tag %0d) wrong: last %b expected %b;%s", beats_out,
+                     item.row, rows[item.row].tag, mc_out_last, item.last, detail));
+    end
+    in_flight--;
+    beats_out++;
+    rx_held++;
+    dut_credit_balance--;
+    beat_out_cycle.push_back(cycle);
+    last_out_cycle = cycle;
+    if (item.first) begin
+      row_first_out_cycle[item.row] = cycle;
+      if (row_update[item.row] >= 0)
+        head_model[rows[item.row].head].set_output(row_update[item.row], $realtime);
+    end
+    if (item.last) begin
+      rows_in_flight--;
+      if (rows[item.row].beats == 1) begin
+        one_beat_rows_in_flight--;
+        last_one_beat_out_cycle = cycle;
+      end
+      first_incomplete_row = item.row + 1;
+    end
+
+    // the beat showed on mc_out at the edge before this sample
+    if (item.clean && item.epoch == dirty_epoch) begin
+      int latency;
+      latency = int'(cycle - 1 - item.accept_cycle);
+      latency_checked++;
+      if (latency > latency_max) latency_max = latency;
+      if (latency > LATENCY_LIMIT)
+        fail($sformatf("latency %0d cycles for beat of row %0d, above %0d", latency, item.row, LATENCY_LIMIT));
+    end
+  endfunction
+
+  function automatic void take_beat();
+    expected_t item;
+    row_t row;
+    row = rows[mc_row];
+    item.data = offer_expected;
+    item.last = mc_beat == row.beats - 1;
+    item.row = mc_row;
+    item.first = mc_beat == 0;
+    item.accept_cycle = cycle;
+    if (item.first) begin
+      row_accept_time[mc_row] = $realtime;
+      rows_in_flight++;
+      if (row.beats == 1) one_beat_rows_in_flight++;
+      if (!stats_present(row.generation)) mark_dirty();
+      if (row.sink) begin
+        if (cycle - last_flag_cycle < 4) mark_dirty();
+        last_flag_cycle = cycle;
+        row_update[mc_row] = head_model[row.head].add_update(offer_l, offer_d, $realtime, mc_row);
+        sink_updates++;
+      end
+    end
+    item.clean = !dirty;
+    item.epoch = dirty_epoch;
+    expected.push_back(item);
+    in_flight++;
+    beats_in++;
+    mc_beat++;
+    if (mc_beat == row.beats) begin
+      row_accepted[mc_row] = 1;
+      mc_row++;
+      mc_beat = 0;
+    end
+    offer_valid = 0;
+    if (mc_gap_mode == 1 || (mc_gap_mode == 2 && chance(mc_gap_percent))) mc_idle_next = 1;
+  endfunction
+
+  function automatic void take_stats();
+    int g;
+    g = rs_order[rs_position];
+    generation_accept_cycle[g] = cycle;
+    rs_position++;
+    rs_offer_valid = 0;
+    last_rs_take_cycle = cycle;
+    stats_taken++;
+  endfunction
+
+  // Start again at a row boundary after a core reset
+  function automatic void flush_for_reset();
+    int restart;
+    bit listed[int];
+    solve_heads();
+    restart = first_incomplete_row;
+    if (restart > rows.size()) restart = rows.size();
+    while (restart > 0 && restart < rows.size() && rows[restart - 1].pass == rows[restart].pass) restart--;
+    expected.delete();
+    in_flight = 0;
+    rows_in_flight = 0;
+    one_beat_rows_in_flight = 0;
+    for (int r = restart; r < rows.size(); r++) begin
+      row_first_out_cycle[r] = -1;
+      row_accepted[r] = 0;
+      row_update[r] = -1;
+    end
+    mc_row = restart;
+    mc_beat = 0;
+    offer_valid = 0;
+    first_incomplete_row = restart;
+    epoch_restart_row = restart;
+
+    // statistics sent before the reset are gone, the source sends new ones
+    rs_order.delete();
+    foreach (generation_position[g]) generation_position[g] = -1;
+    for (int r = restart; r < rows.size(); r++) begin
+      int g;
+      g = rows[r].generation;
+      if (!listed.exists(g)) begin
+        listed[g] = 1;
+        {generations[g].d, generations[g].l} = new_stats();
+        generation_accept_cycle[g] = -1;
+        generation_present_cycle[g] = -1;
+        rs_order.push_back(g);
+        generation_position[g] = rs_order.size() - 1;
+      end
+    end
+    rs_position = 0;
+    present_position = 0;
+    present_last = cycle;
+    rs_offer_valid = 0;
+
+    rx_owed = rx_depth;
+    rx_held = 0;
+    dut_credit_balance = 0;
+    mark_dirty();
+    if (cycle > 1) begin
+      core_resets++;
+      sink_restored = 0;
+    end
+  endfunction
+
+  function automatic void port_checks();
+    // mc_in_ready is low only for a full buffer or a beat waiting in the port register
+    if (LANES == 2 && mc_in_ready === 1'b0 && in_flight <= 124 && rows_in_flight <= 30 && !previous_transfer)
+      fail($sformatf("mc_in_ready low with %0d beats and %0d rows in the engine and no beat taken at the last edge",
+                     in_flight, rows_in_flight));
+
+    // rs_ready returns once the holding buffer can drain
+    if (rs_ready === 1'b0 && cycle - last_rs_take_cycle > 16 && one_beat_rows_in_flight == 0 &&
+        cycle - last_one_beat_out_cycle > 32 && all_stats_present())
+      fail("rs_ready low although every accepted statistics entry can have been written");
+  endfunction
+
+  function automatic void consume();
+    int count;
+    count = 0;
+    case (consume_mode)
+      0: count = rx_held;
+      1: count = 0;
+      default: count = (rx_held > 0 && chance(consume_percent)) ? 1 : 0;
+    endcase
+    rx_held -= count;
+    rx_owed += count;
+  endfunction
+
+  function automatic void decide_credit();
+    bit pulse;
+    pulse = 0;
+    credit_step++;
+    if (rx_owed > 0 && credit_enable) begin
+      case (credit_mode)
+        0: pulse = 1;
+        1: pulse = credit_step[0];
+        2: pulse = chance(credit_percent);
+        default: pulse = (credit_step % 3) != 2;
+      endcase
+    end
+    next_credit = pulse;
+  endfunction
+
+  function automatic void decide_mc();
+    row_t row;
+    if (offer_valid) return;
+    if (mc_idle_next) begin
+      mc_idle_next = 0;
+      return;
+    end
+    if (mc_pause || mc_row >= rows.size()) return;
+    row = rows[mc_row];
+    if (row.sink && !sink_restored) return;
+    if (mc_gap_mode == 0 && mc_gap_percent > 0 && chance(mc_gap_percent)) return;
+    offer_l = generations[row.generation].l;
+    offer_d = generations[row.generation].d;
+    offer_data = new_beat_data(offer_l);
+    offer_expected = beat(offer_data, offer_l, offer_d);
+    offer_valid = 1;
+  endfunction
+
+  function automatic void decide_rs();
+    int g;
+    int release_row;
+    if (rs_offer_valid || rs_pause || rs_position >= rs_order.size()) return;
+    g = rs_order[rs_position];
+    release_row = generations[g].previous_release;
+    if (release_row >= 0 && !row_accepted[release_row]) return;
+    if (rs_gap_percent > 0 && chance(rs_gap_percent)) return;
+    rs_offer_valid = 1;
+    rs_offer_data = {generations[g].d, generations[g].l};
+    rs_offer_tag = 8'(generations[g].tag);
+  endfunction
+
+  longint trace_from = -1;
+  longint trace_count = 0;
+
+  function automatic void core_step();
+    bit ready;
+    bit transfer;
+    cycle++;
+    if (trace_from >= 0 && cycle >= trace_from && cycle < trace_from + trace_count)
+      $display("[%0t] cycle %0d core_ready %b in %b/%b out %b credit %b rs %b/%b in_flight %0d", $time, cycle,
+               core_ready, mc_in_valid, mc_in_ready, mc_out_valid, mc_out_credit, rs_valid, rs_ready, in_flight);
+    ready = core_ready === 1'b1;
+    transfer = 0;
+    if (ready) begin
+      if (previous_ready) port_checks();
+      if (dut_credit_balance <= 0 && in_flight > 0) mark_dirty();
+      if (mc_out_valid === 1'b1) receive_beat();
+      if (mc_in_valid && mc_in_ready === 1'b1) begin
+        if (!previous_ready) first_cycle_transfers++;
+        take_beat();
+        transfer = 1;
+      end
+      if (rs_valid && rs_ready === 1'b1) take_stats();
+      if (mc_out_credit) begin
+        if (!previous_ready) first_cycle_credits++;
+        rx_owed--;
+        dut_credit_balance++;
+      end
+      reset_flushed = 0;
+    end else if (!reset_flushed) begin
+      flush_for_reset();
+      reset_flushed = 1;
+    end
+    if (in_flight == 0) dirty = 0;
+    previous_ready = ready;
+    previous_transfer = transfer;
+    consume();
+    decide_mc();
+    decide_rs();
+    decide_credit();
+  endfunction
+
+  // Sampling stays in a block without delays, so that it sees the values
+  // before the edge in every simulator. Drives follow after the input delay.
+  always @(posedge clk) core_step();
+
+  always @(posedge clk) begin
+    #(mc_drive_delay);
+    mc_in_valid = offer_valid;
+    if (offer_valid) begin
+      mc_in_data = offer_data;
+      mc_in_tag = 8'(rows[mc_row].tag);
+      mc_in_head = 7'(rows[mc_row].head);
+      mc_in_sink = rows[mc_row].sink;
+      mc_in_release = rows[mc_row].last_use;
+      mc_in_last = mc_beat == rows[mc_row].beats - 1;
+    end
+    mc_out_credit = next_credit;
+    #(rs_drive_delay - mc_drive_delay);
+    rs_valid = rs_offer_valid;
+    if (rs_offer_valid) begin
+      rs_data = rs_offer_data;
+      rs_tag = rs_offer_tag;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // APB master
+  // ---------------------------------------------------------------------
+
+  bit apb_busy = 0;
+  realtime apb_drive_point = -1;
+  longint apb_accesses = 0;
+
+  typedef struct {
+    logic [31:0] rdata;
+    bit slverr;
+    bit abandoned;
+    realtime setup_time;
+    realtime done_time;
+  } apb_result_t;
+
+  // One transfer. The master abandons it when apb_rst_n falls, and starts
+  // in the first cycle after apb_rst_n rises.
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              output apb_result_t result);
+    int waited;
+    while (apb_busy) @(posedge apb_clk);
+    apb_busy = 1;
+    result.rdata = 0;
+    result.slverr = 0;
+    result.abandoned = 0;
+    result.setup_time = 0;
+    result.done_time = 0;
+    if (apb_rst_n !== 1'b1) begin
+      wait (apb_rst_n === 1'b1);
+    end else if ($realtime != apb_drive_point) begin
+      @(posedge apb_clk);
+      #(apb_drive_delay);
+    end
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? wdata : 32'(random32());
+    @(posedge apb_clk or negedge apb_rst_n);
+    if (apb_rst_n !== 1'b1) begin
+      result.abandoned = 1;
+    end else begin
+      result.setup_time = $realtime;
+      #(apb_drive_delay);
+      if (apb_rst_n !== 1'b1) begin
+        result.abandoned = 1;
+      end else begin
+        apb_penable = 1;
+        waited = 0;
+        forever begin
+          logic ready;
+
+          // outputs are stable between edges, so they are read mid-cycle
+          @(negedge apb_clk or negedge apb_rst_n);
+          if (apb_rst_n !== 1'b1) begin
+            result.abandoned = 1;
+            break;
+          end
+          ready = apb_pready === 1'b1;
+          result.rdata = apb_prdata;
+          result.slverr = apb_pslverr === 1'b1;
+          @(posedge apb_clk or negedge apb_rst_n);
+          if (apb_rst_n !== 1'b1) begin
+            result.abandoned = 1;
+            break;
+          end
+          if (ready) begin
+            result.done_time = $realtime;
+            break;
+          end
+          waited++;
+          if (waited > 100) begin
+            fail($sformatf("APB access to %h never completed", address));
+            result.abandoned = 1;
+            break;
+          end
+        end
+      end
+    end
+    if (result.abandoned) begin
+      result.done_time = $realtime;
+      apb_psel = 0;
+      apb_penable = 0;
+    end else begin
+      #(apb_drive_delay);
+      apb_psel = 0;
+      apb_penable = 0;
+      apb_drive_point = $realtime;
+    end
+    apb_accesses++;
+    check_apb_response(write, address, result);
+    apb_busy = 0;
+  endtask
+
+  function automatic void check_apb_response(bit write, logic [11:0] address, apb_result_t result);
+    logic [11:0] word;
+    int seen;
+    if (result.abandoned) return;
+    word = {address[11:2], 2'b00};
+    seen = ready_over(result.setup_time - 4 * APB_PERIOD, result.done_time);
+    if (word == 12'h000 && !write) begin
+      if (result.slverr) fail("STATUS read answered with apb_pslverr");
+      if (result.rdata[31:1] != 0) fail($sformatf("STATUS read %h has bits above bit 0", result.rdata));
+      if (seen >= 0 && result.rdata[0] != seen[0])
+        fail($sformatf("STATUS bit 0 is %b while core_ready was %0d over the access", result.rdata[0], seen));
+    end else if (word >= 12'h400 && word <= 12'h7FC) begin
+      if (seen == 1 && result.slverr)
+        fail($sformatf("sink store access %h answered with apb_pslverr while the core domain was ready", address));
+      if (ready_over(result.done_time - 4 * APB_PERIOD, result.done_time) == 0 && !result.slverr)
+        fail($sformatf("sink store access %h completed without apb_pslverr while the core domain was in reset",
+                       address));
+      if (result.slverr && result.rdata != 0)
+        fail($sformatf("apb_prdata %h with apb_pslverr", result.rdata));
+    end else begin
+      if (!result.slverr) fail($sformatf("%s of unmapped address %h completed without apb_pslverr",
+                                         write ? "write" : "read", address));
+      if (result.rdata != 0) fail($sformatf("apb_prdata %h for unmapped address %h", result.rdata, address));
+    end
+  endfunction
+
+  // bits [1:0] of the address are ignored, so the bench sets them at random
+  function automatic logic [11:0] sink_address(int head, bit partial);
+    return 12'h400 + 12'(8 * head) + (partial ? 12'h4 : 12'h0) + 12'(random_range(0, 3));
+  endfunction
+
+  task automatic apb_status(output logic [31:0] value);
+    apb_result_t result;
+    apb_transfer(0, 12'(random_range(0, 3)), 0, result);
+    value = result.rdata;
+  endtask
+
+  function automatic void record_sink_access(int head, bit write, bit partial, logic [31:0] value,
+                                             apb_result_t result);
+    access_kind_t kind;
+    realtime done;
+    done = result.done_time;
+
+    // an access that straddles a core reset belongs to neither side
+    if (last_ready_fall_time >= 0 && result.setup_time < last_ready_fall_time && done > last_ready_fall_time)
+      return;
+    if (result.abandoned || result.slverr) begin
+      if (!write) return;
+      kind = partial ? ACCESS_MAYBE_WRITE_G : ACCESS_MAYBE_WRITE_S;
+      if (result.abandoned) begin
+        done = done + 4 * APB_PERIOD;
+        if (result.setup_time == 0) result.setup_time = result.done_time;
+      end
+    end else if (write) begin
+      kind = partial ? ACCESS_WRITE_G : ACCESS_WRITE_S;
+    end else begin
+      kind = partial ? ACCESS_READ_G : ACCESS_READ_S;
+    end
+    head_model[head].add_access(kind, value, result.setup_time, done);
+  endfunction
+
+  task automatic sink_write(int head, bit partial, logic [31:0] value, output apb_result_t result);
+    apb_transfer(1, sink_address(head, partial), value, result);
+    record_sink_access(head, 1, partial, value, result);
+  endtask
+
+  task automatic sink_read(int head, bit partial, output apb_result_t result);
+    apb_transfer(0, sink_address(head, partial), 0, result);
+    record_sink_access(head, 0, partial, result.rdata, result);
+  endtask
+
+  function automatic logic [31:0] new_logit();
+    return random_fp32(125, 131, 30);
+  endfunction
+
+  function automatic logic [31:0] new_partial();
+    return random_fp32(110, 130, 50);
+  endfunction
+
+  task automatic wait_status_ready();
+    logic [31:0] value;
+    int polls;
+    polls = 0;
+    do begin
+      apb_status(value);
+      polls++;
+      if (polls > 400) begin
+        fail("STATUS never showed the core domain ready");
+        break;
+      end
+    end while (value[0] !== 1'b1);
+  endtask
+
+  // Software writes s and g of the heads it uses, then lets flagged rows go
+  task automatic software_restore(bit logits);
+    apb_result_t result;
+    wait_status_ready();
+    foreach (heads_used[k]) begin
+      if (logits) sink_write(heads_used[k], 0, new_logit(), result);
+      sink_write(heads_used[k], 1, new_partial(), result);
+    end
+    sink_restored = 1;
+  endtask
+
+  function automatic void solve_heads();
+    string message;
+    for (int h = 0; h < 128; h++) begin
+      if (head_model[h].busy()) begin
+        if (!head_model[h].check_orders(SINK_MARGIN_CYCLES * period_ns, message)) fail(message);
+        head_model[h].clear();
+      end
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Run control
+  // ---------------------------------------------------------------------
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_accepted(int row);
+    while (mc_row < row || (mc_row == row && mc_beat == 0 && row < rows.size())) @(posedge clk);
+  endtask
+
+  // every row taken and returned
+  task automatic wait_idle(int limit);
+    longint start;
+    start = cycle;
+    while (!(mc_row >= rows.size() && expected.size() == 0)) begin
+      @(posedge clk);
+      if (cycle - last_out_cycle > limit && cycle - start > limit) begin
+        fail($sformatf("no dS beat for %0d cycles with %0d beats in flight and row %0d of %0d next",
+                       limit, expected.size(), mc_row, rows.size()));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic start_engine(int depth);
+    rx_depth = depth;
+    rx_owed = depth;
+    rst_n = 0;
+    apb_rst_n = 0;
+    fork
+      begin
+        #(reset_length + 5.0 + 0.01 * random_range(0, 2000));
+        apb_rst_n = 1;
+      end
+      begin
+        #(reset_length + 5.0 + 0.01 * random_range(0, 2000));
+        rst_n = 1;
+      end
+    join
+    wait (core_ready === 1'b1);
+  endtask
+
+  function automatic void use_head(int head);
+    if (!(head inside {heads_used})) heads_used.push_back(head);
+  endfunction
+
+  task automatic readback_heads();
+    apb_result_t result;
+    wait_cycles(SINK_MARGIN_CYCLES + 20);
+    foreach (heads_used[k]) begin
+      sink_read(heads_used[k], 0, result);
+      sink_read(heads_used[k], 1, result);
+    end
+  endtask
+
+  task automatic finish_run();
+    solve_heads();
+    if (expected.size() != 0) fail($sformatf("%0d dS beats never returned", expected.size()));
+    $display("%s: %0d rows, %0d beats in, %0d out, %0d sink updates, %0d statistics, %0d core resets",
+             test_name, rows.size(), beats_in, beats_out, sink_updates, stats_taken, core_resets);
+    $display("%s: latency checked on %0d beats, longest %0d cycles; %0d APB accesses, longest %0d apb_clk cycles",
+             test_name, latency_checked, latency_max, apb_accesses, monitor.longest_apb_access);
+    $display("FIGURE cycles %0d", cycle);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", error_count);
+      $error("bench found %0d errors", error_count);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    realtime limit;
+    limit = 400000.0;
+    if ($value$plusargs("limit_ns=%f", limit)) ;
+    #(limit);
+    fail($sformatf("watchdog: run not finished after %0t", $time));
+    finish_run();
+  end
+
+  // ---------------------------------------------------------------------
+  // Self test of the reference against typed cases
+  // ---------------------------------------------------------------------
+
+  task automatic check_reference();
+    if (exp2(32'h3F000000) !== 32'h3FB504F3) fail("reference exp2(0.5)");
+    if (exp2(32'h3C000000) !== 32'h3F80B269) fail("reference exp2(2^-7)");
+    if (exp2(32'hC2FC0000) !== 32'h00800000) fail("reference exp2(-126)");
+    if (exp2(32'hC2FD0000) !== 32'h00000000) fail("reference exp2(-126.5)");
+    if (exp2(32'h42FE0000) !== 32'h7F000000) fail("reference exp2(127)");
+    if (fp_sub(32'h80000001, 32'h00000000) !== 32'h80000000) fail("reference flush of -denormal");
+    if (fp_sub(32'h3F800000, 32'h3F800000) !== 32'h00000000) fail("reference 1 - 1");
+    if (lane(32'hFF800000, 0, 32'hC0400000, 0) !== 16'h8000) fail("reference masked key");
+    if (lane(32'h3F800000, 32'h3F800000, 32'h3F808000, 0) !== 16'h3F80) fail("reference tie to even");
+    if (lane(0, 0, 32'h3F818000, 0) !== 16'h3F82) fail("reference tie upward");
+    if (lane(32'h42FE0000, 0, 32'h40800000, 0) !== 16'h7F80) fail("reference BF16 overflow");
+    if (lane(32'hFF800000, 0, 32'h7F800000, 0) !== 16'h7FC0) fail("reference 0 x inf");
+    if (sink_update(32'h3F800000, 32'h40400000, 32'h3F800000, 32'hBE800000) !== 32'hBF000000)
+      fail("reference sink update");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Tests
+  // ---------------------------------------------------------------------
+
+  bit background_stop = 0;
+  bit background_hold = 0;
+
+  // Reads and status polls at random times, as software would issue them
+  task automatic apb_background();
+    apb_result_t result;
+    logic [31:0] value;
+    while (!background_stop) begin
+      repeat (random_range(8, 40)) @(posedge apb_clk);
+      if (background_stop) break;
+      if (background_hold) continue;
+      case (random_range(0, 5))
+        0: apb_status(value);
+        1: apb_transfer(0, 12'(random_range(12'h800, 12'hFFF)), 0, result);
+        2, 3: if (sink_restored && heads_used.size() > 0) sink_read(heads_used[random_range(0, heads_used.size() - 1)], 1, result);
+        default: if (sink_restored && heads_used.size() > 0) sink_read(heads_used[random_range(0, heads_used.size() - 1)], 0, result);
+      endcase
+    end
+  endtask
+
+  function automatic int new_head();
+    int head;
+    do head = random_range(1, 126); while (head inside {heads_used});
+    use_head(head);
+    return head;
+  endfunction
+
+  function automatic int throughput_figure(int first, int last);
+    longint span;
+    span = beat_out_cycle[last] - beat_out_cycle[first];
+    if (span < 1000) fail($sformatf("throughput window of %0d cycles is shorter than 1000", span));
+    return int'((64'd16 * 1000 * (last - first)) / (span * LANES));
+  endfunction
+
+  // Sustained 64-key rows, the next block's statistics loading during the stream
+  task automatic test_workload();
+    int head[3];
+    int figure;
+    masked_percent = 3;
+    for (int b = 0; b < 3; b++) head[b] = new_head();
+    add_block(0, 128, 2, head[0], 1, 4, 0);
+    add_block(1, 128, 2, head[1], 1, 4, 2);
+    add_block(0, 128, 2, head[2], 1, 4, 4);
+    mc_pause = 1;
+    start_engine(1023);
+    software_restore(1);
+    while (stats_taken < 64) @(posedge clk);
+    wait_cycles(30);
+    mc_pause = 0;
+    fork
+      apb_background();
+    join_none
+    wait_idle(3000);
+    background_stop = 1;
+    figure = throughput_figure(256, int'(beats_out) - 32);
+    $display("FIGURE ds_per_kcycle_over_lanes %0d", figure);
+    if (figure < 8000) fail($sformatf("throughput %0d dS per kilocycle over lanes, below 8000", figure));
+    if (latency_checked < beats_out * 9 / 10)
+      fail($sformatf("latency checked on only %0d of %0d beats", latency_checked, beats_out));
+    readback_heads();
+  endtask
+
+  // Credit withdrawn at random cycles
+  task automatic test_credit();
+    int heads[$];
+    int depth;
+    int choice;
+    masked_percent = 3;
+    special_percent = seed % 2 == 0 ? 2 : 0;
+    repeat (4) heads.push_back(new_head());
+    case (seed % 3)
+      0: depth = 8;
+      1: depth = 200;
+      default: depth = 1023;
+    endcase
+    add_random_rows(650, 1, 35, 20, 5, heads);
+    mc_gap_mode = seed % 2 == 0 ? 2 : 0;
+    mc_gap_percent = seed % 2 == 0 ? 10 : 0;
+    start_engine(depth);
+    software_restore(1);
+    fork
+      apb_background();
+    join_none
+    while (mc_row < rows.size()) begin
+      choice = random_range(0, 99);
+      if (choice < 25) begin
+        credit_enable = 1;
+        credit_mode = 0;
+        consume_mode = 0;
+        wait_cycles(random_range(50, 300));
+      end else if (choice < 45) begin
+        credit_enable = 0;
+        wait_cycles(random_range(1, 40));
+      end else if (choice < 60) begin
+        credit_enable = 0;
+        wait_cycles(random_range(500, 900));
+      end else if (choice < 82) begin
+        credit_enable = 1;
+        credit_mode = 2;
+        credit_percent = random_range(20, 90);
+        consume_mode = 2;
+        consume_percent = random_range(30, 100);
+        wait_cycles(random_range(100, 400));
+      end else begin
+        credit_enable = 1;
+        credit_mode = random_range(0, 1) ? 1 : 3;
+        consume_mode = 0;
+        wait_cycles(random_range(50, 200));
+      end
+    end
+    credit_enable = 1;
+    credit_mode = 0;
+    consume_mode = 0;
+    wait_idle(4000);
+    background_stop = 1;
+    readback_heads();
+  endtask
+
+  // The staging filled exactly, then drained with one-cycle credit gaps
+  task automatic test_fill();
+    int head[3];
+    longint last_taken;
+    longint held;
+    longint taken;
+    for (int b = 0; b < 3; b++) head[b] = new_head();
+    add_block(0, 128, 2, head[0], 1, 4, 0);
+    add_block(1, 128, 2, head[1], 1, 4, 2);
+    add_block(0, 128, 1, head[2], 1, 4, 4);
+    mc_pause = 1;
+    consume_mode = 1;
+    start_engine(1023);
+    software_restore(1);
+
+    // the whole receive depth granted before any beat
+    while (rx_owed > 0) @(posedge clk);
+    mc_pause = 0;
+    last_taken = cycle;
+    taken = beats_in;
+    while (cycle - last_taken < 300) begin
+      @(posedge clk);
+      if (beats_in != taken) begin
+        taken = beats_in;
+        last_taken = cycle;
+      end
+    end
+    held = beats_in - beats_out;
+    $display("fill: %0d beats sent on 1023 credits, %0d held with no credit", beats_out, held);
+    if (beats_out != 1023) fail($sformatf("%0d dS beats sent on 1023 credits", beats_out));
+    if (held < 640 || held > 664)
+      fail($sformatf("the engine held %0d beats with no credit, outside 640 to 664", held));
+
+    // the stall raised and released on consecutive cycles
+    consume_mode = 0;
+    credit_mode = 1;
+    wait_cycles(600);
+    credit_mode = 3;
+    wait_cycles(300);
+    credit_mode = 2;
+    credit_percent = 50;
+    wait_cycles(400);
+    credit_mode = 0;
+    wait_idle(3000);
+    readback_heads();
+  endtask
+
+  // Wait until the engine takes no beat for a while
+  task automatic wait_engine_full();
+    longint last_taken;
+    longint taken;
+    last_taken = cycle;
+    taken = beats_in;
+    while (cycle - last_taken < 100 && mc_row < rows.size()) begin
+      @(posedge clk);
+      if (beats_in != taken) begin
+        taken = beats_in;
+        last_taken = cycle;
+      end
+    end
+  endtask
+
+  // Drain a full engine with gaps on mc_in and check that the backlog goes
+  task automatic drain_with_gaps(int mode, string name);
+    longint start_cycle;
+    longint start_out;
+    int backlog;
+    real rate;
+    backlog = in_flight;
+    mc_gap_mode = mode;
+    mc_gap_percent = 50;
+    start_cycle = cycle;
+    start_out = beats_out;
+    while (in_flight > 40 && cycle - start_cycle < 2 * backlog + 300) @(posedge clk);
+    rate = real'(beats_out - start_out) / real'(cycle - start_cycle);
+    $display("gaps: %s drained %0d of %0d beats in %0d cycles, %0.3f beats per cycle", name,
+             backlog - in_flight, backlog, cycle - start_cycle, rate);
+    if (backlog < 600) fail($sformatf("%s: only %0d beats held before the drain", name, backlog));
+    if (in_flight > 40) fail($sformatf("%s: backlog of %0d beats still %0d after %0d cycles", name, backlog,
+                                       in_flight, cycle - start_cycle));
+    if (rate < (LANES == 2 ? 0.9 : 0.45)) fail($sformatf("%s: backlog drained at %0.3f beats per cycle", name, rate));
+  endtask
+
+  // Single-cycle gaps in mc_in after a stall, each drain starting at
+  // another phase of the input pattern
+  task automatic test_gaps();
+    add_random_rows(1900, 1, 0, 60, 0, heads_used);
+    credit_enable = 0;
+    start_engine(1023);
+    for (int round = 0; round < 6; round++) begin
+      credit_enable = 0;
+      mc_gap_mode = 0;
+      wait_engine_full();
+      mc_pause = 1;
+      credit_enable = 1;
+      wait_cycles(round);
+      mc_pause = 0;
+      drain_with_gaps(round < 4 ? 1 : 2, $sformatf("round %0d, %s", round,
+                      round < 4 ? "one idle cycle after each beat" : "random single idle cycles"));
+    end
+    mc_gap_mode = 0;
+    wait_idle(3000);
+  endtask
+
+  // Accesses to one head while its updates run
+  task automatic race_head(int head, int count);
+    apb_result_t result;
+    for (int k = 0; k < count; k++) begin
+      repeat (random_range(0, 6)) @(posedge apb_clk);
+      case (k % 6)
+        0, 2, 4: sink_read(head, 1, result);
+        1: sink_write(head, 1, new_partial(), result);
+        3: sink_write(head, 0, new_logit(), result);
+        default: sink_read(head, 0, result);
+      endcase
+    end
+  endtask
+
+  task automatic wait_row_out(int row);
+    while (first_incomplete_row <= row) @(posedge clk);
+  endtask
+
+  // Sink updates every four cycles and APB accesses that meet them
+  task automatic test_sink();
+    int head[7];
+    int first;
+    apb_result_t result;
+    for (int k = 0; k < 7; k++) head[k] = new_head();
+    use_head(0);
+    use_head(127);
+    masked_percent = 2;
+
+    // one head every four cycles
+    add_block(0, 64, 1, head[0], 1, 4, 0);
+    mc_pause = 1;
+    start_engine(1023);
+    software_restore(1);
+    mc_pause = 0;
+    race_head(head[0], 14);
+    wait_row_out(63);
+
+    // the head changes every row
+    for (int r = 0; r < 64; r++) add_row(128 + r, head[1 + r % 6], 1, 1, 4, 1);
+    for (int k = 0; k < 10; k++) race_head(head[1 + random_range(0, 5)], 2);
+    wait_row_out(127);
+
+    // s rewritten between two flagged rows of one head
+    for (int variant = 0; variant < 4; variant++) begin
+      int h;
+      h = head[1 + variant % 2];
+      first = rows.size();
+      add_row(10 + variant, h, 1, 1, 4, 2 + variant);
+      wait_row_out(first);
+      wait_cycles(SINK_MARGIN_CYCLES + 8);
+      if (variant < 2) sink_write(h, 0, new_logit(), result);
+      else sink_write(h, 1, new_partial(), result);
+      add_row(20 + variant, h, 1, 1, 4, 2 + variant);
+      add_row(30 + variant, head[3], 1, 1, 4, 2 + variant);
+      wait_row_out(first + 2);
+    end
+
+    // the same with the write issued while the first row is in flight
+    for (int variant = 0; variant < 4; variant++) begin
+      int h;
+      h = head[4 + variant % 2];
+      first = rows.size();
+      add_row(40 + variant, h, 1, 1, random_range(1, 4), 6 + variant);
+      wait_accepted(first);
+      wait_cycles(variant * 3);
+      sink_write(h, variant % 2, variant % 2 ? new_partial() : new_logit(), result);
+      add_row(50 + variant, h, 1, 1, 4, 6 + variant);
+      wait_row_out(first + 1);
+    end
+
+    // register map: unmapped addresses and STATUS writes change nothing
+    apb_transfer(1, 12'h000, 32'hFFFF_FFFF, result);
+    apb_transfer(1, 12'h002, 32'h0000_0001, result);
+    foreach (head[k]) begin
+      apb_transfer(1, 12'h800 | sink_address(head[k], k % 2), 32'h1234_5678, result);
+      apb_transfer(0, 12'hC00 | sink_address(head[k], k % 2), 0, result);
+      apb_transfer(1, 12'(8 * head[k] + 4 * (k % 2)), 32'h4321_8765, result);
+      apb_transfer(0, 12'(8 * head[k] + 4 * (k % 2)) | 12'h004, 0, result);
+    end
+    apb_transfer(0, 12'hFFC, 0, result);
+    apb_transfer(0, 12'h3FC, 0, result);
+    wait_idle(3000);
+    readback_heads();
+  endtask
+
+  // An rs_ write to an entry still in use waits and fills the holding buffer
+  task automatic test_rs_block();
+    longint blocked_cycle;
+    longint returned;
+    int first;
+    credit_enable = 0;
+    for (int r = 0; r < 150; r++) add_row(r, random_range(0, 127), 0, 1, 4, r);
+    add_row(200, 5, 0, 1, 4, 150);
+    add_row(200, 6, 0, 1, 4, 151);
+    add_row(201, 7, 0, 1, 4, 152);
+    for (int r = 0; r < 8; r++) add_row(202 + r, 8, 0, 1, 4, 153 + r);
+    start_engine(1023);
+
+    // the release row sits behind 600 beats, so the new statistics for its
+    // tag wait, and the next entry fills the holding buffer
+    while (generation_accept_cycle[rows[151].generation] < 0 && cycle < 20000) @(posedge clk);
+    blocked_cycle = cycle;
+
+    // one entry held, so rs_ready stays high for the next
+    while (generation_accept_cycle[rows[152].generation] < 0 && cycle - blocked_cycle < 20) begin
+      @(negedge clk);
+      if (generation_accept_cycle[rows[152].generation] < 0 && rs_ready !== 1'b1)
+        fail("rs_ready low with one holding entry free");
+    end
+    if (generation_accept_cycle[rows[152].generation] < 0)
+      fail("second statistics entry not taken behind a waiting one");
+    if (beats_out != 0) fail("beats returned with no credit");
+    if (beats_in < 604) fail($sformatf("only %0d beats taken before the release row", beats_in));
+    repeat (300) begin
+      @(negedge clk);
+      if (rs_ready !== 1'b0)
+        fail("rs_ready high with both holding entries waiting for a released entry");
+    end
+    credit_enable = 1;
+    wait_idle(3000);
+
+    // rows at the head of the input buffer wait for statistics
+    rs_pause = 1;
+    returned = beats_out;
+    for (int r = 0; r < 24; r++) add_row(r, random_range(0, 127), 0, 1, random_range(1, 7), 200 + r);
+    wait_cycles(300);
+    if (beats_out != returned) fail("beats returned before their statistics arrived");
+    rs_pause = 0;
+    wait_idle(3000);
+
+    // the buffer holds 32 rows
+    rs_pause = 1;
+    first = rows.size();
+    for (int r = 0; r < 40; r++) add_row(40 + r, random_range(0, 127), 0, 1, 1, 300 + r);
+    wait_cycles(200);
+    $display("rs_block: %0d one-beat rows taken while their statistics were held", mc_row - first);
+    if (mc_row - first < 31 || mc_row - first > 33)
+      fail($sformatf("%0d one-beat rows taken with no statistics, expected 32", mc_row - first));
+    rs_pause = 0;
+    wait_idle(3000);
+  endtask
+
+  // Sweep an assertion of one reset over an APB transfer
+  int sweep_head;
+  int flagged_heads[$];
+
+  task automatic restore_after_core_reset();
+    apb_result_t result;
+    wait_status_ready();
+    sink_read(sweep_head, 0, result);
+    if (result.slverr) fail("sink store access right after STATUS showed ready answered with apb_pslverr");
+    sink_write(sweep_head, 0, new_logit(), result);
+    foreach (flagged_heads[k]) sink_write(flagged_heads[k], 1, new_partial(), result);
+    sink_restored = 1;
+  endtask
+
+  task automatic core_reset_pulse(realtime delay);
+    #(delay);
+    rst_n = 0;
+    #(reset_length);
+    rst_n = 1;
+  endtask
+
+  task automatic apb_reset_pulse(realtime delay);
+    #(delay);
+    apb_rst_n = 0;
+    #(reset_length);
+    apb_rst_n = 1;
+  endtask
+
+  task automatic sweep_access(int step, output apb_result_t result);
+    case (step % 4)
+      0: sink_write(sweep_head, 0, new_logit(), result);
+      1: sink_read(sweep_head, 0, result);
+      2: sink_write(flagged_heads[0], 1, new_partial(), result);
+      default: sink_read(flagged_heads[0], 1, result);
+    endcase
+  endtask
+
+  // Rows for the next phase, so that every reset meets traffic
+  task automatic more_traffic(int count);
+    add_random_rows(count, 8, 60, 15, 0, flagged_heads);
+    while (beats_out < 40 + beats_out_at_phase) @(posedge clk);
+  endtask
+
+  longint beats_out_at_phase = 0;
+
+  task automatic test_resets();
+    int steps;
+    realtime fall_before;
+    apb_result_t result;
+    logic [31:0] status;
+    masked_percent = 3;
+    special_percent = 1;
+    repeat (2) flagged_heads.push_back(new_head());
+    sweep_head = new_head();
+    add_random_rows(200, 8, 60, 15, 0, flagged_heads);
+    start_engine(seed % 2 == 0 ? 1023 : 24);
+    software_restore(1);
+    fork
+      apb_background();
+    join_none
+
+    // core reset alone in mid-traffic
+    while (beats_out < 150) @(posedge clk);
+    core_reset_pulse(0.01 * random_range(0, 111));
+    restore_after_core_reset();
+    wait_cycles(200);
+
+    // APB reset alone in mid-traffic, with a write in progress
+    background_hold = 1;
+    while (apb_busy) @(posedge apb_clk);
+    fall_before = last_ready_fall_time;
+    beats_out_at_phase = beats_out;
+    more_traffic(60);
+    fork
+      sink_write(sweep_head, 0, new_logit(), result);
+      begin
+        wait (apb_psel === 1'b1);
+        #(0.1 * random_range(0, 500));
+        apb_rst_n = 0;
+      end
+    join
+    fork
+      begin
+        #(reset_length);
+        apb_rst_n = 1;
+      end
+      sink_read(sweep_head, 0, result);
+    join
+    if (result.slverr) fail("first access after the APB reset answered with apb_pslverr");
+    sink_write(sweep_head, 0, new_logit(), result);
+
+    // apb_rst_n asserted in each cycle of a transfer
+    steps = monitor.longest_apb_access + 2;
+    for (int k = 0; k <= steps; k++) begin
+      beats_out_at_phase = beats_out;
+      more_traffic(30);
+      fork
+        sweep_access(k, result);
+        begin
+          wait (apb_psel === 1'b1);
+          @(posedge apb_clk);
+          repeat (k) @(posedge apb_clk);
+          #(0.01 * random_range(0, 999));
+          apb_rst_n = 0;
+        end
+      join
+      fork
+        begin
+          #(reset_length);
+          apb_rst_n = 1;
+        end
+        sink_read(k % 4 < 2 ? sweep_head : flagged_heads[0], k % 4 < 2 ? 0 : 1, result);
+      join
+      if (result.slverr) fail("first access after the APB reset answered with apb_pslverr");
+      if (k % 4 == 0) sink_write(sweep_head, 0, new_logit(), result);
+      if (k % 4 == 2) sink_write(flagged_heads[0], 1, new_partial(), result);
+    end
+    if (last_ready_fall_time != fall_before) fail("core_ready fell during an APB reset alone");
+
+    // rst_n asserted in each cycle of a transfer
+    for (int k = 0; k <= steps; k++) begin
+      beats_out_at_phase = beats_out;
+      more_traffic(40);
+      fork
+        sweep_access(k, result);
+        begin
+          wait (apb_psel === 1'b1);
+          @(posedge apb_clk);
+          repeat (k) @(posedge apb_clk);
+          core_reset_pulse(0.01 * random_range(0, 999));
+        end
+      join
+      wait (core_ready === 1'b1);
+      restore_after_core_reset();
+    end
+
+    // both resets together
+    beats_out_at_phase = beats_out;
+    more_traffic(60);
+    #(0.01 * random_range(0, 999));
+    rst_n = 0;
+    apb_rst_n = 0;
+    fork
+      begin
+        #(reset_length + 0.01 * random_range(0, 3000));
+        rst_n = 1;
+      end
+      begin
+        #(reset_length + 0.01 * random_range(0, 3000));
+        apb_rst_n = 1;
+      end
+      apb_status(status);
+    join
+    restore_after_core_reset();
+    background_hold = 0;
+    more_traffic(100);
+    wait_idle(5000);
+    background_stop = 1;
+    $display("resets: %0d beats and %0d credit pulses taken in the first cycle after core_ready rose",
+             first_cycle_transfers, first_cycle_credits);
+    if (first_cycle_credits < core_resets + 1)
+      fail($sformatf("credit pulse in the first cycle counted after %0d of %0d resets", first_cycle_credits,
+                     core_resets + 1));
+    if (first_cycle_transfers < core_resets + 1)
+      fail($sformatf("beat taken in the first cycle after %0d of %0d resets", first_cycle_transfers,
+                     core_resets + 1));
+    readback_heads();
+  endtask
+
+  // Back-to-back beats, short flagged rows and special values
+  task automatic test_short();
+    int heads[$];
+    int first;
+    longint checked;
+    repeat (3) heads.push_back(new_head());
+    mc_pause = 1;
+    for (int r = 0; r < 32; r++) add_row(r, heads[0], 0, 1, 4, r);
+    start_engine(1023);
+    software_restore(1);
+    while (stats_taken < 32) @(posedge clk);
+    wait_cycles(30);
+    mc_pause = 0;
+    wait_idle(2000);
+    if (latency_checked < 128) fail($sformatf("latency checked on %0d of 128 back-to-back beats", latency_checked));
+
+    // short flagged rows, some closer than four cycles
+    for (int r = 0; r < 60; r++)
+      add_row(64 + r, heads[random_range(0, 2)], chance(70), 1, random_range(1, 3), 100 + r);
+    wait_idle(2000);
+
+    // one-beat rows at full rate
+    for (int r = 0; r < 100; r++) add_row(128 + r, random_range(0, 127), 0, 1, 1, 200 + r);
+    wait_idle(2000);
+
+    // special values in S, dP, L and D
+    special_percent = 12;
+    masked_percent = 10;
+    add_random_rows(80, 1, 30, 50, 10, heads);
+    wait_idle(2000);
+
+    // back-to-back again after idle, latency checked
+    special_percent = 0;
+    mc_pause = 1;
+    first = rows.size();
+    for (int r = 0; r < 16; r++) add_row(r, heads[1], r % 4 == 0, 1, 4, 400 + r);
+    while (rs_position < rs_order.size()) @(posedge clk);
+    wait_cycles(30);
+    mc_pause = 0;
+    checked = latency_checked;
+    wait_idle(2000);
+    if (latency_checked - checked < 64) fail($sformatf("latency checked on %0d of 64 beats", latency_checked - checked));
+    $display("short: latency checked on %0d of the last 64 beats", latency_checked - checked);
+    readback_heads();
+  endtask
+
+  initial begin
+    for (int t = 0; t < 256; t++) begin
+      open_generation[t] = -1;
+      last_release_row[t] = -1;
+    end
+    for (int h = 0; h < 128; h++) head_model[h] = new(h);
+    #0;
+    check_reference();
+    $display("abe_engine_tb: test %s, seed %0d, clk %0.3f ns, LANES %0d", test_name, seed, period_ns, LANES);
+    case (test_name)
+      "workload": test_workload();
+      "credit": test_credit();
+      "fill": test_fill();
+      "gaps": test_gaps();
+      "sink": test_sink();
+      "rs_block": test_rs_block();
+      "resets": test_resets();
+      "short": test_short();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
