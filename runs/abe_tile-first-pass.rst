@@ -42,7 +42,13 @@ Every remaining failure comes from the engine testbench, which checks
 ``core_ready`` and the dS output in its first 3 ns, before reset has acted.
 The rest of each run passes, on the RTL and on both tile netlists (3,072
 beats in and out in the workload). Bench, coverage, mutants, gate
-simulation, power and drop are listed as pending with that reason.
+simulation, power and drop are listed as pending with that reason. The
+next whole run, at commit 6e8ffa8, read those rows and ended as follows.
+
+::
+
+   PASS  record       13 of 13 items passed
+   SIGNOFF OPEN abe_tile (not signed off): 21 passed; open: bench, coverage, mutants, gatesim, power, ir
 
 Figures
 -------
