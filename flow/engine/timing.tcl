@@ -99,10 +99,6 @@ while {[gets $stream line] >= 0} {
 close $stream
 
 set spine_top [expr {$tile_y - $halo}]
-set cuts {}
-foreach tile [instances_of abe_tile] t {0 1 2 3 4 5 6 7} {
-    lappend cuts [list "tile $t" [expr {[um [[$tile getBBox] xMin]] + 1.0}]]
-}
 proc tracks {layer from to} {
     set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
     set count 0
@@ -121,11 +117,56 @@ set m6_tracks [tracks M6 $core_margin $core_top]
 set m2_tracks [tracks M2 $core_margin $spine_top]
 set m4_tracks [tracks M4 $core_margin $spine_top]
 
+# M6 tracks that pass a supply via stack somewhere over a tile cannot carry
+# a wire across it, so they are taken off that tile's tracks
+proc supply_via_bands {x0 x1} {
+    set bands {}
+    foreach name {VDD VSS} {
+        foreach wire [[[ord::get_db_block] findNet $name] getSWires] {
+            foreach box [$wire getWires] {
+                if {![$box isVia] || [$box xMax] < $x0 || [$box xMin] > $x1} {
+                    continue
+                }
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getBlockVia]
+                }
+                if {"M6" in [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} {
+                    lappend bands [list [$box yMin] [$box yMax]]
+                }
+            }
+        }
+    }
+    return $bands
+}
+proc blocked_m6_tracks {x0 x1} {
+    global core_margin core_top
+    set m6 [[ord::get_db_tech] findLayer M6]
+    set clearance [expr {[$m6 getWidth] / 2 + [$m6 getSpacing]}]
+    set bands [supply_via_bands $x0 $x1]
+    set grid [[ord::get_db_block] findTrackGrid $m6]
+    lassign [$grid getGridPatternY 0] origin lines step
+    set blocked 0
+    for {set k 0} {$k < $lines} {incr k} {
+        set y [expr {$origin + $k * $step}]
+        if {$y < [dbu $core_margin] || $y > [dbu $core_top]} {
+            continue
+        }
+        foreach band $bands {
+            if {$y > [lindex $band 0] - $clearance && $y < [lindex $band 1] + $clearance} {
+                incr blocked
+                break
+            }
+        }
+    }
+    return $blocked
+}
+
 set wires [open $reports/wires.rpt w]
-puts $wires [format "%-22s %6s %6s %6s %6s %7s" cut M6 M2 M4 tracks use_pct]
-foreach cut $cuts {
-    lassign $cut name x
-    set x [dbu $x]
+puts $wires [format "%-8s %6s %6s %6s %7s %7s" cut M6 M2 M4 tracks use_pct]
+foreach tile [instances_of abe_tile] t {0 1 2 3 4 5 6 7} {
+    set box [$tile getBBox]
+    set x [expr {[$box xMin] + [dbu 1.0]}]
     set crossing {M6 {} M2 {} M4 {}}
     foreach segment $segments {
         lassign $segment net x0 x1 y layer
@@ -137,8 +178,9 @@ foreach cut $cuts {
     set m6 [dict size [dict get $crossing M6]]
     set m2 [dict size [dict get $crossing M2]]
     set m4 [dict size [dict get $crossing M4]]
-    set total [expr {$m6_tracks + $m2_tracks + $m4_tracks}]
-    puts $wires [format "%-22s %6d %6d %6d %6d %7.1f" $name $m6 $m2 $m4 $total [expr {100.0 * ($m6 + $m2 + $m4) / $total}]]
+    set total [expr {$m6_tracks - [blocked_m6_tracks [$box xMin] [$box xMax]] + $m2_tracks + $m4_tracks}]
+    puts $wires [format "%-8s %6d %6d %6d %7d %7.1f" "tile $t" $m6 $m2 $m4 $total [expr {100.0 * ($m6 + $m2 + $m4) / $total}]]
 }
-puts $wires [format "tracks: M6 %d over the core height, M2 %d and M4 %d in the spine" $m6_tracks $m2_tracks $m4_tracks]
+puts $wires [format "tracks: M6 %d over the core height less those that pass a supply via over the tile, M2 %d and M4 %d in the spine" \
+    $m6_tracks $m2_tracks $m4_tracks]
 close $wires
