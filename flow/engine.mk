@@ -13,10 +13,9 @@ SRAM_MASTERS := fakeram7_64x256 fakeram_256x128 fakeram_256x64 fakeram7_128x64
 SRAM_LEFS := $(SRAM_MASTERS:%=$(KIT_DIR)/lef/%.lef)
 SRAM_LIBS := $(SRAM_MASTERS:%=$(KIT_LIB)/%.lib)
 
-# The tile as placed by the tile flow: its abstract, and its slow timing
-# view once the tile flow writes one (a black box until then)
-TILE_LEF := $(TILE)/views/abe_tile.lef
-TILE_LIB := $(wildcard $(TILE)/views/abe_tile_ss.lib)
+# The tile's abstract and slow timing view, written by the tile flow
+TILE_LEF := $(TILE)/abe_tile.lef
+TILE_LIB := $(TILE)/abe_tile_slow.lib
 
 # The reset synchronizers are the only flip-flops with a clear
 ENGINE_SYNTH_DONT_USE := $(filter-out DFFASR*,$(SYNTH_DONT_USE))
