@@ -12,6 +12,8 @@ module abe_engine_tb;
   localparam int SINK_MARGIN_CYCLES = 40;
 
   // Run settings
+  longint trace_from = -1;
+  longint trace_count = 0;
   string test_name = "workload";
   int seed = 1;
   real period_ns = 1.111;
@@ -22,9 +24,9 @@ module abe_engine_tb;
 
   // Engine ports
   logic clk = 0;
-  logic rst_n = 0;
+  logic rst_n = 1;
   logic apb_clk = 0;
-  logic apb_rst_n = 0;
+  logic apb_rst_n = 1;
   logic apb_psel = 0;
   logic apb_penable = 0;
   logic apb_pwrite = 0;
@@ -177,6 +179,7 @@ module abe_engine_tb;
   bit previous_ready = 0;
   bit previous_transfer = 0;
   bit reset_flushed = 0;
+  bit bench_armed = 0;
   int core_resets = 0;
   longint stats_taken = 0;
   longint last_rs_take_cycle = -1000;
@@ -592,10 +595,8 @@ module abe_engine_tb;
     rx_held = 0;
     dut_credit_balance = 0;
     mark_dirty();
-    if (cycle > 1) begin
-      core_resets++;
-      sink_restored = 0;
-    end
+    core_resets++;
+    sink_restored = 0;
   endfunction
 
   function automatic void port_checks();
@@ -668,13 +669,19 @@ module abe_engine_tb;
     rs_offer_tag = 8'(generations[g].tag);
   endfunction
 
-  longint trace_from = -1;
-  longint trace_count = 0;
-
   function automatic void core_step();
     bit ready;
     bit transfer;
     cycle++;
+
+    // nothing is judged before the first reset has acted
+    if (!bench_armed) begin
+      if (core_ready !== 1'b0 || rst_n !== 1'b0) return;
+      bench_armed = 1;
+      flush_for_reset();
+      reset_flushed = 1;
+      core_resets = 0;
+    end
     if (trace_from >= 0 && cycle >= trace_from && cycle < trace_from + trace_count)
       $display("[%0t] cycle %0d core_ready %b in %b/%b out %b credit %b rs %b/%b in_flight %0d", $time, cycle,
                core_ready, mc_in_valid, mc_in_ready, mc_out_valid, mc_out_credit, rs_valid, rs_ready, in_flight);
@@ -971,6 +978,9 @@ module abe_engine_tb;
   task automatic start_engine(int depth);
     rx_depth = depth;
     rx_owed = depth;
+
+    // both resets fall after time 0, so that their asynchronous edge is seen
+    #(1.0);
     rst_n = 0;
     apb_rst_n = 0;
     fork

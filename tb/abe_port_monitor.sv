@@ -74,7 +74,7 @@ module abe_port_monitor (
     // core_ready against rst_n: low from the second edge after the fall,
     // high again from the fourth or fifth edge after the rise
     if (!core_reset_level) begin
-      if (core_reset_edges == 2 && ready_at_fall !== 1'bx && core_ready !== ready_at_fall)
+      if (core_armed && core_reset_edges == 2 && core_ready !== ready_at_fall)
         fail($sformatf("core_ready changed before the second edge after rst_n fell (%b)", core_ready));
       if (core_reset_edges >= 3) begin
         if (core_ready !== 1'b0) fail($sformatf("core_ready is %b in reset", core_ready));
