@@ -97,26 +97,43 @@ $(ENGINE)/placed.png: $(ENGINE)/placed.def flow/engine/picture.tcl
 	|| { tail -n 20 $(ENGINE)/logs/picture.log; exit 1; }
 
 # Floorplan and scan targets on the placed engine
-$(ENGINE)/check.sum: $(ENGINE)/placed.def $(ENGINE)/reports/summary.rpt $(TILE)/reports/summary.rpt \
-    scripts/check_floorplan.tcl flow/engine.mk flow/flow.mk FORCE
-	$(engine_stamp)
+ENGINE_CHECK_DEF ?= $(ENGINE)/placed.def
+ENGINE_CHECK_TILE_SUMMARY ?= $(TILE)/reports/summary.rpt
+ENGINE_CHECK_LOG ?= $(ENGINE)/logs/floorplan_check.log
 
-$(ENGINE)/floorplan_check.ok: $(ENGINE)/check.sum
-	@$(ENGINE_ENV) DEF=$(ENGINE)/placed.def ENGINE_SUMMARY=$(ENGINE)/reports/summary.rpt \
-	TILE_SUMMARY=$(TILE)/reports/summary.rpt TILE_ROUTING_LAYERS=$(ROUTING_LAYERS) \
-	$(call layout,scripts/check_floorplan.tcl,$(ENGINE)/logs/floorplan_check.log)
-	@tail -n 1 $(ENGINE)/logs/floorplan_check.log
-	@touch $@
+.PHONY: engine-check
+engine-check: $(ENGINE_CHECK_DEF) $(ENGINE)/reports/summary.rpt $(TILE)/reports/summary.rpt $(TILE_LEF)
+	@mkdir -p $(dir $(ENGINE_CHECK_LOG))
+	@$(ENGINE_ENV) DEF=$(ENGINE_CHECK_DEF) ENGINE_SUMMARY=$(ENGINE)/reports/summary.rpt \
+	TILE_SUMMARY=$(ENGINE_CHECK_TILE_SUMMARY) TILE_ROUTING_LAYERS=$(ROUTING_LAYERS) \
+	$(call layout,scripts/check_floorplan.tcl,$(ENGINE_CHECK_LOG))
+	@tail -n 1 $(ENGINE_CHECK_LOG)
+
+# Bad inputs that the floorplan check must fail: a macro in R180, a missing
+# tile report and a tile report without its utilization
+.PHONY: engine-check-cases
+engine-check-cases: CASES := $(ENGINE)/cases
+engine-check-cases: $(ENGINE)/placed.def $(TILE)/reports/summary.rpt
+	@mkdir -p $(CASES)
+	sed -f tests/cases/floorplan_r180.sed $(ENGINE)/placed.def > $(CASES)/floorplan_r180.def
+	grep -v '^utilization_pct' $(TILE)/reports/summary.rpt > $(CASES)/floorplan_no_utilization.rpt
+	$(call expect_failure,floorplan_r180,is in R180,\
+	$(CASE_MAKE) engine-check ENGINE_CHECK_DEF=$(CASES)/floorplan_r180.def ENGINE_CHECK_LOG=$(CASES)/floorplan_r180/check.log)
+	$(call expect_failure,floorplan_missing_report,is missing,\
+	$(CASE_MAKE) engine-check ENGINE_CHECK_TILE_SUMMARY=$(CASES)/no_such_summary.rpt \
+	ENGINE_CHECK_LOG=$(CASES)/floorplan_missing_report/check.log)
+	$(call expect_failure,floorplan_no_utilization,has no utilization_pct,\
+	$(CASE_MAKE) engine-check ENGINE_CHECK_TILE_SUMMARY=$(CASES)/floorplan_no_utilization.rpt \
+	ENGINE_CHECK_LOG=$(CASES)/floorplan_no_utilization/check.log)
 
 # Constraints and taps by the sign-off command, before routing
 .PHONY: engine-early
 engine-early: $(ENGINE)/placed.def
 	signoff run signoff/abe_engine.toml --early $(ENGINE)/placed.def
 
-.PHONY: engine-synth engine-floorplan engine-place engine-timing engine-picture engine-check
+.PHONY: engine-synth engine-floorplan engine-place engine-timing engine-picture
 engine-synth: $(ENGINE)/synth/abe_engine.v
 engine-floorplan: $(ENGINE)/grid.odb
 engine-place: $(ENGINE)/placed.odb
 engine-timing: $(ENGINE)/reports/summary.rpt
 engine-picture: $(ENGINE)/placed.png
-engine-check: $(ENGINE)/floorplan_check.ok
