@@ -45,3 +45,15 @@ Figures that rest on the macros' typical-only timing are estimates.
      - 12,181
      - 1,683.4 (62.9% of 27.2 x 99.9 um)
      - abe_tile-first-pass.rst
+   * - 2026-12-23 engine-place-1
+     - 81fff22
+     - abe_engine
+     - detailed placement, tiles from their routed views
+     - -56.1
+     - -205.3
+     - not run
+     - 0 (trial global route)
+     - not run
+     - 40,783
+     - 4,827.1 of cells, 70.0% of 579.5 x 115.3 um with macros and tiles
+     - engine_first_placement.rst
