@@ -8,8 +8,13 @@ LAYOUT := laypnr
 SIMULATOR := poppy
 EQUIVALENCE := eqcheck
 
-# A new tool version makes every stage again
-TOOL_VERSIONS := $(shell $(SYNTHESIS) --version; $(LAYOUT) --version; $(EQUIVALENCE) --version)
+# Router options beyond OpenROAD's, added to the layout steps
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+export LAYOUT_HOOKS
+
+# A new tool version or a changed hook makes every stage again
+TOOL_VERSIONS := $(shell $(SYNTHESIS) --version; $(LAYOUT) --version; $(EQUIVALENCE) --version; \
+    sha256sum $(LAYOUT_HOOKS))
 
 # $(call synthesize,LOG), with the SYNTH_ variables of tools/synth.tcl
 synthesize = $(SYNTHESIS) tools/synth.tcl > $(1) 2>&1 || { tail -n 40 $(1); exit 1; }
