@@ -5,5 +5,5 @@
 
 source flow/common.tcl
 read_kit
-read_db $::env(INPUT_DB)
+read_stage
 write_abstract_lef -bloat_occupied_layers $::env(LEF)

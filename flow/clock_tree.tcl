@@ -2,16 +2,13 @@
 
 source flow/common.tcl
 read_kit {slow fast}
-read_db $::env(INPUT_DB)
+read_stage
 read_constraints $::env(SDC)
 load_wire_model
 
 # Tree
-# The skew bound keeps the tree builder from spending skew on timing, which
-# would move the registers at the ports away from the mean arrival that
-# the port budgets count from.
 clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT_BUFFER) \
-    -max_skew $::env(CLOCK_MAX_SKEW)
+    {*}[layout_options clock_tree]
 
 # The port delays count from the mean arrival of the tree just built, so the
 # constraints are read again now that they can measure it
@@ -26,7 +23,7 @@ report_clock_latency
 # Hold is repaired with a margin at both corners, because flat timing of the
 # engine reads hold inside the tile a few picoseconds worse than the tile
 # alone does.
-repair_design -case_ports
+repair_design_with_scan_enable
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 

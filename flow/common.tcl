@@ -2,6 +2,17 @@
 
 set_thread_count $::env(THREADS)
 
+# Options of the router in use beyond OpenROAD's come from the tool layer's
+# hook file, if the make include names one
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+    source $::env(LAYOUT_HOOKS)
+}
+if {![llength [info procs layout_options]]} {
+    proc layout_options {step} {
+        return {}
+    }
+}
+
 # Kit views at one corner, or at several for the steps that repair hold.
 # The Liberty files of a corner are named by the variable CORNER_LIBS, in
 # capitals.
@@ -22,6 +33,19 @@ proc read_kit {{corners slow}} {
             read_liberty $lib
         }
     }
+}
+
+# The design of a stage, from the database of the stage before. Cells are
+# barred only once a design is linked, since OpenROAD refuses it earlier.
+proc read_stage {} {
+    read_db $::env(INPUT_DB)
+    set_dont_use $::env(LAYOUT_DONT_USE)
+}
+
+# The synthesized netlist, for a floorplan
+proc read_netlist {} {
+    read_verilog $::env(NETLIST)
+    link_design $::env(DESIGN)
     set_dont_use $::env(LAYOUT_DONT_USE)
 }
 
@@ -61,6 +85,15 @@ proc is_physical {master_name} {
         }
     }
     return 0
+}
+
+# The scan enable is held by case analysis in the constraints, which repair
+# passes over, so its net is repaired with the case lifted and gets its
+# buffer tree
+proc repair_design_with_scan_enable {} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design
+    set_case_analysis 0 [get_ports scan_en]
 }
 
 proc save_stage {name} {

@@ -2,15 +2,13 @@
 
 source flow/common.tcl
 read_kit
-read_db $::env(INPUT_DB)
+read_stage
 read_constraints $::env(SDC)
 load_wire_model
 
 estimate_parasitics -placement
 buffer_ports
-# The scan enable is held by case analysis in the constraints, so its net
-# is repaired for its load on purpose.
-repair_design -case_ports
+repair_design_with_scan_enable
 if {$::env(PLACE_REPAIR_TIMING)} {
     repair_timing -setup
 }

@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 read_kit
-read_db $::env(INPUT_DB)
+read_stage
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 load_wire_model

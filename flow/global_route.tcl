@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 read_kit {slow fast}
-read_db $::env(INPUT_DB)
+read_stage
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 load_wire_model
@@ -18,7 +18,7 @@ global_route -verbose -congestion_report_file $reports/congestion.rpt
 # Repairs on the routes
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_design
+repair_design_with_scan_enable
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

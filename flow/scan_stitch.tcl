@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 read_kit
-read_db $::env(INPUT_DB)
+read_stage
 
 set block [ord::get_db_block]
 

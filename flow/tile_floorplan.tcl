@@ -2,8 +2,7 @@
 
 source flow/common.tcl
 read_kit
-read_verilog $::env(NETLIST)
-link_design $::env(DESIGN)
+read_netlist
 read_constraints $::env(SDC)
 
 set db [ord::get_db]

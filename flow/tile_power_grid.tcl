@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 read_kit
-read_db $::env(INPUT_DB)
+read_stage
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

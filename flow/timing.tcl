@@ -4,7 +4,7 @@
 source flow/common.tcl
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow"}]
 read_kit $corners
-read_db $::env(INPUT_DB)
+read_stage
 if {[info exists ::env(CLOCK_TREE_BUILT)]} {
     set ::clock_tree_built 1
 }

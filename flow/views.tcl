@@ -6,7 +6,7 @@
 
 source flow/common.tcl
 read_kit $::env(CORNER)
-read_db $::env(INPUT_DB)
+read_stage
 
 extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
 write_spef $::env(SPEF)

@@ -1,8 +1,7 @@
 # Engine floorplan: outline, rows and tracks
 
 source flow/engine/setup.tcl
-read_verilog $::env(NETLIST)
-link_design $::env(DESIGN)
+read_netlist
 read_constraints $::env(SDC)
 
 source flow/engine/outline.tcl

@@ -1,7 +1,7 @@
 # Global placement
 
 source flow/engine/setup.tcl
-read_db $::env(INPUT_DB)
+read_stage
 read_constraints $::env(SDC)
 load_wire_model
 source flow/engine/outline.tcl

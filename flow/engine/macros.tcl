@@ -1,7 +1,7 @@
 # SRAM placement
 
 source flow/engine/setup.tcl
-read_db $::env(INPUT_DB)
+read_stage
 source flow/engine/outline.tcl
 
 proc expect_count {instances count what} {

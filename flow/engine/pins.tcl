@@ -1,7 +1,7 @@
 # Pin placement
 
 source flow/engine/setup.tcl
-read_db $::env(INPUT_DB)
+read_stage
 source flow/engine/outline.tcl
 
 proc bus {name width} {

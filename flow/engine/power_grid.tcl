@@ -1,7 +1,7 @@
 # Well taps and power grid
 
 source flow/engine/setup.tcl
-read_db $::env(INPUT_DB)
+read_stage
 source flow/engine/outline.tcl
 
 # Rows stop a halo short of every macro and tile

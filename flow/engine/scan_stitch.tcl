@@ -1,7 +1,7 @@
 # Scan chains stitched by location
 
 source flow/engine/setup.tcl
-read_db $::env(INPUT_DB)
+read_stage
 
 set block [ord::get_db_block]
 

@@ -1,7 +1,7 @@
 # Scan flip-flops in place of the plain ones, synchronizers aside
 
 source flow/engine/setup.tcl
-read_db $::env(INPUT_DB)
+read_stage
 
 set db [ord::get_db]
 set block [ord::get_db_block]

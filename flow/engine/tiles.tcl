@@ -1,7 +1,7 @@
 # Tile row
 
 source flow/engine/setup.tcl
-read_db $::env(INPUT_DB)
+read_stage
 source flow/engine/outline.tcl
 
 # Tiles 0 to 7 from west to east, pins on their south edges over the spine

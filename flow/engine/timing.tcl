@@ -1,7 +1,7 @@
 # Setup timing, size and wire demand of the placed engine at the slow corner
 
 source flow/engine/setup.tcl
-read_db $::env(INPUT_DB)
+read_stage
 read_constraints $::env(SDC)
 load_wire_model
 estimate_parasitics -placement
