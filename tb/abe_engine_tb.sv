@@ -142,6 +142,7 @@ module abe_engine_tb;
   // Data profile
   int special_percent = 0;
   int masked_percent = 2;
+  int tie_percent = 0;
 
   // ---------------------------------------------------------------------
   // Scoreboard and bench state
@@ -301,11 +302,31 @@ module abe_engine_tb;
     endcase
   endfunction
 
+  // an integer as FP32, exactly
+  function automatic logic [31:0] small_integer(int low, int high);
+    int value;
+    int magnitude;
+    int exponent;
+    value = random_range(low, high);
+    if (value == 0) return 32'd0;
+    magnitude = value < 0 ? -value : value;
+    exponent = 0;
+    while ((magnitude >> (exponent + 1)) != 0) exponent++;
+    return {value < 0, 8'(exponent + 127), 23'((magnitude << (23 - exponent)) & 32'h7F_FFFF)};
+  endfunction
+
   function automatic logic [63:0] new_stats();
     logic [31:0] l;
     logic [31:0] d;
     l = random_fp32(126, 131, 25);
     d = random_fp32(112, 128, 50);
+
+    // integer L and a zero or integer D make x exact and y short, so that
+    // the product lands on rounding ties
+    if (tie_percent > 0 && chance(tie_percent)) begin
+      l = small_integer(-8, 8);
+      d = chance(50) ? 32'd0 : small_integer(-4, 4);
+    end
     if (special_percent > 0 && chance(special_percent)) l = special_value();
     if (special_percent > 0 && chance(special_percent)) d = special_value();
     return {d, l};
@@ -319,6 +340,10 @@ module abe_engine_tb;
       s = fp_sub(l, random_fp32(118, 132, 8));
       if (chance(masked_percent)) s = 32'hFF80_0000;
       dp = random_fp32(112, 129, 50);
+      if (tie_percent > 0 && chance(tie_percent)) begin
+        s = fp_add(l, small_integer(-20, 4));
+        dp = {chance(50), 8'(random_range(120, 130)), 8'(random32()), 15'd0};
+      end
       if (special_percent > 0 && chance(special_percent)) s = special_value();
       if (special_percent > 0 && chance(special_percent)) dp = special_value();
       data[32*c +: 32] = s;
@@ -939,11 +964,16 @@ module abe_engine_tb;
     sink_restored = 1;
   endtask
 
+  int sink_accesses_checked = 0;
+  int sink_widest_orders = 0;
+
   function automatic void solve_heads();
     string message;
     for (int h = 0; h < 128; h++) begin
       if (head_model[h].busy()) begin
+        sink_accesses_checked += head_model[h].accesses.size();
         if (!head_model[h].check_orders(SINK_MARGIN_CYCLES * period_ns, message)) fail(message);
+        if (head_model[h].widest > sink_widest_orders) sink_widest_orders = head_model[h].widest;
         head_model[h].clear();
       end
     end
@@ -1016,6 +1046,8 @@ module abe_engine_tb;
              test_name, rows.size(), beats_in, beats_out, sink_updates, stats_taken, core_resets);
     $display("%s: latency checked on %0d beats, longest %0d cycles; %0d APB accesses, longest %0d apb_clk cycles",
              test_name, latency_checked, latency_max, apb_accesses, monitor.longest_apb_access);
+    $display("%s: %0d sink store accesses checked against the update order, at most %0d orders open at once",
+             test_name, sink_accesses_checked, sink_widest_orders);
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -1129,6 +1161,7 @@ module abe_engine_tb;
     int choice;
     masked_percent = 3;
     special_percent = seed % 2 == 0 ? 2 : 0;
+    tie_percent = seed % 2 == 0 ? 0 : 10;
     repeat (4) heads.push_back(new_head());
     case (seed % 3)
       0: depth = 8;
@@ -1143,6 +1176,19 @@ module abe_engine_tb;
     fork
       apb_background();
     join_none
+
+    // a full engine fed one credit at a time, so that a stall begins after
+    // each beat in turn: first beats, last beats and release rows
+    credit_enable = 0;
+    wait_engine_full();
+    credit_enable = 1;
+    credit_mode = 2;
+    consume_mode = 0;
+    for (int k = 0; k < 6; k++) begin
+      credit_percent = 10 + 15 * k;
+      wait_cycles(150);
+    end
+
     while (mc_row < rows.size()) begin
       choice = random_range(0, 99);
       if (choice < 25) begin
@@ -1311,18 +1357,18 @@ module abe_engine_tb;
     masked_percent = 2;
 
     // one head every four cycles
-    add_block(0, 64, 1, head[0], 1, 4, 0);
+    add_block(0, 128, 1, head[0], 1, 4, 0);
     mc_pause = 1;
     start_engine(1023);
     software_restore(1);
     mc_pause = 0;
     race_head(head[0], 14);
-    wait_row_out(63);
+    wait_row_out(127);
 
     // the head changes every row
     for (int r = 0; r < 64; r++) add_row(128 + r, head[1 + r % 6], 1, 1, 4, 1);
     for (int k = 0; k < 10; k++) race_head(head[1 + random_range(0, 5)], 2);
-    wait_row_out(127);
+    wait_row_out(191);
 
     // s rewritten between two flagged rows of one head
     for (int variant = 0; variant < 4; variant++) begin
@@ -1623,6 +1669,14 @@ module abe_engine_tb;
     masked_percent = 10;
     add_random_rows(80, 1, 30, 50, 10, heads);
     wait_idle(2000);
+
+    // rounding ties in the subtractions and the BF16 product
+    special_percent = 0;
+    masked_percent = 2;
+    tie_percent = 60;
+    add_random_rows(60, 1, 40, 20, 0, heads);
+    wait_idle(2000);
+    tie_percent = 0;
 
     // back-to-back again after idle, latency checked
     special_percent = 0;

@@ -19,6 +19,7 @@ package abe_sink_model_pkg;
     sink_update_t updates[$];
     sink_access_t accesses[$];
     int state_limit = 4000;
+    int widest = 0;
 
     function new(int head_index);
       head = head_index;
@@ -160,6 +161,8 @@ package abe_sink_model_pkg;
             return 0;
           end
         end
+
+        if (states.size() > widest) widest = states.size();
 
         // drop states that left an access behind its window
         foreach (states[k]) begin
