@@ -24,8 +24,9 @@ ENGINE_ROUTING_LAYERS := M2-M7
 ENGINE_CLOCK_ROUTING_LAYERS := M4-M7
 ENGINE_PLACE_DENSITY := 0.60
 
-# Every engine run takes 4 threads
-$(ENGINE)/%: THREADS := 4
+# Every engine run takes 4 threads. The setting is private, so that the
+# tile's stages, which are prerequisites here, keep their own count and stamp.
+$(ENGINE)/%: private THREADS := 4
 
 ENGINE_SETTINGS = $(FLOW_SETTINGS) $(SRAM_MASTERS) $(ENGINE_SYNTH_DONT_USE) $(ENGINE_ROUTING_LAYERS) \
     $(ENGINE_CLOCK_ROUTING_LAYERS) $(ENGINE_PLACE_DENSITY)
