@@ -115,9 +115,7 @@ module abe_engine_tb;
     .core_ready(core_ready)
   );
 
-  // ---------------------------------------------------------------------
   // Schedule of rows and their row statistics
-  // ---------------------------------------------------------------------
 
   row_t rows[$];
   stats_t generations[$];
@@ -144,9 +142,7 @@ module abe_engine_tb;
   int masked_percent = 2;
   int tie_percent = 0;
 
-  // ---------------------------------------------------------------------
   // Scoreboard and bench state
-  // ---------------------------------------------------------------------
 
   typedef struct {
     logic [255:0] data;
@@ -231,9 +227,7 @@ module abe_engine_tb;
   bit ready_change_value[$];
   realtime last_ready_fall_time = -1;
 
-  // ---------------------------------------------------------------------
   // Clocks
-  // ---------------------------------------------------------------------
 
   initial begin
     realtime apb_phase;
@@ -277,16 +271,14 @@ module abe_engine_tb;
     return value;
   endfunction
 
-  // ---------------------------------------------------------------------
   // Stimulus values
-  // ---------------------------------------------------------------------
 
   function automatic logic [31:0] random_fp32(int exponent_low, int exponent_high, int negative_percent);
     return {chance(negative_percent), 8'(random_range(exponent_low, exponent_high)), 23'(random32())};
   endfunction
 
   function automatic logic [31:0] special_value();
-    case (random_range(0, 11))
+    case (random_range(0, 12))
       0: return 32'h7FC0_0000;
       1: return 32'hFFC1_2345;
       2: return 32'h7F80_0000;
@@ -298,6 +290,7 @@ module abe_engine_tb;
       8: return 32'h7F7F_FFFF;
       9: return 32'h0080_0000;
       10: return random_fp32(131, 135, 10);
+      11: return random_fp32(248, 254, 50);
       default: return random_fp32(1, 20, 50);
     endcase
   endfunction
@@ -352,9 +345,7 @@ module abe_engine_tb;
     return data;
   endfunction
 
-  // ---------------------------------------------------------------------
   // Schedule building
-  // ---------------------------------------------------------------------
 
   function automatic void add_row(int tag, int head, bit sink, bit last_use, int beats, int pass);
     row_t row;
@@ -399,6 +390,7 @@ module abe_engine_tb;
   // Random rows over a pool of open tags, each tag used one to three times
   int pool_tag[$];
   int pool_uses[$];
+  int recent_release[$];
   int pass_counter = 0;
 
   function automatic void add_random_rows(int count, int pass_length, int flag_percent, int short_percent,
@@ -411,7 +403,11 @@ module abe_engine_tb;
       bit flag;
       bit last_use;
       if (pool_tag.size() < 3 || (pool_tag.size() < 12 && chance(40))) begin
-        do tag = random_range(0, 255); while (open_generation[tag] >= 0 || tag inside {pool_tag});
+        // reuse a tag just released, so that its new statistics wait for the release
+        tag = -1;
+        if (recent_release.size() > 0 && chance(50)) tag = recent_release.pop_back();
+        if (tag < 0 || open_generation[tag] >= 0 || tag inside {pool_tag})
+          do tag = random_range(0, 255); while (open_generation[tag] >= 0 || tag inside {pool_tag});
         pool_tag.push_back(tag);
         pool_uses.push_back(random_range(1, 3));
         pick = pool_tag.size() - 1;
@@ -426,6 +422,8 @@ module abe_engine_tb;
       if (last_use) begin
         pool_tag.delete(pick);
         pool_uses.delete(pick);
+        recent_release.push_back(tag);
+        if (recent_release.size() > 4) recent_release.delete(0);
       end
       if (chance(one_beat_percent)) beats = 1;
       else if (chance(short_percent)) beats = random_range(1, 7);
@@ -438,9 +436,7 @@ module abe_engine_tb;
     pass_counter += count / pass_length + 1;
   endfunction
 
-  // ---------------------------------------------------------------------
   // Core-side step, once per clk edge
-  // ---------------------------------------------------------------------
 
   function automatic void mark_dirty();
     dirty = 1;
@@ -765,9 +761,7 @@ module abe_engine_tb;
     end
   end
 
-  // ---------------------------------------------------------------------
   // APB master
-  // ---------------------------------------------------------------------
 
   bit apb_busy = 0;
   realtime apb_drive_point = -1;
@@ -979,9 +973,7 @@ module abe_engine_tb;
     end
   endfunction
 
-  // ---------------------------------------------------------------------
   // Run control
-  // ---------------------------------------------------------------------
 
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk);
@@ -1060,16 +1052,14 @@ module abe_engine_tb;
 
   initial begin
     realtime limit;
-    limit = 400000.0;
+    limit = 60000.0;
     if ($value$plusargs("limit_ns=%f", limit)) ;
     #(limit);
     fail($sformatf("watchdog: run not finished after %0t", $time));
     finish_run();
   end
 
-  // ---------------------------------------------------------------------
   // Self test of the reference against typed cases
-  // ---------------------------------------------------------------------
 
   task automatic check_reference();
     if (exp2(32'h3F000000) !== 32'h3FB504F3) fail("reference exp2(0.5)");
@@ -1088,9 +1078,7 @@ module abe_engine_tb;
       fail("reference sink update");
   endtask
 
-  // ---------------------------------------------------------------------
   // Tests
-  // ---------------------------------------------------------------------
 
   bit background_stop = 0;
   bit background_hold = 0;
@@ -1428,7 +1416,8 @@ module abe_engine_tb;
 
     // the release row sits behind 600 beats, so the new statistics for its
     // tag wait, and the next entry fills the holding buffer
-    while (generation_accept_cycle[rows[151].generation] < 0 && cycle < 20000) @(posedge clk);
+    while (generation_accept_cycle[rows[151].generation] < 0 && cycle < 5000) @(posedge clk);
+    if (generation_accept_cycle[rows[151].generation] < 0) fail("statistics for the released tag never taken");
     blocked_cycle = cycle;
 
     // one entry held, so rs_ready stays high for the next
