@@ -22,10 +22,10 @@ lock:
 # Bench, mutants and coverage on the RTL, each level in a folder of its own
 .PHONY: function-ci function-tile function-engine
 function-tile:
-	signoff run signoff/abe_tile.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci-abe_tile-function
+	signoff run signoff/abe_tile.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-abe_tile-function
 
 function-engine:
-	signoff run signoff/abe_engine.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-abe_engine-function
+	signoff run signoff/abe_engine.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-abe_engine-function
 
 function-ci: function-tile function-engine
 
@@ -36,4 +36,4 @@ engine-early-synth: $(ENGINE)/synth/abe_engine.v
 
 # The landing check
 .PHONY: ci
-ci: lock model-test function-ci tile-ci engine-early-synth
+ci: lock model-test function-ci tile-ci engine-early-synth engine-check
