@@ -1259,13 +1259,13 @@ module abe_engine_tb;
     readback_heads();
   endtask
 
-  // Wait until the engine takes no beat for a while
-  task automatic wait_engine_full();
+  // Wait until the engine holds a number of beats or takes no more
+  task automatic wait_backlog(int target);
     longint last_taken;
     longint taken;
     last_taken = cycle;
     taken = beats_in;
-    while (cycle - last_taken < 100 && mc_row < rows.size()) begin
+    while (in_flight < target && cycle - last_taken < 100 && mc_row < rows.size()) begin
       @(posedge clk);
       if (beats_in != taken) begin
         taken = beats_in;
@@ -1274,8 +1274,12 @@ module abe_engine_tb;
     end
   endtask
 
-  // Drain a full engine with gaps on mc_in and check that the backlog goes
-  task automatic drain_with_gaps(int mode, string name);
+  task automatic wait_engine_full();
+    wait_backlog(100000);
+  endtask
+
+  // Drain a backlog with gaps on mc_in, checking that returns run at full rate
+  task automatic drain_with_gaps(int mode, int least, string name);
     longint start_cycle;
     longint start_out;
     int backlog;
@@ -1285,35 +1289,43 @@ module abe_engine_tb;
     mc_gap_percent = 50;
     start_cycle = cycle;
     start_out = beats_out;
-    while (in_flight > 40 && cycle - start_cycle < 2 * backlog + 300) @(posedge clk);
+
+    // the input brings at most a half or two thirds of a beat a cycle, so a
+    // full-rate return drains the backlog within these many cycles
+    while (in_flight > 40 && cycle - start_cycle < (mode == 1 ? 22 : 34) * backlog / 10 + 300) @(posedge clk);
     rate = real'(beats_out - start_out) / real'(cycle - start_cycle);
-    $display("gaps: %s drained %0d of %0d beats in %0d cycles, %0.3f beats per cycle", name,
-             backlog - in_flight, backlog, cycle - start_cycle, rate);
-    if (backlog < 600) fail($sformatf("%s: only %0d beats held before the drain", name, backlog));
+    if (mode == 1 || rate < 0.9)
+      $display("gaps: %s drained %0d of %0d beats in %0d cycles, %0.3f beats per cycle", name,
+               backlog - in_flight, backlog, cycle - start_cycle, rate);
+    if (backlog < least) fail($sformatf("%s: only %0d beats held before the drain", name, backlog));
     if (in_flight > 40) fail($sformatf("%s: backlog of %0d beats still %0d after %0d cycles", name, backlog,
                                        in_flight, cycle - start_cycle));
     if (rate < (LANES == 2 ? 0.9 : 0.45)) fail($sformatf("%s: backlog drained at %0.3f beats per cycle", name, rate));
   endtask
 
-  // Single-cycle gaps in mc_in after a stall, each drain starting at
-  // another phase of the input pattern
+  // Single-cycle gaps in mc_in after a stall. Whether the input and output
+  // conflicts fall into step depends on the phase at which the drain starts,
+  // so the random gaps are tried on many short backlogs.
   task automatic test_gaps();
-    add_random_rows(1900, 1, 0, 60, 0, heads_used);
     credit_enable = 0;
     start_engine(1023);
-    for (int round = 0; round < 6; round++) begin
+    for (int round = 0; round < 36; round++) begin
+      add_random_rows(round < 4 ? 400 : 120, 1, 0, 60, 0, heads_used);
       credit_enable = 0;
       mc_gap_mode = 0;
-      wait_engine_full();
+      mc_gap_percent = 0;
+      if (round < 4) wait_engine_full();
+      else wait_backlog(random_range(100, 250));
       mc_pause = 1;
       credit_enable = 1;
-      wait_cycles(round);
+      wait_cycles(round % 4);
       mc_pause = 0;
-      drain_with_gaps(round < 4 ? 1 : 2, $sformatf("round %0d, %s", round,
-                      round < 4 ? "one idle cycle after each beat" : "random single idle cycles"));
+      if (round < 4) drain_with_gaps(1, 600, $sformatf("round %0d, one idle cycle after each beat", round));
+      else drain_with_gaps(2, 100, $sformatf("round %0d, random single idle cycles", round));
     end
     mc_gap_mode = 0;
     wait_idle(3000);
+    $display("gaps: 36 drains checked");
   endtask
 
   // Accesses to one head while its updates run
