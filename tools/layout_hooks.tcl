@@ -9,6 +9,13 @@ proc layout_options {step} {
             # the mean arrival that the port budgets count from
             return [list -max_skew $::env(CLOCK_MAX_SKEW)]
         }
+        quiet_warnings {
+            # Once the clocks are propagated, the timer warns (STA-3792)
+            # that the tile's timing model cannot tell which of its input
+            # pins switch together. The warning names model pins, and no
+            # constraint.
+            return {STA-3792}
+        }
         default {
             return {}
         }
