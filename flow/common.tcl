@@ -39,18 +39,28 @@ proc read_kit {{corners slow}} {
 # barred only once a design is linked, since OpenROAD refuses it earlier.
 proc read_stage {} {
     read_db $::env(INPUT_DB)
-    set_dont_use $::env(LAYOUT_DONT_USE)
+    bar_cells
 }
 
 # The synthesized netlist, for a floorplan
 proc read_netlist {} {
     read_verilog $::env(NETLIST)
     link_design $::env(DESIGN)
+    bar_cells
+}
+
+# A level may free delay cells that the general bar covers, for hold
+proc bar_cells {} {
     set_dont_use $::env(LAYOUT_DONT_USE)
+    if {[info exists ::env(LAYOUT_HOLD_CELLS)] && $::env(LAYOUT_HOLD_CELLS) ne ""} {
+        unset_dont_use $::env(LAYOUT_HOLD_CELLS)
+    }
 }
 
 # Any warning while the constraints are read fails the stage, so that a
 # constraint that matches nothing stops the flow instead of timing less.
+# The tool layer may name warnings of its router that say nothing of the
+# constraints.
 proc read_constraints {sdc} {
     utl::teeStringBegin
     set failed [catch {read_sdc $sdc} message]
@@ -63,6 +73,9 @@ proc read_constraints {sdc} {
     # XNOR cells that the slow one lacks. The timer skips it when the port
     # budgets first time the design, which is no fault of the constraints.
     set faults [lsearch -all -inline -not $faults {*STA-1122*}]
+    foreach message [layout_options quiet_warnings] {
+        set faults [lsearch -all -inline -not $faults "*$message*"]
+    }
     if {[llength $faults]} {
         error "$sdc does not read cleanly:\n[join $faults \n]"
     }

@@ -1,4 +1,4 @@
-# Engine flow through placement
+# Engine flow from synthesis to the hand-off views
 #
 # Include tools/tools.mk and flow/flow.mk first. Stages follow the tile
 # flow's rule: each depends on a stamp of its inputs' checksums and the
@@ -13,9 +13,10 @@ SRAM_MASTERS := fakeram7_64x256 fakeram_256x128 fakeram_256x64 fakeram7_128x64
 SRAM_LEFS := $(SRAM_MASTERS:%=$(KIT_DIR)/lef/%.lef)
 SRAM_LIBS := $(SRAM_MASTERS:%=$(KIT_LIB)/%.lib)
 
-# The tile's abstract and slow timing view, written by the tile flow
+# The tile's abstract and timing views, written by the tile flow
 TILE_LEF := $(TILE)/abe_tile.lef
-TILE_LIB := $(TILE)/abe_tile_slow.lib
+TILE_SLOW_LIB := $(TILE)/abe_tile_slow.lib
+TILE_FAST_LIB := $(TILE)/abe_tile_fast.lib
 
 # The reset synchronizers are the only flip-flops with a clear
 ENGINE_SYNTH_DONT_USE := $(filter-out DFFASR*,$(SYNTH_DONT_USE))
@@ -24,12 +25,24 @@ ENGINE_ROUTING_LAYERS := M2-M7
 ENGINE_CLOCK_ROUTING_LAYERS := M4-M7
 ENGINE_PLACE_DENSITY := 0.60
 
+# Clock tree and repair, times in ps
+ENGINE_CLOCK_MAX_SKEW := 30
+ENGINE_HOLD_MARGIN := 10
+# The kit's delay cells, which the tile's bar on fractional drives keeps
+# out, serve the engine's hold repair at the ports
+ENGINE_HOLD_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+# SRAMs are clocked this much ahead of the registers that feed them, at SS
+ENGINE_SRAM_CLOCK_LEAD := 120
+ENGINE_REPAIR_ENV = CORNERS="slow fast" CLOCK_MAX_SKEW=$(ENGINE_CLOCK_MAX_SKEW) HOLD_MARGIN=$(ENGINE_HOLD_MARGIN) \
+    SRAM_CLOCK_LEAD=$(ENGINE_SRAM_CLOCK_LEAD) LAYOUT_HOLD_CELLS="$(ENGINE_HOLD_CELLS)"
+
 # Every engine run takes 4 threads. The setting is private, so that the
 # tile's stages, which are prerequisites here, keep their own count and stamp.
 $(ENGINE)/%: private THREADS := 4
 
 ENGINE_SETTINGS = $(FLOW_SETTINGS) $(SRAM_MASTERS) $(ENGINE_SYNTH_DONT_USE) $(ENGINE_ROUTING_LAYERS) \
-    $(ENGINE_CLOCK_ROUTING_LAYERS) $(ENGINE_PLACE_DENSITY)
+    $(ENGINE_CLOCK_ROUTING_LAYERS) $(ENGINE_PLACE_DENSITY) $(ENGINE_CLOCK_MAX_SKEW) $(ENGINE_HOLD_MARGIN) \
+    $(ENGINE_SRAM_CLOCK_LEAD) $(ENGINE_HOLD_CELLS)
 
 define engine_stamp
 	@mkdir -p $(@D)/logs
@@ -38,10 +51,11 @@ define engine_stamp
 endef
 
 ENGINE_ENV = DESIGN=abe_engine SDC=$(ENGINE_FUNC_SDC) STAGE_DIR=$(ENGINE) \
-    SRAM_LEFS="$(SRAM_LEFS)" SRAM_LIBS="$(SRAM_LIBS)" TILE_LEF=$(TILE_LEF) TILE_LIB="$(TILE_LIB)" \
+    SRAM_LEFS="$(SRAM_LEFS)" SRAM_LIBS="$(SRAM_LIBS)" TILE_LEF=$(TILE_LEF) \
+    TILE_SLOW_LIB=$(TILE_SLOW_LIB) TILE_FAST_LIB=$(TILE_FAST_LIB) \
     ROUTING_LAYERS=$(ENGINE_ROUTING_LAYERS) CLOCK_ROUTING_LAYERS=$(ENGINE_CLOCK_ROUTING_LAYERS) \
     PLACE_DENSITY=$(ENGINE_PLACE_DENSITY)
-ENGINE_SCRIPTS := flow/common.tcl flow/engine/setup.tcl $(TILE_LEF) $(TILE_LIB)
+ENGINE_SCRIPTS := flow/common.tcl flow/engine/setup.tcl $(TILE_LEF) $(TILE_SLOW_LIB)
 
 # Synthesis, with the tile as a black box
 $(ENGINE)/synth.sum: $(ENGINE_RTL) $(ENGINE_FUNC_SDC) tools/synth.tcl FORCE
@@ -55,14 +69,14 @@ $(ENGINE)/synth/abe_engine.v: $(ENGINE)/synth.sum
 	SYNTH_NETLIST=$@ SYNTH_STAGES=$(ENGINE)/synth/stages SYNTH_REPORTS=$(ENGINE)/synth/reports \
 	$(call synthesize,$(ENGINE)/logs/synth.log)
 
-# $(call engine_stage,NAME,INPUT,SCRIPT,EXTRA_PREREQUISITES,TITLE)
+# $(call engine_stage,NAME,INPUT,SCRIPT,EXTRA_PREREQUISITES,TITLE[,ENVIRONMENT])
 define engine_stage
 $(ENGINE)/$(1).sum: $(2) $(3) $(ENGINE_SCRIPTS) $(4) FORCE
 	$$(engine_stamp)
 
 $(ENGINE)/$(1).odb: $(ENGINE)/$(1).sum
 	@echo "$(5) of abe_engine"
-	@$$(ENGINE_ENV) INPUT_DB=$(2) NETLIST=$(2) $$(call layout,$(3),$(ENGINE)/logs/$(1).log)
+	@$$(ENGINE_ENV) $(6) INPUT_DB=$(2) NETLIST=$(2) $$(call layout,$(3),$(ENGINE)/logs/$(1).log)
 endef
 
 $(eval $(call engine_stage,floorplan,$(ENGINE)/synth/abe_engine.v,flow/engine/floorplan.tcl,flow/engine/outline.tcl $(ENGINE_FUNC_SDC),Floorplan))
@@ -74,6 +88,8 @@ $(eval $(call engine_stage,grid,$(ENGINE)/pins.odb,flow/engine/power_grid.tcl,fl
 $(eval $(call engine_stage,global,$(ENGINE)/grid.odb,flow/engine/global_place.tcl,$(ENGINE_FUNC_SDC),Global placement))
 $(eval $(call engine_stage,stitched,$(ENGINE)/global.odb,flow/engine/scan_stitch.tcl,,Scan chains))
 $(eval $(call engine_stage,placed,$(ENGINE)/stitched.odb,flow/engine/detail_place.tcl,$(ENGINE_FUNC_SDC),Detailed placement))
+
+$(eval $(call engine_stage,clock,$(ENGINE)/placed.odb,flow/engine/clock_tree.tcl,$(ENGINE_FUNC_SDC) $(TILE_FAST_LIB),Clock tree,$(ENGINE_REPAIR_ENV)))
 
 $(ENGINE)/grid.def: $(ENGINE)/grid.odb ;
 $(ENGINE)/placed.def $(ENGINE)/placed.v: $(ENGINE)/placed.odb ;
@@ -132,9 +148,10 @@ engine-check-cases: $(ENGINE)/placed.def $(TILE)/reports/summary.rpt
 engine-early: $(ENGINE)/placed.def
 	signoff run signoff/abe_engine.toml --early $(ENGINE)/placed.def
 
-.PHONY: engine-synth engine-floorplan engine-place engine-timing engine-picture
+.PHONY: engine-synth engine-floorplan engine-place engine-timing engine-picture engine-clock
 engine-synth: $(ENGINE)/synth/abe_engine.v
 engine-floorplan: $(ENGINE)/grid.odb
 engine-place: $(ENGINE)/placed.odb
 engine-timing: $(ENGINE)/reports/summary.rpt
 engine-picture: $(ENGINE)/placed.png
+engine-clock: $(ENGINE)/clock.odb

@@ -1,19 +1,22 @@
 # Libraries and helpers shared by the engine stages
 
 source flow/common.tcl
-read_kit
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow"}]
+read_kit $corners
 
-# SRAM macros and the hardened tile
+# SRAM macros and the hardened tile. The macros have one typical view for
+# every corner, and the tile has a view of its own at each.
 set sram_masters {fakeram7_64x256 fakeram_256x128 fakeram_256x64 fakeram7_128x64}
 foreach lef $::env(SRAM_LEFS) {
     read_lef $lef
 }
-foreach lib $::env(SRAM_LIBS) {
-    read_liberty $lib
-}
 read_lef $::env(TILE_LEF)
-if {$::env(TILE_LIB) ne ""} {
-    read_liberty $::env(TILE_LIB)
+foreach corner $corners {
+    set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach lib $::env(SRAM_LIBS) {
+        read_liberty {*}$option $lib
+    }
+    read_liberty {*}$option $::env(TILE_[string toupper $corner]_LIB)
 }
 
 proc um {dbu} {

@@ -40,7 +40,7 @@ puts $summary [format "utilization_pct    %.1f" [expr {100 * ($area + $taps + $m
 puts $summary [format "free_area_use_pct  %.1f" [expr {100 * ($area + $taps) / ($core_area - $macros)}]]
 puts $summary [format "setup_wns_ps       %.1f" [worst_slack -max]]
 puts $summary [format "setup_tns_ps       %.1f" [total_negative_slack -max]]
-puts $summary [format "tile_timing        %s" [expr {$::env(TILE_LIB) eq "" ? "black box" : [file tail $::env(TILE_LIB)]}]]
+puts $summary [format "tile_timing        %s" [file tail $::env(TILE_SLOW_LIB)]]
 
 # Static drop, an estimate: cell activities are the defaults, each SRAM
 # draws the power that the locked limits give it, and the tiles draw none
