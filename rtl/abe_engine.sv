@@ -80,7 +80,9 @@ module abe_engine
   logic          after_stats_valid;
   logic          row_read;
   logic          row_release;
+  logic          row_hold;
   logic          throttle;
+  logic          throttle_next;
   logic          read_valid;
   logic          read_first;
   logic          read_last;
@@ -107,7 +109,9 @@ module abe_engine
     .after_stats_valid(after_stats_valid),
     .row_read(row_read),
     .row_release(row_release),
+    .row_hold(row_hold),
     .throttle(throttle),
+    .throttle_next(throttle_next),
     .read_valid(read_valid),
     .read_first(read_first),
     .read_last(read_last),
@@ -133,6 +137,7 @@ module abe_engine
     .after_stats_valid(after_stats_valid),
     .row_read(row_read),
     .row_release(row_release),
+    .row_hold(row_hold),
     .read_data(stats_data)
   );
 
@@ -196,6 +201,7 @@ module abe_engine
     .bc_last(bc_last),
     .stall(stall),
     .throttle(throttle),
+    .throttle_next(throttle_next),
     .result(result),
     .mc_out_valid(mc_out_valid),
     .mc_out_data(mc_out_data),

@@ -1,5 +1,6 @@
 // Input buffer: beats wait in the port register and are written into the
-// bank of their sequence parity, where a read of the same bank goes first.
+// bank of their sequence parity, where a read of the same bank goes first
+// unless the reader is right behind the writer, when the read gives way.
 // Beats are read in arrival order three edges after their write, a row's
 // first beat once its statistics are valid and, when flagged, four cycles
 // after the last flagged row. Reads stop while the staging is near full, so
@@ -30,8 +31,12 @@ module abe_input_buffer
   output logic          row_read,
   output logic          row_release,
 
-  // Staging near full
+  // Row-statistics read held with a read that gives way
+  output logic          row_hold,
+
+  // Staging near full, now and at the next edge
   input  logic          throttle,
+  input  logic          throttle_next,
 
   // Read data, valid in the cycle after the macro read
   output logic          read_valid,
@@ -203,12 +208,13 @@ module abe_input_buffer
   logic       read_enable_q;
   logic       read_bank_q;
   logic [5:0] read_address_q;
+  logic       read_yield_q;
 
   // Write unless a read of the same bank goes first
   logic write_blocked;
   logic port_write;
 
-  assign write_blocked = port_valid && read_enable_q && (read_bank_q == port_sequence[0]);
+  assign write_blocked = port_valid && read_enable_q && (read_bank_q == port_sequence[0]) && !read_yield_q;
   assign port_write = port_valid && !write_blocked;
 
   always_ff @(posedge clk) begin
@@ -233,7 +239,7 @@ module abe_input_buffer
     logic       write_here;
     logic [5:0] address;
 
-    assign read_here = read_enable_q && (read_bank_q == 1'(b));
+    assign read_here = read_enable_q && !read_yield_q && (read_bank_q == 1'(b));
     assign write_here = port_write && (port_sequence[0] == 1'(b));
     assign address = read_here ? read_address_q : port_sequence[6:1];
 
@@ -295,7 +301,7 @@ module abe_input_buffer
   // A beat written at the last edge waits a cycle more
   assign available = stored_count > 8'(written_q);
   assign row_go = front_ready_q && (!front_sink || sink_spacing == 2'd0);
-  assign issue = available && !throttle && (!next_first || row_go);
+  assign issue = available && !throttle && !read_yield_q && (!next_first || row_go);
   assign row_pop = issue && next_first;
   assign row_read = row_pop;
   assign row_release = row_pop && front_release;
@@ -307,7 +313,7 @@ module abe_input_buffer
       sink_spacing <= '0;
       read_enable_q <= 1'b0;
     end else begin
-      read_enable_q <= issue;
+      read_enable_q <= issue || read_yield_q;
       if (issue) begin
         read_sequence <= read_sequence + 7'd1;
         next_first <= last_flags[read_sequence];
@@ -344,7 +350,7 @@ module abe_input_buffer
     if (!rst_n) begin
       read_valid <= 1'b0;
     end else begin
-      read_valid <= read_enable_q;
+      read_valid <= read_enable_q && !read_yield_q;
     end
   end
 
@@ -364,6 +370,32 @@ module abe_input_buffer
     assign read_data[512 + 128*m +: 128] = word[255:128];
   end
 
+  // A read that meets a port write of its bank gives way and runs again in
+  // the next cycle when at most one other beat is stored. The reader is then
+  // right behind the writer and makes up the cycle at the next gap on the
+  // link. Read-first would hold the beat in the port register, and that lost
+  // cycle meets the next read in the same way, which locks the link at one
+  // beat in two. A flagged first beat never gives way, to keep the sink
+  // unit's spacing. The throttle must be clear at the next edge, so that the
+  // stall register is still clear when the repeated read's data arrives.
+  logic yield_allowed;
+  logic conflict_if_taken;
+  logic conflict_if_idle;
+
+  assign yield_allowed = issue && stored_count <= 8'd2 && !(next_first && front_sink) && !throttle_next;
+  assign conflict_if_taken = issue && read_sequence[0] == link_sequence[0];
+  assign conflict_if_idle = write_blocked && issue && read_sequence[0] == port_sequence[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_yield_q <= 1'b0;
+    end else begin
+      read_yield_q <= yield_allowed && (accept ? conflict_if_taken : conflict_if_idle);
+    end
+  end
+
+  assign row_hold = read_yield_q && read_first_q;
+
   // Ready for the next cycle: the port register must be free to take a beat.
   // Both cases of this cycle's transfer are worked out apart and chosen last,
   // so that mc_in_valid passes one multiplexer.
@@ -376,8 +408,8 @@ module abe_input_buffer
   logic ready_if_taken;
   logic ready_if_idle;
 
-  assign blocked_if_taken = issue && read_sequence[0] == link_sequence[0];
-  assign blocked_if_idle = write_blocked && issue && read_sequence[0] == port_sequence[0];
+  assign blocked_if_taken = conflict_if_taken && !yield_allowed;
+  assign blocked_if_idle = conflict_if_idle && !yield_allowed;
   assign full_if_taken = held_count == 8'(BEATS - 1) && !issue;
   assign full_if_idle = held_count == 8'(BEATS) && !issue;
   assign rows_full_if_taken = (row_count + 6'(link_first) - 6'(row_pop)) == 6'(ROWS) && mc_in_last;

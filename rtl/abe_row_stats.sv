@@ -20,6 +20,7 @@ module abe_row_stats (
   output logic        after_stats_valid,
   input  logic        row_read,
   input  logic        row_release,
+  input  logic        row_hold,
 
   // {D, L}, valid in the cycle after a row read
   output logic [63:0] read_data
@@ -101,7 +102,7 @@ module abe_row_stats (
     end
   end
 
-  // Macro port: the row read goes first
+  // Macro port: the row read goes first, and is read again while held
   logic       read_enable_q;
   logic [7:0] read_tag_q;
 
@@ -109,7 +110,7 @@ module abe_row_stats (
     if (!rst_n) begin
       read_enable_q <= 1'b0;
     end else begin
-      read_enable_q <= row_read;
+      read_enable_q <= row_read || row_hold;
     end
   end
 
