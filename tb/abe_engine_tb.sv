@@ -997,22 +997,47 @@ module abe_engine_tb;
     end
   endtask
 
+  // Reset edges keep 0.1 ns clear of both clocks' edges, where the order of
+  // an asynchronous edge and the clock is not defined
+  task automatic clear_of_clock_edges();
+    realtime clk_phase;
+    realtime apb_phase;
+    forever begin
+      clk_phase = $realtime - monitor.clk_edge_time;
+      apb_phase = $realtime - monitor.apb_edge_time;
+      if ((monitor.clk_edge_time < 0 || (clk_phase >= 0.1 && clk_phase <= period_ns - 0.1)) &&
+          (monitor.apb_edge_time < 0 || (apb_phase >= 0.1 && apb_phase <= APB_PERIOD - 0.1)))
+        break;
+      #(0.05);
+    end
+  endtask
+
+  task automatic set_core_reset(logic value);
+    clear_of_clock_edges();
+    rst_n = value;
+  endtask
+
+  task automatic set_apb_reset(logic value);
+    clear_of_clock_edges();
+    apb_rst_n = value;
+  endtask
+
   task automatic start_engine(int depth);
     rx_depth = depth;
     rx_owed = depth;
 
     // both resets fall after time 0, so that their asynchronous edge is seen
     #(1.0);
-    rst_n = 0;
-    apb_rst_n = 0;
+    set_core_reset(0);
+    set_apb_reset(0);
     fork
       begin
         #(reset_length + 5.0 + 0.01 * random_range(0, 2000));
-        apb_rst_n = 1;
+        set_apb_reset(1);
       end
       begin
         #(reset_length + 5.0 + 0.01 * random_range(0, 2000));
-        rst_n = 1;
+        set_core_reset(1);
       end
     join
     wait (core_ready === 1'b1);
@@ -1487,16 +1512,16 @@ module abe_engine_tb;
 
   task automatic core_reset_pulse(realtime delay);
     #(delay);
-    rst_n = 0;
+    set_core_reset(0);
     #(reset_length);
-    rst_n = 1;
+    set_core_reset(1);
   endtask
 
   task automatic apb_reset_pulse(realtime delay);
     #(delay);
-    apb_rst_n = 0;
+    set_apb_reset(0);
     #(reset_length);
-    apb_rst_n = 1;
+    set_apb_reset(1);
   endtask
 
   task automatic sweep_access(int step, output apb_result_t result);
@@ -1549,13 +1574,13 @@ module abe_engine_tb;
       begin
         wait (apb_psel === 1'b1);
         #(0.1 * random_range(0, 500));
-        apb_rst_n = 0;
+        set_apb_reset(0);
       end
     join
     fork
       begin
         #(reset_length);
-        apb_rst_n = 1;
+        set_apb_reset(1);
       end
       sink_read(sweep_head, 0, result);
     join
@@ -1574,13 +1599,13 @@ module abe_engine_tb;
           @(posedge apb_clk);
           repeat (k) @(posedge apb_clk);
           #(0.01 * random_range(0, 999));
-          apb_rst_n = 0;
+          set_apb_reset(0);
         end
       join
       fork
         begin
           #(reset_length);
-          apb_rst_n = 1;
+          set_apb_reset(1);
         end
         sink_read(k % 4 < 2 ? sweep_head : flagged_heads[0], k % 4 < 2 ? 0 : 1, result);
       join
@@ -1611,16 +1636,16 @@ module abe_engine_tb;
     beats_out_at_phase = beats_out;
     more_traffic(60);
     #(0.01 * random_range(0, 999));
-    rst_n = 0;
-    apb_rst_n = 0;
+    set_core_reset(0);
+    set_apb_reset(0);
     fork
       begin
         #(reset_length + 0.01 * random_range(0, 3000));
-        rst_n = 1;
+        set_core_reset(1);
       end
       begin
         #(reset_length + 0.01 * random_range(0, 3000));
-        apb_rst_n = 1;
+        set_apb_reset(1);
       end
       apb_status(status);
     join
