@@ -51,6 +51,16 @@ an earlier one then fall on opposite banks at every edge. And with three edges
 every input of the issue decision, the statistics lookup of a new row
 included, starts from a register.
 
+The staging keeps an odd distance too, since at full rate a beat is read in
+the cycle after its write. A single idle cycle on ``mc_in`` moves the two
+streams of a store into phase, so that the next write meets the read of its
+bank. Each store resolves this without losing rate (see Input buffer and
+Collection, staging and credit output). The cost falls on single beats. A beat
+whose input-buffer read gives way to a write is read a cycle later and has a
+latency of 11 + N. A beat that waits in the staging's output queue leaves a
+cycle later too, but the queue only fills while the staging holds a backlog,
+so it adds nothing to the latency of the table.
+
 With ``LANES`` = 2 the top takes and returns one beat every cycle for rows of
 four or more beats. Rows of one to three beats run at the same rate unless
 they are flagged for the sink unit, which takes one row every four cycles. The
@@ -59,7 +69,10 @@ top supports ``LANES`` = 2 only and stops elaboration otherwise.
 Stall
 ~~~~~
 
-The staging counts its occupancy, the beats written and not yet read. The
+The staging counts its occupancy, the beats written and not yet read, which
+falls by two when a pair of beats is read. Beats in the output queue and the
+output register have been read and have spent their credit, so they are not
+counted. The
 stall request is raised while the occupancy plus the valid beat in the
 collection register plus the beat that the tile output registers present
 reaches 510 of 512, that is while two or fewer entries are free beyond the
@@ -97,9 +110,12 @@ then issued with at least four entries free, and the sum cannot reach 510
 before the data arrives. Every read is therefore taken, so the read pointer,
 the release of a row-statistics entry and the sink trigger move when the read
 is issued, two edges before the broadcast register takes the data, and no read
-is ever issued twice. The broadcast valid bit still holds while the stall
-register is set, so the beat that the tile port registers took before their
-hold is not offered again.
+is ever issued twice. A read that gives way to a port write (see Input buffer)
+takes its data a cycle later. It gives way only if the throttle is clear at
+the next edge, that is if the sum is at most 507 in its issue cycle, so the
+sum is still short of 510 when its data arrives. The broadcast valid bit still
+holds while the stall register is set, so the beat that the tile port
+registers took before their hold is not offered again.
 
 When the staging is full, reads stop, the input buffer fills and
 ``mc_in_ready`` falls.
@@ -111,7 +127,8 @@ A beat taken on the link gets the next sequence number (7 bits). Its parity
 selects the bank and the other six bits the address, and macro column m of a
 bank holds S and dP of key columns 4m to 4m+3. The port register holds the
 beat until it is written. In a cycle in which the read control register reads
-the same bank, the read goes first and the beat waits one cycle.
+the same bank, the read goes first and the beat waits one cycle, unless the
+read gives way as described at the end of this section.
 
 ``mc_in_ready`` is a register, worked out in the cycle before for both cases
 of that cycle's transfer and chosen by the transfer at the end. It is low
@@ -153,6 +170,31 @@ first beat also starts the row-statistics read, releases the entry if the row
 has ``mc_in_release``, and carries the sink flag and head. One cycle after the
 macro read the broadcast register takes the data of the bank that was read.
 
+Read-first alone locks the link when the reader is right behind the writer.
+Take beats 0, 1 and 2 written in cycles w, w+2 and w+3, with one idle cycle
+after beat 0. Beat 0 is read in cycle w+3, three edges after its write, and
+meets the write of beat 2 in the same bank. If beat 2 waits, it is written a
+cycle late, which is another idle cycle in the write stream, and the read of
+beat 1 meets the write of beat 3 in the same way. ``mc_in_ready`` then falls
+after every beat, and the link takes one beat in two however often
+``mc_in_valid`` is high.
+
+A read therefore gives way when it meets the port register's write of its bank
+and, at its issue, at most one other beat was stored (the beat written at the
+last edge, say), the beat is not the first beat of a flagged row, and the
+throttle will be clear at the next edge. The decision is worked out at issue
+for both cases of that cycle's transfer, like ``mc_in_ready``, and kept in a
+register. In the cycle in which that register is set, the port register
+writes, the read control register keeps its read for one more cycle, no read
+is issued, and the row-statistics read of a first beat is made again in the
+next cycle with it. Issue had already moved the pointers, so nothing else
+changes. The reader loses a cycle, which it makes up at the next idle cycle
+on the link because it is right behind the writer. A reader with a backlog
+still goes first, and then each idle cycle on the link costs the link one
+more cycle while the backlog drains at a beat a cycle. A flagged first beat
+never gives way, so that flagged rows still reach the sink unit at least four
+cycles apart.
+
 Row statistics
 ~~~~~~~~~~~~~~
 
@@ -160,7 +202,9 @@ The holding buffer has two slots, the older in slot 0. ``rs_ready`` is
 ``core_ready`` and a free slot, from registers only. A free slot loads the
 link in every cycle, so ``rs_valid`` sets only the count. The holding buffer
 writes slot 0 into the store when the slot's entry has its valid bit clear and
-no row read uses the port in that cycle. Whether the entry is free comes from
+no row read uses the port in that cycle. A row read that is made again with a
+read of the input buffer that gave way uses the port for two cycles. Whether
+the entry is free comes from
 a register, looked up in the cycle before for the slot that will be oldest. An
 entry that arrives from the link is looked up a cycle after it arrives, and a
 release that the register misses only delays the write by a cycle. The store
@@ -187,20 +231,49 @@ Collection, staging and credit output
 The collection register takes the eight tile results in every cycle and its
 valid bit from the shadow. A valid beat is written into the staging at the
 next edge, into the bank of its sequence parity, two 256x128 macros wide. The
-row end goes into a flag register of its entry (512 flags).
+row end goes into a flag register of its entry, 256 flags for each bank.
 
-A beat is read when it is written by the next edge, a credit is held, and no
-staging write to its bank falls at the edge of the read. The write goes first
-and the read waits a cycle. The read spends the credit at issue. Its row-end
-flag is looked up a cycle later, when it is written even for a beat that came
-straight from the collection register. The output register takes the macro
-data of the bank that was read, and ``mc_out_data`` and ``mc_out_last`` hold
-between beats and are zero after reset.
+Beats are read in order. The next beat is read when it is written by the next
+edge, a credit is held, and no staging write to its bank falls at the edge of
+the read. The write goes first, because the lanes cannot wait, and the read
+waits a cycle. When no staging write falls at the edge of the read, the beat
+after it is read as well, from the other bank, if it is also written by the
+next edge, two credits are held and the output queue is free. Each beat spends
+its credit at issue.
 
-The credit counter (10 bits) starts at zero. A pulse on ``mc_out_credit`` is
-registered and counted one cycle later, and a pulse and an issued read in one
-cycle cancel. ``mc_out_valid`` is the output register's valid bit gated with
-``core_ready``.
+The pair keeps a backlog draining when the writes have gaps. At full rate the
+write and read streams stay out of phase. An idle cycle in the writes puts
+them in phase, and the next write then takes the cycle of the read. Read one
+at a time, the reads would lose a cycle for every idle write cycle and run no
+faster than the writes. For example, say beat 43 (bank 1) is read in an idle
+write cycle and beat 82 (bank 0) is the next write. Beat 44 (bank 0) would
+then wait for that write. Read as a pair with beat 43, it leaves the next read
+at beat 45 (bank 1), out of the write's way, and the backlog shrinks by one
+beat.
+
+The read control register holds an address for each bank. With the next beat
+r, bank 1 reads address r/2 and bank 0 reads (r+1)/2, rounded down, which
+fits a single read in either bank and a pair. The row-end flags of both banks
+are looked up a cycle after the issue, when they are written even for a beat
+that came straight from the collection register.
+
+A one-beat queue stands in front of the output register. At each edge the
+output register takes the queued beat if there is one, else the older beat
+read, and the queue takes the beat left over. A register set by a pair, kept
+by a single read and cleared by a cycle without a read tells at issue whether
+the queue will hold a beat when the read data arrives, and a pair is read only
+while it is clear, so the queue never overflows. A pair is read only when the
+staging holds two beats, so with an empty staging the queue stays empty and
+beats pass straight to the output register. With a backlog and a credit in
+every cycle, the output register sends a beat at every edge. A read then loses
+its cycle to a write only after an idle write cycle in which the queue was
+reserved and refused a pair, so the queued beat fills the gap.
+
+``mc_out_data`` and ``mc_out_last`` hold between beats and are zero after
+reset. The credit counter (10 bits) starts at zero. A pulse on
+``mc_out_credit`` is registered and counted one cycle later, and the count
+falls by one or two beats at each issue. ``mc_out_valid`` is the output
+register's valid bit gated with ``core_ready``.
 
 Sink unit
 ~~~~~~~~~
@@ -368,7 +441,12 @@ Clock gates, scan and memories
 |                                       |          | arriving               |
 +---------------------------------------+----------+------------------------+
 | ``staging.output_gate``               | 1        | staging read data      |
-|                                       |          | arriving, or reset     |
+|                                       |          | arriving, a queued     |
+|                                       |          | beat, or reset         |
++---------------------------------------+----------+------------------------+
+| ``staging.queue_gate``                | 1        | a pair arriving, or a  |
+|                                       |          | beat arriving while    |
+|                                       |          | the queue holds one    |
 +---------------------------------------+----------+------------------------+
 
 Every gate takes ``scan_en`` as its test enable. ``scan_out`` is zero in the
@@ -401,25 +479,29 @@ Size
 ~~~~
 
 Trial synthesis at SS with the tiles as black boxes gives the following
-counts. Registers are about a quarter of the cells, and most of the rest are
-their load multiplexers and output inverters. The estimate meets 1.111 ns, and
-the longest paths are inside the sink unit's exp2 and multiplier.
+counts, each unit synthesized on its own with only its clock constrained and
+the top with its constraints. Registers are about a quarter of the cells, and
+most of the rest are their load multiplexers and output inverters. The
+estimate meets 1.111 ns with 9 ps to spare on the ``core_ready`` output, and
+the longest paths between registers are inside the sink unit's exp2 and
+multiplier. The output queue of the staging and its second row-end lookup
+take about 700 cells.
 
 +-------------------------------+--------+-----------+
 | Unit                          | Cells  | Registers |
 +===============================+========+===========+
-| input buffer                  | 6,415  | 1,812     |
+| input buffer                  | 6,305  | 1,813     |
 +-------------------------------+--------+-----------+
-| row statistics                | 2,292  | 412       |
+| row statistics                | 2,066  | 412       |
 +-------------------------------+--------+-----------+
 | broadcast register            | 2,193  | 1,090     |
 +-------------------------------+--------+-----------+
-| collection, staging, credit   | 4,285  | 1,103     |
+| collection, staging, credit   | 4,981  | 1,373     |
 +-------------------------------+--------+-----------+
-| sink unit and core side of    | 6,353  | 942       |
+| sink unit and core side of    | 6,459  | 943       |
 | the crossing                  |        |           |
 +-------------------------------+--------+-----------+
-| APB slave                     | 295    | 82        |
+| APB slave                     | 285    | 82        |
 +-------------------------------+--------+-----------+
-| top, with reset synchronizers | 21,884 | 5,450     |
+| top, with reset synchronizers | 22,599 | 5,721     |
 +-------------------------------+--------+-----------+
