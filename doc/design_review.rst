@@ -79,7 +79,8 @@ First review
      - With write-wins conflicts in the input buffer, a one-cycle gap in
        ``mc_in`` became a conflict and the backlog never drained.
      - minor
-     - Reads win in the input buffer and writes win in the staging.
+     - Reads win in the input buffer and writes win in the staging. The
+       bench then showed that this alone still locks (row V1).
      - bench run ``gaps``: single-cycle gaps after a stall.
    * - R8
      - A staging-write register in the east strip was not in the latency
@@ -185,3 +186,30 @@ Second review
        flagged row every four cycles for any sequence of heads.
      - bench run ``sink``: flagged rows of one head every four cycles,
        partials checked against the model.
+
+Found in verification
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - With a backlog in the staging and single-cycle gaps on ``mc_in``,
+       the input buffer's read of beat k met the write of beat k+2 after
+       every idle cycle and ran at half rate, and the half-rate writes then
+       met the staging's read of their own bank, so credits climbed while 218
+       beats stayed (0.505 beats per cycle).
+     - serious
+     - In a cycle with no staging write the reader takes the next two beats,
+       one from each bank, into a one-beat queue before the output
+       register. An input-buffer read that meets a port write gives way for
+       a cycle when the buffer is nearly empty and the staging has room.
+     - bench run ``gaps``: 32 short backlogs drained under single-cycle
+       gaps; the output rate over 3,200 random-gap drains was at least 0.96
+       beats per cycle.

@@ -94,8 +94,8 @@ row's first beat. A beat holds 16 key columns of one query row. Rows of a
 rows shorter than four beats lower throughput (see Sink unit).
 
 ``mc_in_ready`` is low while ``core_ready`` is low, while the input buffer
-is full (128 beats or 32 rows), and in a cycle in which a buffer write meets
-a read of the same bank (see Resource conflicts). With ``LANES`` = 1 it is
+is full (128 beats or 32 rows), and in a cycle in which a buffer write waits
+for a read of the same bank (see Resource conflicts). With ``LANES`` = 1 it is
 high at most every other cycle. It does not depend on ``mc_in_valid`` in the
 same cycle.
 
@@ -236,11 +236,22 @@ Resource conflicts
 +--------------------------------------+----------------------------------------------------+
 | Meeting                              | Outcome                                            |
 +======================================+====================================================+
-| Input-buffer write and read on one   | The read goes first. The beat waits one cycle in   |
-| bank in one cycle                    | the input port register, with ``mc_in_ready`` low. |
+| Input-buffer write and read on one   | The read goes first, and the beat waits one cycle  |
+| bank in one cycle                    | in the input port register with ``mc_in_ready``    |
+|                                      | low, unless the buffer holds at most one beat      |
+|                                      | besides the one read, the read is not of the first |
+|                                      | beat of a row flagged ``mc_in_sink``, and the      |
+|                                      | staging has more than four entries free beyond the |
+|                                      | beats on their way. Then the write goes first, the |
+|                                      | read follows in the next cycle, and that beat's dS |
+|                                      | leaves one cycle later.                            |
 +--------------------------------------+----------------------------------------------------+
 | dS-staging write and read on one     | The write goes first, because the lanes cannot     |
-| bank in one cycle                    | wait. The output read waits one cycle.             |
+| bank in one cycle                    | wait, and the output read waits one cycle. In a    |
+|                                      | cycle with no staging write the next two beats are |
+|                                      | read, one from each bank, so a backlog drains at   |
+|                                      | one beat per cycle whatever the gaps in the        |
+|                                      | writes.                                            |
 +--------------------------------------+----------------------------------------------------+
 | Broadcast read of the row-statistics | The read goes first. The write waits in the        |
 | store and an ``rs_`` write           | holding buffer.                                    |
