@@ -72,7 +72,9 @@
       "+test=sink +seed=6",
       "+test=rs_block +seed=7",
       "+test=resets +seed=8",
-      "+test=short +seed=9"
+      "+test=short +seed=9",
+      "+test=sink +seed=10",
+      "+test=resets +seed=11 +verilator+rand+reset+2 +verilator+seed+11"
     ]
   },
   "spec": "doc/plan.rst",

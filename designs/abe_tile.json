@@ -60,7 +60,9 @@
       "+test=sink +seed=6",
       "+test=rs_block +seed=7",
       "+test=resets +seed=8",
-      "+test=short +seed=9"
+      "+test=short +seed=9",
+      "+test=sink +seed=10",
+      "+test=resets +seed=11 +verilator+rand+reset+2 +verilator+seed+11"
     ],
     "instance": "dut.g_tile[0].tile"
   },
