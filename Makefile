@@ -6,6 +6,9 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/engine.mk
 include scripts/checks.mk
+include tb/unit/unit.mk
+include tools/unit-sim.mk
+include tools/bench-sim.mk
 
 SIGNOFF_OUT := build/signoff
 
