@@ -1084,6 +1084,26 @@ module abe_engine_tb;
     finish_run();
   end
 
+  // Sink terms whose FP32 product e * D is an exact rounding tie, first with
+  // an even and then with an odd truncated significand, with and without a
+  // carry out of the significand. Then a zero e or D against a large other
+  // factor. Fields: s, L, D, g before and g after, from model/abe_model.py.
+  localparam logic [159:0] SINK_CASES [13] = '{
+    {32'h39800000, 32'h00000000, 32'h3FC00000, 32'h00000000, 32'hBFC0085C},
+    {32'h38F98000, 32'h00000000, 32'hBFC00000, 32'h80000000, 32'h3FC00412},
+    {32'h404001F3, 32'h40400000, 32'h41400000, 32'h00000000, 32'hC1400412},
+    {32'hC0244040, 32'h00000000, 32'h3FC00000, 32'h00000000, 32'hBE81A834},
+    {32'h3EDDFE00, 32'h40400000, 32'hBE400000, 32'h00000000, 32'h3D01A834},
+    {32'h39BB0000, 32'h00000000, 32'h3FC00000, 32'h00000000, 32'hBFC00C38},
+    {32'h404005D8, 32'h40400000, 32'hBE400000, 32'h80000000, 32'h3E400C38},
+    {32'hC0224DC0, 32'h00000000, 32'h41400000, 32'h00000000, 32'hC0046BB4},
+    {32'h40A00000, 32'h00000000, 32'h80000000, 32'h80000000, 32'h00000000},
+    {32'h40A00000, 32'h00000000, 32'h00000000, 32'h80000000, 32'h80000000},
+    {32'h42C80000, 32'h40000000, 32'h00000001, 32'h00000000, 32'h00000000},
+    {32'hFF800000, 32'h00000000, 32'h71800000, 32'h00000000, 32'h00000000},
+    {32'hC3480000, 32'h00000000, 32'hF1800000, 32'h80000000, 32'h00000000}
+  };
+
   // Self test of the reference against typed cases
 
   task automatic check_reference();
@@ -1101,6 +1121,10 @@ module abe_engine_tb;
     if (lane(32'hFF800000, 0, 32'h7F800000, 0) !== 16'h7FC0) fail("reference 0 x inf");
     if (sink_update(32'h3F800000, 32'h40400000, 32'h3F800000, 32'hBE800000) !== 32'hBF000000)
       fail("reference sink update");
+    foreach (SINK_CASES[k])
+      if (sink_update(SINK_CASES[k][159:128], SINK_CASES[k][127:96], SINK_CASES[k][95:64], SINK_CASES[k][63:32]) !==
+          SINK_CASES[k][31:0])
+        fail($sformatf("reference sink case %0d", k));
   endtask
 
   // Tests
@@ -1371,6 +1395,41 @@ module abe_engine_tb;
     while (first_incomplete_row <= row) @(posedge clk);
   endtask
 
+  // One flagged row for each case, on a head of its own, and the partial
+  // read back and compared exactly
+  task automatic check_sink_cases(int pass);
+    int heads[$];
+    logic [31:0] s;
+    logic [31:0] l;
+    logic [31:0] d;
+    logic [31:0] g;
+    logic [31:0] after;
+    apb_result_t result;
+    foreach (SINK_CASES[k]) begin
+      {s, l, d, g, after} = SINK_CASES[k];
+      heads.push_back(new_head());
+      sink_write(heads[k], 0, s, result);
+      sink_write(heads[k], 1, g, result);
+    end
+
+    foreach (SINK_CASES[k]) begin
+      {s, l, d, g, after} = SINK_CASES[k];
+      add_row(200 + k, heads[k], 1, 1, 4, pass);
+      generations[rows[rows.size() - 1].generation].l = l;
+      generations[rows[rows.size() - 1].generation].d = d;
+    end
+    wait_row_out(rows.size() - 1);
+    wait_cycles(SINK_MARGIN_CYCLES + 8);
+
+    foreach (SINK_CASES[k]) begin
+      {s, l, d, g, after} = SINK_CASES[k];
+      sink_read(heads[k], 1, result);
+      if (result.slverr || result.rdata !== after)
+        fail($sformatf("sink case %0d (s %h, L %h, D %h, g %h): partial %h, expected %h", k, s, l, d, g,
+                       result.rdata, after));
+    end
+  endtask
+
   // Sink updates every four cycles and APB accesses that meet them
   task automatic test_sink();
     int head[7];
@@ -1422,6 +1481,9 @@ module abe_engine_tb;
       add_row(50 + variant, h, 1, 1, 4, 6 + variant);
       wait_row_out(first + 1);
     end
+
+    // products on rounding ties and zero factors
+    check_sink_cases(10);
 
     // register map: unmapped addresses and STATUS writes change nothing
     apb_transfer(1, 12'h000, 32'hFFFF_FFFF, result);
