@@ -2,6 +2,10 @@
 
 .DEFAULT_GOAL := ci
 
+# Installed flow scripts and kit, where the environment does not name them
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 include tools/tools.mk
 include flow/flow.mk
 include flow/engine.mk
