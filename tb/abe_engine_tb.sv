@@ -141,6 +141,8 @@ module abe_engine_tb;
   int special_percent = 0;
   int masked_percent = 2;
   int tie_percent = 0;
+  int zero_percent = 0;
+  int zero_step = 0;
 
   // Scoreboard and bench state
 
@@ -322,10 +324,49 @@ module abe_engine_tb;
     end
     if (special_percent > 0 && chance(special_percent)) l = special_value();
     if (special_percent > 0 && chance(special_percent)) d = special_value();
+    if (zero_percent > 0 && chance(30)) d = zero_or_denormal();
     return {d, l};
   endfunction
 
-  function automatic logic [1023:0] new_beat_data(logic [31:0] l);
+  function automatic logic [31:0] zero_or_denormal();
+    return {chance(50), 8'd0, chance(50) ? 23'd0 : 23'(random32())};
+  endfunction
+
+  // Operands of one column with a zero factor in dS = P * y. Kinds 0 to 2
+  // give y = dP - D = +0 against a large, a small and an infinite P, kind 3
+  // a zero dP (y = -D, or a signed zero when D is a zero), kind 4 P = 0
+  // against a large or infinite y, and kind 5 both factors zero.
+  function automatic void zero_operands(logic [31:0] l, logic [31:0] d, int kind,
+                                        output logic [31:0] s, output logic [31:0] dp);
+    case (kind)
+      0: begin
+        s = fp_add(l, small_integer(1, 120));
+        dp = d;
+      end
+      1: begin
+        s = fp_sub(l, random_fp32(112, 133, 0));
+        dp = d;
+      end
+      2: begin
+        s = chance(30) ? 32'h7F80_0000 : fp_add(l, small_integer(130, 250));
+        dp = d;
+      end
+      3: begin
+        s = fp_add(l, small_integer(1, 120));
+        dp = zero_or_denormal();
+      end
+      4: begin
+        s = chance(30) ? 32'hFF80_0000 : fp_sub(l, small_integer(130, 250));
+        dp = chance(20) ? {chance(50), 8'hFF, 23'd0} : random_fp32(128, 254, 50);
+      end
+      default: begin
+        s = chance(50) ? 32'hFF80_0000 : fp_sub(l, small_integer(130, 250));
+        dp = chance(50) ? d : zero_or_denormal();
+      end
+    endcase
+  endfunction
+
+  function automatic logic [1023:0] new_beat_data(logic [31:0] l, logic [31:0] d);
     logic [1023:0] data;
     for (int c = 0; c < 16; c++) begin
       logic [31:0] s;
@@ -339,9 +380,13 @@ module abe_engine_tb;
       end
       if (special_percent > 0 && chance(special_percent)) s = special_value();
       if (special_percent > 0 && chance(special_percent)) dp = special_value();
+
+      // the kinds rotate over the columns, so every lane meets each of them
+      if (zero_percent > 0 && chance(zero_percent)) zero_operands(l, d, (zero_step + c) % 6, s, dp);
       data[32*c +: 32] = s;
       data[512 + 32*c +: 32] = dp;
     end
+    zero_step++;
     return data;
   endfunction
 
@@ -672,7 +717,7 @@ module abe_engine_tb;
     if (mc_gap_mode == 0 && mc_gap_percent > 0 && chance(mc_gap_percent)) return;
     offer_l = generations[row.generation].l;
     offer_d = generations[row.generation].d;
-    offer_data = new_beat_data(offer_l);
+    offer_data = new_beat_data(offer_l, offer_d);
     offer_expected = beat(offer_data, offer_l, offer_d);
     offer_valid = 1;
   endfunction
@@ -1765,6 +1810,12 @@ module abe_engine_tb;
     add_random_rows(60, 1, 40, 20, 0, heads);
     wait_idle(2000);
     tie_percent = 0;
+
+    // zero factors of dS in every column, signed zeros included
+    zero_percent = 100;
+    add_random_rows(48, 1, 40, 20, 0, heads);
+    wait_idle(2000);
+    zero_percent = 0;
 
     // back-to-back again after idle, latency checked
     special_percent = 0;
