@@ -21,3 +21,16 @@ proc layout_options {step} {
         }
     }
 }
+
+# Commands of laypnr's own that a flow step runs at a named point
+proc layout_step {point} {
+    switch $point {
+        design_read {
+            # Repair would otherwise sharpen every net into or over a
+            # hardened block against crosstalk, which no limit asks for. At
+            # the engine's global routing that took 32,000 buffers, and the
+            # routes then overflowed.
+            set_signoff_parts -noise_cures 0
+        }
+    }
+}
