@@ -2,14 +2,18 @@
 
 set_thread_count $::env(THREADS)
 
-# Options of the router in use beyond OpenROAD's come from the tool layer's
-# hook file, if the make include names one
+# Options and steps of the router in use beyond OpenROAD's come from the
+# tool layer's hook file, if the make include names one
 if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
     source $::env(LAYOUT_HOOKS)
 }
 if {![llength [info procs layout_options]]} {
     proc layout_options {step} {
         return {}
+    }
+}
+if {![llength [info procs layout_step]]} {
+    proc layout_step {point} {
     }
 }
 
@@ -55,6 +59,7 @@ proc bar_cells {} {
     if {[info exists ::env(LAYOUT_HOLD_CELLS)] && $::env(LAYOUT_HOLD_CELLS) ne ""} {
         unset_dont_use $::env(LAYOUT_HOLD_CELLS)
     }
+    layout_step design_read
 }
 
 # Any warning while the constraints are read fails the stage, so that a

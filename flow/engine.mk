@@ -31,10 +31,27 @@ ENGINE_HOLD_MARGIN := 10
 # The kit's delay cells, which the tile's bar on fractional drives keeps
 # out, serve the engine's hold repair at the ports
 ENGINE_HOLD_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
-# SRAMs are clocked this much ahead of the registers that feed them, at SS
-ENGINE_SRAM_CLOCK_LEAD := 120
+# The tiles' branch is repeated every so many um to the middle of the
+# tile row, and the top's tree waits for it behind a chain of buffers
+ENGINE_CLOCK_TRUNK_STEP := 80
+ENGINE_CLOCK_CHAIN_BUFFER := BUFx4_ASAP7_75t_L
+# Routing
+# The core scan outputs return from tile 7 to the west edge, about 560 um,
+# and miss their port budget by up to 60 ps on the global routes. The floor
+# lets them on to detailed routing, after which the ECO stage mends them.
+ENGINE_ROUTE_SLACK_FLOOR := 60
+ENGINE_ROUTE_ADJUSTMENT := 0.20
+ENGINE_UPPER_LAYERS := M6-M7
+ENGINE_UPPER_ROUTE_ADJUSTMENT := 0.05
+
+# Clock gates of the top, stronger than the RTL's
+ENGINE_CLOCK_GATE := ICGx4_ASAP7_75t_R
+# SRAMs are clocked this much ahead of the registers that feed them, in ns
+ENGINE_SRAM_CLOCK_LEAD := 0.100
+SRAM_TREE_LIBS := $(SRAM_MASTERS:%=$(ENGINE)/sram_views/%.lib)
 ENGINE_REPAIR_ENV = CORNERS="slow fast" CLOCK_MAX_SKEW=$(ENGINE_CLOCK_MAX_SKEW) HOLD_MARGIN=$(ENGINE_HOLD_MARGIN) \
-    SRAM_CLOCK_LEAD=$(ENGINE_SRAM_CLOCK_LEAD) LAYOUT_HOLD_CELLS="$(ENGINE_HOLD_CELLS)"
+    CLOCK_GATE_CELL=$(ENGINE_CLOCK_GATE) CLOCK_TRUNK_STEP=$(ENGINE_CLOCK_TRUNK_STEP) \
+    CLOCK_CHAIN_BUFFER=$(ENGINE_CLOCK_CHAIN_BUFFER) SRAM_LIBS="$(SRAM_TREE_LIBS)" LAYOUT_HOLD_CELLS="$(ENGINE_HOLD_CELLS)"
 
 # Every engine run takes 4 threads. The setting is private, so that the
 # tile's stages, which are prerequisites here, keep their own count and stamp.
@@ -42,7 +59,8 @@ $(ENGINE)/%: private THREADS := 4
 
 ENGINE_SETTINGS = $(FLOW_SETTINGS) $(SRAM_MASTERS) $(ENGINE_SYNTH_DONT_USE) $(ENGINE_ROUTING_LAYERS) \
     $(ENGINE_CLOCK_ROUTING_LAYERS) $(ENGINE_PLACE_DENSITY) $(ENGINE_CLOCK_MAX_SKEW) $(ENGINE_HOLD_MARGIN) \
-    $(ENGINE_SRAM_CLOCK_LEAD) $(ENGINE_HOLD_CELLS)
+    $(ENGINE_SRAM_CLOCK_LEAD) $(ENGINE_HOLD_CELLS) $(ENGINE_CLOCK_GATE) $(ENGINE_CLOCK_TRUNK_STEP) \
+    $(ENGINE_CLOCK_CHAIN_BUFFER) $(ENGINE_ROUTE_SLACK_FLOOR) $(ENGINE_ROUTE_ADJUSTMENT) $(ENGINE_UPPER_LAYERS) $(ENGINE_UPPER_ROUTE_ADJUSTMENT)
 
 define engine_stamp
 	@mkdir -p $(@D)/logs
@@ -89,7 +107,20 @@ $(eval $(call engine_stage,global,$(ENGINE)/grid.odb,flow/engine/global_place.tc
 $(eval $(call engine_stage,stitched,$(ENGINE)/global.odb,flow/engine/scan_stitch.tcl,,Scan chains))
 $(eval $(call engine_stage,placed,$(ENGINE)/stitched.odb,flow/engine/detail_place.tcl,$(ENGINE_FUNC_SDC),Detailed placement))
 
-$(eval $(call engine_stage,clock,$(ENGINE)/placed.odb,flow/engine/clock_tree.tcl,$(ENGINE_FUNC_SDC) $(TILE_FAST_LIB),Clock tree,$(ENGINE_REPAIR_ENV)))
+# SRAM views for the tree builder, with the lead as the clock pin's
+# insertion delay, copied from the kit's at run time
+$(ENGINE)/sram_views/%.lib: $(KIT_LIB)/%.lib flow/engine/sram_tree_view.py flow/engine.mk
+	@mkdir -p $(@D)
+	@python3 flow/engine/sram_tree_view.py --delay-ns $(ENGINE_SRAM_CLOCK_LEAD) --output $@ $<
+
+ENGINE_TREE_INPUTS := $(ENGINE_FUNC_SDC) $(TILE_FAST_LIB) $(SRAM_TREE_LIBS)
+
+$(eval $(call engine_stage,clock,$(ENGINE)/placed.odb,flow/engine/clock_tree.tcl,$(ENGINE_TREE_INPUTS),Clock tree,$(ENGINE_REPAIR_ENV)))
+$(eval $(call engine_stage,routes,$(ENGINE)/clock.odb,flow/engine/global_route.tcl,$(ENGINE_TREE_INPUTS),Global routing,$(ENGINE_REPAIR_ENV) ROUTE_SLACK_FLOOR=$(ENGINE_ROUTE_SLACK_FLOOR) \
+    ROUTE_ADJUSTMENT=$(ENGINE_ROUTE_ADJUSTMENT) UPPER_LAYERS=$(ENGINE_UPPER_LAYERS) UPPER_ROUTE_ADJUSTMENT=$(ENGINE_UPPER_ROUTE_ADJUSTMENT)))
+$(eval $(call engine_stage,routed,$(ENGINE)/routes.odb,flow/engine/detail_route.tcl,$(ENGINE_TREE_INPUTS),Detailed routing,$(ENGINE_REPAIR_ENV)))
+
+$(ENGINE)/final/abe_engine.def $(ENGINE)/final/abe_engine.odb $(ENGINE)/final/abe_engine.v: $(ENGINE)/routed.odb ;
 
 $(ENGINE)/grid.def: $(ENGINE)/grid.odb ;
 $(ENGINE)/placed.def $(ENGINE)/placed.v: $(ENGINE)/placed.odb ;
@@ -148,10 +179,12 @@ engine-check-cases: $(ENGINE)/placed.def $(TILE)/reports/summary.rpt
 engine-early: $(ENGINE)/placed.def
 	signoff run signoff/abe_engine.toml --early $(ENGINE)/placed.def
 
-.PHONY: engine-synth engine-floorplan engine-place engine-timing engine-picture engine-clock
+.PHONY: engine-synth engine-floorplan engine-place engine-timing engine-picture engine-clock engine-routes engine-route
 engine-synth: $(ENGINE)/synth/abe_engine.v
 engine-floorplan: $(ENGINE)/grid.odb
 engine-place: $(ENGINE)/placed.odb
 engine-timing: $(ENGINE)/reports/summary.rpt
 engine-picture: $(ENGINE)/placed.png
 engine-clock: $(ENGINE)/clock.odb
+engine-routes: $(ENGINE)/routes.odb
+engine-route: $(ENGINE)/routed.odb

@@ -7,154 +7,88 @@ load_wire_model
 
 set block [ord::get_db_block]
 
-# SRAM clock pins come off the clock net while the tree is built. The tree
-# builder would otherwise put them on one tree with the tiles, balanced
-# against the tiles' insertion delay, and clock them far earlier than the
-# registers that feed them.
-set srams [concat {*}[lmap master $sram_masters {instances_of $master}]]
-set sram_roots {}
-foreach inst $srams {
-    set pin [$inst findITerm clk]
-    dict set sram_roots [$inst getName] [[$pin getNet] getName]
-    $pin disconnect
+# Clock gates
+# The RTL's gates have the smallest drive, and each drives the root of its
+# own subtree. On global routes that wire took 70 ps and 110 ps of slew at
+# one gate, so every gate is swapped for a stronger one of the same pins.
+set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+set gates 0
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [$inst getMaster] ne $gate_master} {
+        $inst swapMaster $gate_master
+        incr gates
+    }
 }
+puts "Clock gates: $gates swapped for $::env(CLOCK_GATE_CELL)"
+detailed_placement
 
-# Tree
-# The tiles are sinks with the insertion delay that their timing view gives
-# (max_clock_tree_path), so the tree reaches their clock pins that much
-# earlier than the top's registers.
+# Top tree
+# The tiles come off the clock while the tree builder makes the top's tree.
+# With them on it, the builder delays the top's registers against the
+# tiles' insertion delay by long detours through the spine, which global
+# routing then stretches unevenly. The SRAMs are sinks with the insertion
+# delay of their copied view (max_clock_tree_path), so the tree reaches them
+# SRAM_CLOCK_LEAD ahead of the registers that feed them. Those paths then
+# meet the macros' 50 ps of hold without buffers, and the read data gains
+# the time. The macros' own read data, about 200 ps after the clock, has
+# hold to spare.
+set port_net [[$block findBTerm clk] getNet]
+set tiles [instances_of abe_tile]
+foreach tile $tiles {
+    [$tile findITerm clk] disconnect
+}
 clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT_BUFFER) \
     {*}[layout_options clock_tree]
+set top_root [lindex [get_pins -of_objects [get_nets clk] -filter "direction == input"] 0]
 
-# Nets of a tree below a root net, through buffers and inverters but not
-# through clock gates, with the register clock pins that each drives
-proc tree_leaves {root} {
-    set leaves {}
-    set frontier [list $root]
-    while {[llength $frontier]} {
-        set next {}
-        foreach net $frontier {
-            set registers 0
-            foreach pin [$net getITerms] {
-                if {![$pin isInputSignal]} {
-                    continue
-                }
-                set master [[$pin getInst] getMaster]
-                if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
-                    foreach output [[$pin getInst] getITerms] {
-                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                            lappend next [$output getNet]
-                        }
-                    }
-                } elseif {[regexp {^(SDF|DFF)} [$master getName]] && [[$pin getMTerm] getSigType] eq "CLOCK"} {
-                    incr registers
-                }
-            }
-            if {$registers} {
-                lappend leaves $net
-            }
-        }
-        set frontier $next
-    }
-    return $leaves
+# Tile branch
+# A repeated trunk from the clock pin along the spine to the middle of the
+# tile row, then a binary tree of three levels whose wires are equal for
+# every tile, since the tiles and their clock pins stand on one pitch.
+proc clock_pin_location {tile} {
+    lassign [[$tile findITerm clk] getAvgXY] found x y
+    return [list [um $x] [um $y]]
 }
 
-proc driver_pin {net} {
-    foreach pin [$net getITerms] {
-        if {[$pin isOutputSignal]} {
-            return $pin
-        }
-    }
-    error "net [$net getName] has no driving cell"
+proc branch_buffer {net tiles x y name} {
+    set pins [lmap tile $tiles {get_pins [$tile getName]/clk}]
+    set buffer [insert_buffer -buffer_cell $::env(CLOCK_ROOT_BUFFER) -net $net -load_pins $pins \
+        -location [list $x $y] -buffer_name $name -net_name $name]
+    return [get_full_name [get_nets -of_objects [lindex $pins 0]]]
 }
 
-# Late arrival at a pin, ps
-proc late_arrival {pin} {
-    return [get_property $pin arrival_max_rise]
+foreach tile $tiles {
+    [$tile findITerm clk] connect $port_net
 }
-
-# An SRAM's clock buffer onto another net of the tree, beside its driver
-proc feed_sram_clock {buffer net} {
-    set input [$buffer findITerm A]
-    $input disconnect
-    $input connect $net
-    lassign [[driver_pin $net] getAvgXY] found x y
-    $buffer setLocation $x $y
+lassign [clock_pin_location [lindex $tiles 0]] west_x pin_y
+lassign [clock_pin_location [lindex $tiles end]] east_x
+set trunk_y [expr {$pin_y - 3.0}]
+set middle [expr {($west_x + $east_x) / 2}]
+set port [[$block findBTerm clk] getBBox]
+set port_x [um [$port xMax]]
+set port_y [um [expr {([$port yMin] + [$port yMax]) / 2}]]
+set net [branch_buffer clk $tiles [expr {$port_x + 2.0}] $port_y tile_clock]
+set steps [expr {int(ceil(($middle - $port_x) / $::env(CLOCK_TRUNK_STEP)))}]
+for {set k 1} {$k <= $steps} {incr k} {
+    set x [expr {$port_x + ($middle - $port_x) * $k / $steps}]
+    set net [branch_buffer $net $tiles $x $trunk_y tile_clock]
 }
-
-# Each SRAM gets a clock buffer of its own. It is fed from the register
-# tree a few levels ahead of the nearest leaf, at the first level at which
-# the macro is clocked SRAM_CLOCK_LEAD ahead of every register that drives
-# its inputs. Their paths then meet the macro's 50 ps of hold without
-# buffers, and the read data gains as much time. The macro's own read data,
-# with about 200 ps from the clock, has hold to spare. The buffer stands
-# beside the driver of the net that feeds it, so that the tree above sees
-# one more input and not the wire to the macro.
-estimate_parasitics -placement
-foreach inst $srams {
-    set name [$inst getName]
-    set root [$block findNet [dict get $sram_roots $name]]
-    set pin [$inst findITerm clk]
-    lassign [$pin getAvgXY] found x y
-    set best ""
-    foreach leaf [tree_leaves $root] {
-        lassign [[driver_pin $leaf] getAvgXY] found leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-            set best [list $distance $leaf]
+proc branch {net tiles y} {
+    set half [expr {[llength $tiles] / 2}]
+    foreach group [list [lrange $tiles 0 $half-1] [lrange $tiles $half end]] {
+        lassign [clock_pin_location [lindex $group 0]] first
+        lassign [clock_pin_location [lindex $group end]] last
+        set next [branch_buffer $net $group [expr {($first + $last) / 2}] $y tile_clock]
+        if {[llength $group] > 1} {
+            branch $next $group $y
         }
     }
-    if {$best eq ""} {
-        error "no register leaf of [$root getName] for $name"
-    }
-
-    set arrivals {}
-    foreach register [get_fanin -to [get_pins -of_objects [get_cells $name] -filter "direction == input"] \
-            -startpoints_only -only_cells] {
-        foreach clock_pin [get_pins -of_objects $register -filter "name == CLK"] {
-            lappend arrivals [late_arrival $clock_pin]
-        }
-    }
-    if {![llength $arrivals]} {
-        error "no register drives the inputs of $name"
-    }
-    set target [expr {[tcl::mathfunc::min {*}$arrivals] - $::env(SRAM_CLOCK_LEAD)}]
-
-    set leaf_driver [[driver_pin [lindex $best 1]] getInst]
-    set feed [[$leaf_driver findITerm A] getNet]
-    $pin connect $feed
-    lassign [[driver_pin $feed] getAvgXY] found feed_x feed_y
-    set buffer [insert_buffer -buffer_cell $::env(CLOCK_ROOT_BUFFER) -net [$feed getName] \
-        -load_pins [get_pins $name/clk] -location [list [um $feed_x] [um $feed_y]] \
-        -buffer_name sram_clock -net_name sram_clock]
-    set buffer [$block findInst [get_full_name $buffer]]
-
-    # Up the tree one level at a time until the macro is early enough, then
-    # back one level if that one came nearer the aim. A macro clocked much
-    # earlier would break hold on its own read data.
-    set level 1
-    set previous ""
-    while 1 {
-        estimate_parasitics -placement
-        set arrival [late_arrival [get_pins $name/clk]]
-        set driver [[driver_pin $feed] getInst]
-        set upper [[$driver findITerm A] getNet]
-        if {$arrival <= $target || [llength [$upper getBTerms]]} {
-            break
-        }
-        set previous [list $feed $arrival]
-        feed_sram_clock $buffer $upper
-        set feed $upper
-        incr level
-    }
-    if {$previous ne "" && [lindex $previous 1] - $target < $target - $arrival} {
-        lassign $previous feed arrival
-        feed_sram_clock $buffer $feed
-        incr level -1
-    }
-    puts [format "SRAM %s: clock %.1f ps, %d levels above the leaf %s, registers from %.1f ps" \
-        $name $arrival $level [[lindex $best 1] getName] [tcl::mathfunc::min {*}$arrivals]]
 }
+branch $net $tiles $trunk_y
+
+# The top's tree waits for the tiles behind a chain of buffers at its root,
+# whose cell delays follow the corners as the tiles' own trees do
+balance_clock_chain -placement
 
 # The port delays count from the mean arrival of the tree just built, so the
 # constraints are read again now that they can measure it

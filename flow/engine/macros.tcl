@@ -51,7 +51,7 @@ expect_count $rowstat 1 "row-statistics macros"
 expect_count $sink 1 "sink macros"
 set rowstat_y [north_y $rowstat_h]
 place_sram [lindex $rowstat 0] $stack_x $rowstat_y MY
-place_sram [lindex $sink 0] $stack_x [expr {$rowstat_y - $sink_h}] MY
+place_sram [lindex $sink 0] $stack_x [expr {$rowstat_y - $sink_h - $stack_gap}] MY
 
 # dS staging in a row, pins east
 set staging [instances_of fakeram_256x128]
@@ -64,7 +64,7 @@ foreach inst [staging_order $staging] k {0 1 2 3} {
 set buffer [instances_of fakeram7_64x256]
 expect_count $buffer 8 "input-buffer macros"
 set bank1_y [north_y $buffer_h]
-set bank0_y [expr {$bank1_y - $buffer_h}]
+set bank0_y [expr {$bank1_y - $buffer_h - $stack_gap}]
 foreach {bank0 bank1} [buffer_order $buffer] m {0 1 2 3} {
     set x [expr {$buffer_x + $m * $buffer_pitch}]
     place_sram $bank0 $x $bank0_y MY

@@ -20,6 +20,9 @@ proc snap_down {value grid} {
 # Margins in um
 set core_margin 1.08
 set halo 1.08
+# Gap between stacked SRAMs, so that the router reaches the end pins of
+# each pin edge without touching the macro above
+set stack_gap 0.54
 set spine_height 12.0
 set tile_channel 5.0
 

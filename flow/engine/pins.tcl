@@ -31,19 +31,28 @@ proc pin_row {edge layers from to pins} {
         set along [dbu [expr {$from + ($index + 0.5) * $step}]]
         set along [um [expr {$origin + round(double($along - $origin) / $pitch) * $pitch}]]
         set width [um [[$tech findLayer $layer] getWidth]]
+        # Each pin runs along its layer's direction, into the die
         switch $edge {
-            left { set location [list 0 $along] }
-            bottom { set location [list $along 0] }
-            top { set location [list $along $die_h] }
+            left {
+                set location [list 0 $along]
+                set size [list 0.192 $width]
+            }
+            bottom {
+                set location [list $along 0]
+                set size [list $width 0.192]
+            }
+            top {
+                set location [list $along $die_h]
+                set size [list $width 0.192]
+            }
         }
-        place_pin -pin_name $pin -layer $layer -location $location \
-            -pin_size [list $width 0.192] -force_to_die_boundary
+        place_pin -pin_name $pin -layer $layer -location $location -pin_size $size -force_to_die_boundary
         incr index
     }
 }
 
 # West edge, below the macro stack: clocks, resets, scan, then APB
-set west_top [expr {[north_y $rowstat_h] - $sink_h - $halo}]
+set west_top [expr {[north_y $rowstat_h] - $sink_h - $stack_gap - $halo}]
 pin_row left [list M4] [expr {$core_margin + 1.0}] $west_top [concat \
     clk rst_n core_ready scan_en test_mode [bus scan_in 5] [bus scan_out 5] \
     apb_clk apb_rst_n apb_psel apb_penable apb_pwrite [bus apb_paddr 12] \

@@ -80,3 +80,109 @@ proc nearest_port_bit {iterm bus direction {depth 6}} {
     }
     error "no $bus port within $depth cells of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
+
+# Insertion delay of a tile at the given slew of its clock pin, from its
+# timing view's max_clock_tree_path table
+proc tile_insertion {liberty slew} {
+    set stream [open $liberty]
+    set text [read $stream]
+    close $stream
+    set arc {max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)}
+    if {![regexp $arc $text -> template values]} {
+        error "$liberty has no max_clock_tree_path"
+    }
+    set table [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\)\s*\{[^\}]*index_1\("([^"]+)"\)}]
+    if {![regexp $table $text -> index]} {
+        error "$liberty has no index of template $template"
+    }
+    set index [split $index ,]
+    set values [split $values ,]
+    for {set k 1} {$k < [llength $index] - 1 && $slew > [lindex $index $k]} {incr k} {}
+    set x0 [lindex $index $k-1]
+    set x1 [lindex $index $k]
+    set y0 [lindex $values $k-1]
+    set y1 [lindex $values $k]
+    return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+}
+
+# Mean late arrival at SS over the top's registers, and over the tiles'
+# registers as their clock pins' arrival and insertion delay
+proc mean_arrivals {} {
+    set top {}
+    foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+        if {[string match *_ASAP7_75t_* [get_property [get_property $pin instance] ref_name]]} {
+            lappend top [get_property $pin arrival_max_rise]
+        }
+    }
+    set tiles {}
+    foreach tile [instances_of abe_tile] {
+        set pin [get_pins [$tile getName]/clk]
+        lappend tiles [expr {[get_property $pin arrival_max_rise] \
+            + [tile_insertion $::env(TILE_SLOW_LIB) [get_property $pin slew_max_rise]]}]
+    }
+    return [list [expr {[tcl::mathop::+ {*}$top] / [llength $top]}] [expr {[tcl::mathop::+ {*}$tiles] / [llength $tiles]}]]
+}
+
+# The chain of buffers ahead of the top's clock tree, lengthened or
+# shortened until the top's registers meet the tiles' at SS on the
+# parasitics in hand, as the option given (-placement or -global_routing)
+# estimates them. The chain stands at the root of the top's tree, on the
+# clock port's net.
+proc chain_root {} {
+    foreach pin [[[[ord::get_db_block] findBTerm clk] getNet] getITerms] {
+        if {![string match tile_clock* [[$pin getInst] getName]]} {
+            return $pin
+        }
+    }
+    error "the clock port drives no tree of the top"
+}
+
+proc lengthen_chain {} {
+    set root [chain_root]
+    lassign [$root getAvgXY] found x y
+    insert_buffer -buffer_cell $::env(CLOCK_CHAIN_BUFFER) -net [[$root getNet] getName] \
+        -load_pins [get_pins [[$root getInst] getName]/[[$root getMTerm] getName]] \
+        -location [list [um $x] [um $y]] -buffer_name clock_chain -net_name clock_chain
+}
+
+proc shorten_chain {} {
+    set first [[chain_root] getInst]
+    if {![string match clock_chain* [$first getName]]} {
+        return 0
+    }
+    set port_net [[[ord::get_db_block] findBTerm clk] getNet]
+    set next [[$first findITerm Y] getNet]
+    set loads [lmap pin [$next getITerms] {if {[$pin isInputSignal]} {set pin} else continue}]
+    odb::dbInst_destroy $first
+    odb::dbNet_destroy $next
+    foreach pin $loads {
+        $pin connect $port_net
+    }
+    return 1
+}
+
+proc chain_gap {parasitics} {
+    estimate_parasitics $parasitics
+    lassign [mean_arrivals] top tile
+    puts [format "Mean register arrival at SS: top %.1f ps, tiles %.1f ps" $top $tile]
+    return [expr {$top - $tile}]
+}
+
+proc balance_clock_chain {parasitics} {
+    set gap [chain_gap $parasitics]
+    while {$gap > 0 && [shorten_chain]} {
+        set gap [chain_gap $parasitics]
+    }
+    set before ""
+    while {$gap < 0} {
+        set before $gap
+        lengthen_chain
+        set gap [chain_gap $parasitics]
+    }
+    if {$before ne "" && -$before < $gap} {
+        shorten_chain
+        set gap [chain_gap $parasitics]
+    }
+    puts [format "Chain of %d buffers, top %.1f ps from the tiles" \
+        [llength [lsearch -all [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] clock_chain*]] $gap]
+}
