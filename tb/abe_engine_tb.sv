@@ -141,8 +141,8 @@ module abe_engine_tb;
   int special_percent = 0;
   int masked_percent = 2;
   int tie_percent = 0;
-  int zero_percent = 0;
-  int zero_step = 0;
+  int edge_percent = 0;
+  int edge_step = 0;
 
   // Scoreboard and bench state
 
@@ -324,7 +324,15 @@ module abe_engine_tb;
     end
     if (special_percent > 0 && chance(special_percent)) l = special_value();
     if (special_percent > 0 && chance(special_percent)) d = special_value();
-    if (zero_percent > 0 && chance(30)) d = zero_or_denormal();
+    // zero, huge and tiny D for the edge kinds
+    if (edge_percent > 0) begin
+      case (random_range(0, 9))
+        0, 1, 2: d = zero_or_denormal();
+        3, 4: d = random_fp32(253, 254, 50);
+        5: d = random_fp32(1, 2, 50);
+        default: ;
+      endcase
+    end
     return {d, l};
   endfunction
 
@@ -332,13 +340,19 @@ module abe_engine_tb;
     return {chance(50), 8'd0, chance(50) ? 23'd0 : 23'(random32())};
   endfunction
 
-  // Operands of one column with a zero factor in dS = P * y. Kinds 0 to 2
-  // give y = dP - D = +0 against a large, a small and an infinite P, kind 3
-  // a zero dP (y = -D, or a signed zero when D is a zero), kind 4 P = 0
-  // against a large or infinite y, and kind 5 both factors zero.
-  function automatic void zero_operands(logic [31:0] l, logic [31:0] d, int kind,
+  // An FP32 value a few units in the last place from a given one
+  function automatic logic [31:0] near(logic [31:0] value, int units);
+    return value + 32'(random_range(-units, units));
+  endfunction
+
+  // Operands of one column at the edges of dS = P * y, y = dP - D
+  localparam int EDGE_KINDS = 12;
+
+  function automatic void edge_operands(logic [31:0] l, logic [31:0] d, int kind,
                                         output logic [31:0] s, output logic [31:0] dp);
+    logic [7:0] exponent;
     case (kind)
+      // y = +0 against a large, a small and an infinite P
       0: begin
         s = fp_add(l, small_integer(1, 120));
         dp = d;
@@ -351,17 +365,54 @@ module abe_engine_tb;
         s = chance(30) ? 32'h7F80_0000 : fp_add(l, small_integer(130, 250));
         dp = d;
       end
+
+      // a zero dP, so y = -D or a signed zero
       3: begin
         s = fp_add(l, small_integer(1, 120));
         dp = zero_or_denormal();
       end
+
+      // P = 0 against a large or infinite y, and against y = 0
       4: begin
         s = chance(30) ? 32'hFF80_0000 : fp_sub(l, small_integer(130, 250));
         dp = chance(20) ? {chance(50), 8'hFF, 23'd0} : random_fp32(128, 254, 50);
       end
-      default: begin
+      5: begin
         s = chance(50) ? 32'hFF80_0000 : fp_sub(l, small_integer(130, 250));
         dp = chance(50) ? d : zero_or_denormal();
+      end
+
+      // x rounded next to 128, where P overflows, and next to -126, where
+      // it flushes (0x42FFFFFF and 0xC2FBFFFF are one unit inside)
+      6: begin
+        s = fp_add(l, near(32'h42FF_FFFF, 1));
+        dp = random_fp32(100, 126, 50);
+      end
+      7: begin
+        s = fp_add(l, near(32'hC2FB_FFFF, 1));
+        dp = random_fp32(128, 140, 50);
+      end
+
+      // y next to the flush limit against a large P, and y overflowing
+      // against P near 1
+      8: begin
+        s = fp_add(l, small_integer(1, 120));
+        dp = random_fp32(1, 2, 50);
+      end
+      9: begin
+        s = fp_sub(l, random_fp32(100, 127, 50));
+        dp = {~d[31], 8'(random_range(253, 254)), 23'(random32())};
+      end
+
+      // P = 1 and dP about 2^24 above D, so that D supplies the round and
+      // sticky bits of y and y lands on or next to a BF16 tie. Two of the
+      // kinds are these.
+      default: begin
+        s = l;
+        exponent = d[30:23] == 0 ? 8'(random_range(100, 140)) : 8'(int'(d[30:23]) + random_range(23, 25));
+        if (d[30:23] != 0 && chance(30)) exponent = d[30:23] + 8'd24;
+        if (exponent == 8'hFF || exponent < d[30:23]) exponent = 8'hFE;
+        dp = {chance(50), exponent, 7'(random32()), chance(50) ? 16'h8000 : 16'(random_range(0, 2) - 1) ^ 16'h8000};
       end
     endcase
   endfunction
@@ -382,11 +433,11 @@ module abe_engine_tb;
       if (special_percent > 0 && chance(special_percent)) dp = special_value();
 
       // the kinds rotate over the columns, so every lane meets each of them
-      if (zero_percent > 0 && chance(zero_percent)) zero_operands(l, d, (zero_step + c) % 6, s, dp);
+      if (edge_percent > 0 && chance(edge_percent)) edge_operands(l, d, (edge_step + c) % EDGE_KINDS, s, dp);
       data[32*c +: 32] = s;
       data[512 + 32*c +: 32] = dp;
     end
-    zero_step++;
+    edge_step++;
     return data;
   endfunction
 
@@ -1132,8 +1183,9 @@ module abe_engine_tb;
   // Sink terms whose FP32 product e * D is an exact rounding tie, first with
   // an even and then with an odd truncated significand, with and without a
   // carry out of the significand. Then a zero e or D against a large other
+  // factor, and an infinite e or D, or one of 2^126, against a finite other
   // factor. Fields: s, L, D, g before and g after, from model/abe_model.py.
-  localparam logic [159:0] SINK_CASES [13] = '{
+  localparam logic [159:0] SINK_CASES [19] = '{
     {32'h39800000, 32'h00000000, 32'h3FC00000, 32'h00000000, 32'hBFC0085C},
     {32'h38F98000, 32'h00000000, 32'hBFC00000, 32'h80000000, 32'h3FC00412},
     {32'h404001F3, 32'h40400000, 32'h41400000, 32'h00000000, 32'hC1400412},
@@ -1146,7 +1198,13 @@ module abe_engine_tb;
     {32'h40A00000, 32'h00000000, 32'h00000000, 32'h80000000, 32'h80000000},
     {32'h42C80000, 32'h40000000, 32'h00000001, 32'h00000000, 32'h00000000},
     {32'hFF800000, 32'h00000000, 32'h71800000, 32'h00000000, 32'h00000000},
-    {32'hC3480000, 32'h00000000, 32'hF1800000, 32'h80000000, 32'h00000000}
+    {32'hC3480000, 32'h00000000, 32'hF1800000, 32'h80000000, 32'h00000000},
+    {32'h00000000, 32'h3F800000, 32'h7F800000, 32'h00000000, 32'hFF800000},
+    {32'hC0400000, 32'h00000000, 32'h7E800000, 32'h00000000, 32'hFD000000},
+    {32'hFF800000, 32'h00000000, 32'hFF800000, 32'h00000000, 32'h7FC00000},
+    {32'h43000000, 32'h00000000, 32'h3E000000, 32'h80000000, 32'hFF800000},
+    {32'h42FC0000, 32'h00000000, 32'h3E000000, 32'h00000000, 32'hFD000000},
+    {32'h43000000, 32'h00000000, 32'h3E000000, 32'h7F800000, 32'h7FC00000}
   };
 
   // Self test of the reference against typed cases
@@ -1244,6 +1302,7 @@ module abe_engine_tb;
     masked_percent = 3;
     special_percent = seed % 2 == 0 ? 2 : 0;
     tie_percent = seed % 2 == 0 ? 0 : 10;
+    edge_percent = seed % 2 == 0 ? 0 : 10;
     repeat (4) heads.push_back(new_head());
     case (seed % 3)
       0: depth = 8;
@@ -1811,11 +1870,11 @@ module abe_engine_tb;
     wait_idle(2000);
     tie_percent = 0;
 
-    // zero factors of dS in every column, signed zeros included
-    zero_percent = 100;
-    add_random_rows(48, 1, 40, 20, 0, heads);
+    // zero factors, flush, overflow and ties of dS in every column
+    edge_percent = 100;
+    add_random_rows(128, 1, 40, 20, 0, heads);
     wait_idle(2000);
-    zero_percent = 0;
+    edge_percent = 0;
 
     // back-to-back again after idle, latency checked
     special_percent = 0;
