@@ -1835,6 +1835,8 @@ module abe_engine_tb;
   task automatic test_short();
     int heads[$];
     int first;
+    int first_out;
+    longint span;
     longint checked;
     repeat (3) heads.push_back(new_head());
     mc_pause = 1;
@@ -1855,6 +1857,21 @@ module abe_engine_tb;
     // one-beat rows at full rate
     for (int r = 0; r < 100; r++) add_row(128 + r, random_range(0, 127), 0, 1, 1, 200 + r);
     wait_idle(2000);
+
+    // unflagged rows of one to three beats, statistics loaded first, return
+    // one beat every cycle
+    mc_pause = 1;
+    for (int r = 0; r < 96; r++) add_row(128 + r, random_range(0, 127), 0, 1, random_range(1, 3), 300 + r);
+    while (rs_position < rs_order.size()) @(posedge clk);
+    wait_cycles(30);
+    first_out = int'(beats_out);
+    mc_pause = 0;
+    wait_idle(2000);
+    span = beat_out_cycle[beats_out - 1] - beat_out_cycle[first_out];
+    $display("short: %0d beats of short rows returned over %0d cycles", beats_out - first_out, span + 1);
+    if (span + 1 != beats_out - first_out)
+      fail($sformatf("%0d beats of short rows with their statistics loaded took %0d cycles", beats_out - first_out,
+                     span + 1));
 
     // special values in S, dP, L and D
     special_percent = 12;
