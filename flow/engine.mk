@@ -122,6 +122,77 @@ $(eval $(call engine_stage,routed,$(ENGINE)/routes.odb,flow/engine/detail_route.
 
 $(ENGINE)/final/abe_engine.def $(ENGINE)/final/abe_engine.odb $(ENGINE)/final/abe_engine.v: $(ENGINE)/routed.odb ;
 
+# Timing of the routed engine at SS and FF
+$(ENGINE)/final_timing.sum: $(ENGINE)/routed.odb $(ENGINE_FUNC_SDC) $(ENGINE_SCRIPTS) $(ENGINE_TREE_INPUTS) \
+    flow/engine/final_timing.tcl FORCE
+	$(engine_stamp)
+
+$(ENGINE)/final/reports/summary.rpt: $(ENGINE)/final_timing.sum
+	@echo "Timing of the routed abe_engine at SS and FF"
+	@$(ENGINE_ENV) CORNERS="slow fast" INPUT_DB=$(ENGINE)/final/abe_engine.odb REPORT_DIR=$(ENGINE)/final/reports \
+	$(call layout,flow/engine/final_timing.tcl,$(ENGINE)/logs/final_timing.log)
+	@cat $@
+
+# GDS, merged with the kit's cells and the tile's GDS. The kit has no
+# layout of the SRAMs, so they stay empty cells, which sign-off takes as
+# black boxes. The LEF paths are absolute, since the reader takes them from
+# the DEF's folder.
+ENGINE_GDS := $(ENGINE)/final/abe_engine.gds
+
+$(ENGINE)/gds.sum: $(ENGINE)/final/abe_engine.def $(TILE)/final/abe_tile.gds $(TILE_LEF) flow/stream_gds.py FORCE
+	$(engine_stamp)
+
+$(ENGINE_GDS): $(ENGINE)/gds.sum
+	@echo "GDS of abe_engine"
+	@$(PYTHON_EXE) flow/stream_gds.py --tech $(LAYER_TECH) --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) \
+	$(abspath $(TILE_LEF)) --cells $(CELL_GDS) --blocks $(TILE)/final/abe_tile.gds --black-boxes $(SRAM_MASTERS) \
+	--top abe_engine \
+	--output $@ $(ENGINE)/final/abe_engine.def > $(ENGINE)/logs/gds.log 2>&1 || { tail -n 20 $(ENGINE)/logs/gds.log; exit 1; }
+
+# Picture of the routed engine
+$(ENGINE)/abe_engine.png: $(ENGINE)/final/abe_engine.def flow/engine/picture.tcl
+	@echo "Picture of the routed abe_engine"
+	@QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT_DIR) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+	SRAM_LEFS="$(SRAM_LEFS)" TILE_LEF=$(TILE_LEF) DEF=$< IMAGE=$(abspath $@) \
+	openroad -no_init -no_splash -threads 4 -exit flow/engine/picture.tcl > $(ENGINE)/logs/final_picture.log 2>&1 \
+	|| { tail -n 20 $(ENGINE)/logs/final_picture.log; exit 1; }
+
+# Hand-off views
+ENGINE_VIEWS_SDC := constraints/abe_engine.views.sdc
+
+$(ENGINE)/abstract.sum: $(ENGINE)/routed.odb $(ENGINE_SCRIPTS) flow/abstract.tcl FORCE
+	$(engine_stamp)
+
+$(ENGINE)/abe_engine.lef: $(ENGINE)/abstract.sum
+	@echo "Abstract of abe_engine"
+	@$(ENGINE_ENV) INPUT_DB=$(ENGINE)/final/abe_engine.odb LEF=$@ $(call layout,flow/abstract.tcl,$(ENGINE)/logs/abstract.log)
+
+$(ENGINE)/views_%.sum: $(ENGINE)/routed.odb $(ENGINE_VIEWS_SDC) $(ENGINE_FUNC_SDC) $(ENGINE_SCRIPTS) $(TILE_FAST_LIB) \
+    flow/engine/views.tcl FORCE
+	$(engine_stamp)
+
+.PRECIOUS: $(ENGINE)/views_%.sum
+
+$(ENGINE)/abe_engine_%.lib $(ENGINE)/abe_engine_%.spef: $(ENGINE)/views_%.sum
+	@echo "Timing view of abe_engine, $* corner"
+	@$(ENGINE_ENV) SDC=$(ENGINE_VIEWS_SDC) CORNERS=$* INPUT_DB=$(ENGINE)/final/abe_engine.odb \
+	LIBERTY=$(ENGINE)/abe_engine_$*.lib SPEF=$(ENGINE)/abe_engine_$*.spef \
+	$(call layout,flow/engine/views.tcl,$(ENGINE)/logs/views_$*.log)
+
+$(ENGINE)/abe_engine.v: $(ENGINE)/final/abe_engine.v
+	@cp $< $@
+
+$(ENGINE)/abe_engine.sdc: $(ENGINE_FUNC_SDC)
+	@cp $< $@
+
+ENGINE_HANDOFF := $(addprefix $(ENGINE)/,abe_engine.lef abe_engine_slow.lib abe_engine_fast.lib abe_engine_slow.spef \
+    abe_engine_fast.spef abe_engine.v abe_engine.sdc abe_engine.png final/abe_engine.gds)
+
+# Whole sign-off of the routed engine, which takes a long time
+.PHONY: engine-signoff
+engine-signoff: $(ENGINE)/synth/abe_engine.v $(ENGINE)/final/abe_engine.def $(ENGINE_GDS) $(ENGINE_HANDOFF)
+	signoff run signoff/abe_engine.toml
+
 $(ENGINE)/grid.def: $(ENGINE)/grid.odb ;
 $(ENGINE)/placed.def $(ENGINE)/placed.v: $(ENGINE)/placed.odb ;
 
@@ -179,7 +250,8 @@ engine-check-cases: $(ENGINE)/placed.def $(TILE)/reports/summary.rpt
 engine-early: $(ENGINE)/placed.def
 	signoff run signoff/abe_engine.toml --early $(ENGINE)/placed.def
 
-.PHONY: engine-synth engine-floorplan engine-place engine-timing engine-picture engine-clock engine-routes engine-route
+.PHONY: engine-synth engine-floorplan engine-place engine-timing engine-picture engine-clock engine-routes engine-route \
+    engine-final-timing engine-views
 engine-synth: $(ENGINE)/synth/abe_engine.v
 engine-floorplan: $(ENGINE)/grid.odb
 engine-place: $(ENGINE)/placed.odb
@@ -188,3 +260,5 @@ engine-picture: $(ENGINE)/placed.png
 engine-clock: $(ENGINE)/clock.odb
 engine-routes: $(ENGINE)/routes.odb
 engine-route: $(ENGINE)/routed.odb
+engine-final-timing: $(ENGINE)/final/reports/summary.rpt
+engine-views: $(ENGINE_HANDOFF)

@@ -11,6 +11,9 @@ def main():
     parser.add_argument("--tech", required=True, help="KLayout technology file with the layer map")
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then cell LEFs")
     parser.add_argument("--cells", nargs="+", required=True, help="GDS files of the kit's cells")
+    parser.add_argument("--blocks", nargs="*", default=[], help="GDS files of hardened blocks, top cell first")
+    parser.add_argument("--black-boxes", nargs="*", default=[],
+                        help="macros that have no layout in the kit and stay empty")
     parser.add_argument("--top", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("def_file")
@@ -39,6 +42,27 @@ def main():
     for path in arguments.cells:
         layout.read(path)
 
+    # A block's own GDS takes the place of its abstract. Its copies of the
+    # kit's cells are dropped in favour of those already read.
+    for path in arguments.blocks:
+        block = db.Layout()
+        block.read(path)
+        name = block.top_cell().name
+        abstract = layout.cell(name)
+        if abstract is None:
+            print(f"block {name} of {path} is not in the design", file=sys.stderr)
+            return 1
+        layout.rename_cell(abstract.cell_index(), name + "_abstract")
+        options = db.LoadLayoutOptions()
+        options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
+        layout.read(path, options)
+        drawn = layout.cell(name)
+        for parent in list(abstract.each_parent_cell()):
+            for instance in layout.cell(parent).each_inst():
+                if instance.cell_index == abstract.cell_index():
+                    instance.cell_index = drawn.cell_index()
+        layout.delete_cell(abstract.cell_index())
+
     # Only the design's own tree goes into the output
     merged = db.Layout()
     merged.dbu = layout.dbu
@@ -47,7 +71,10 @@ def main():
 
     faults = []
     for cell in merged.each_cell():
-        if cell.is_empty() and cell.name != arguments.top:
+        if cell.name in arguments.black_boxes:
+            cell.clear()
+            print(f"{cell.name} stays an empty black box")
+        elif cell.is_empty() and cell.name != arguments.top:
             faults.append(f"cell {cell.name} has no layout")
         if cell.name != arguments.top and cell.parent_cells() == 0:
             faults.append(f"cell {cell.name} is not placed")
