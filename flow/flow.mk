@@ -18,10 +18,11 @@ slow_libs = $(KIT_LIB)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
             $(KIT_LIB)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib
 SLOW_LIBS := $(call slow_libs,LVT) $(call slow_libs,RVT)
 FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
+TYPICAL_LIBS := $(subst _SS_,_TT_,$(SLOW_LIBS))
 CELL_GDS := $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 LAYER_TECH := $(KIT_DIR)/KLayout/asap7.lyt
 EXTRACTION_RULES := $(KIT_DIR)/rcx_patterns.rules
-export KIT_DIR TECH_LEF CELL_LEFS SLOW_LIBS FAST_LIBS CELL_GDS LAYER_TECH EXTRACTION_RULES
+export KIT_DIR TECH_LEF CELL_LEFS SLOW_LIBS FAST_LIBS TYPICAL_LIBS CELL_GDS LAYER_TECH EXTRACTION_RULES
 
 # Synthesis
 # Flip-flops map to DFFHQNx1 and x2, whose scan twins replace them after the
@@ -239,8 +240,8 @@ $(TILE)/abe_tile.v: $(TILE)/final/abe_tile.v
 $(TILE)/abe_tile.sdc: $(TILE_FUNC_SDC)
 	@cp $< $@
 
-TILE_HANDOFF := $(addprefix $(TILE)/,abe_tile.lef abe_tile_slow.lib abe_tile_fast.lib abe_tile_slow.spef \
-    abe_tile_fast.spef abe_tile.v abe_tile.sdc abe_tile.png final/abe_tile.gds)
+TILE_HANDOFF := $(addprefix $(TILE)/,abe_tile.lef abe_tile_slow.lib abe_tile_fast.lib abe_tile_typical.lib \
+    abe_tile_slow.spef abe_tile_fast.spef abe_tile.v abe_tile.sdc abe_tile.png final/abe_tile.gds)
 
 # Placement checks in every mode
 TILE_CHECK_DB ?= $(TILE)/placed.odb

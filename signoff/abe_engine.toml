@@ -43,13 +43,43 @@ model = ["sram/fakeram7_128x64.sv"]
 name = "abe_tile"
 lef = "build/tile/abe_tile.lef"
 gds = "build/tile/final/abe_tile.gds"
-lib = { slow = "build/tile/abe_tile_slow.lib", fast = "build/tile/abe_tile_fast.lib" }
+lib = { slow = "build/tile/abe_tile_slow.lib", typical = "build/tile/abe_tile_typical.lib", fast = "build/tile/abe_tile_fast.lib" }
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "apb_rst_n"]
 modes = ["func"]
 reason = "each reset is asserted asynchronously into its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["apb.request", "sink.acknowledge"]
+reason = "the APB request and the core acknowledge form a four-phase handshake, each side taking the other's signal through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_reset_sync.reset_out_n"]
+reason = "core_ready enters the APB domain through a two-flop synchronizer for the STATUS register and the store-access check"
+
+[[crossing]]
+scheme = "qualified"
+from = ["apb.request_write", "apb.request_partial", "apb.request_head", "apb.request_data"]
+to = ["sink.operation_write", "sink.operation_partial", "sink.operation_head", "sink.operation_data"]
+reason = "the request's fields are held in APB registers while the request is up, and the core takes them when it sees the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["sink.acknowledge_data"]
+to = ["apb.read_data_q"]
+reason = "the read data is held in a core register while the acknowledge is up, and the APB side takes it when it sees the synchronized acknowledge"
+
+# The APB slave decodes in the setup phase, so the access phase strobe is
+# not needed, and accesses are whole words, so the low address bits are
+# ignored as the interface states
+[[allow]]
+what = "unread_input"
+names = ["apb_penable", "apb_paddr[0]", "apb_paddr[1]"]
+reason = "accesses complete from the setup phase and are 32 bits wide, so apb_penable and the byte address bits [1:0] are not read"
 
 [[inserted]]
 hold = { scan_en = 0 }
