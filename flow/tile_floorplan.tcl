@@ -36,7 +36,9 @@ set grid 0.432
 set width [expr {ceil($width / $grid) * $grid}]
 puts [format "Outline %.3f x %.3f um, %d rows, cell area %.1f um2 with scan" $width $height $rows $cell_area]
 
-initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $::env(SITE)
+# The rows start two rows above the south edge. The pins fill the M3 tracks
+# along that edge, and a rail on it could get no via stack to the straps.
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 [expr {2 * $row_height}] $width $height] -site $::env(SITE)
 source $::env(KIT_DIR)/openRoad/make_tracks.tcl
 
 # Pin order along the south edge, west to east

@@ -16,9 +16,9 @@ add_pdn_stripe -grid tile -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -followpins
 
 # Straps
-# A VDD and VSS pair every 5.4 um keeps every rail within 2.7 um of a
+# A VDD and VSS pair every 2.7 um keeps every rail within 1.35 um of a
 # strap. The engine reaches these straps from its M8 and M9 mesh.
-add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.675
 
 add_pdn_connect -grid tile -layers {M1 M2}
 add_pdn_connect -grid tile -layers {M2 M5}
