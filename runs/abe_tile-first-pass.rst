@@ -112,3 +112,22 @@ Hold at FF is 10.8 ps, which keeps the 4 to 6 ps that flat timing of the
 engine may lose inside the tile. Global routing used 29% of the M2 to M5
 tracks. Not run here: flat timing with the engine, the scan shift
 simulation and the drop, which needs the workload's activity.
+
+Static drop
+-----------
+
+Once the testbench passed, the drop check ran and failed on VSS: 2.04%
+(14.3 mV) against the tile's 1%, at the input buffers of the bottom row.
+Every other row stayed under 0.7 mV. The south rail had no via stack to the
+M5 straps, because the pins fill the M3 tracks along the south edge, so
+the bottom row drew its current along the thin rail. Halving the strap
+pitch alone gave 1.53%. Starting the rows two rows above the pin edge let
+the rail reach the straps, and run 2026-12-24 tile-ir-2 (the flow at
+the commit that lifted the rows) read:
+
+::
+
+   PASS  slack        30 of 30 items passed
+   PASS  routing      6 of 6 items passed
+   figures: ir_drop_pct=0.127 ir_drop_mv=0.889 power_mw=5.88
+            setup_slack_ns=0.029987 hold_slack_ns=0.009235
