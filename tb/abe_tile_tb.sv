@@ -159,9 +159,56 @@ module abe_tile_tb;
     return special();
   endfunction
 
+  // dP for y = dP (D zero) that puts the exact product P * y within half a
+  // unit of y from a BF16 rounding midpoint. A P that is one unit in the
+  // last place off then often rounds the other way, so dS shows small
+  // errors in x and exp2 that the BF16 rounding would otherwise hide.
+  function automatic logic [31:0] sensitive_dp(logic [31:0] s, logic [31:0] l);
+    logic [31:0] p;
+    logic [63:0] p_significand;
+    logic [63:0] y_significand;
+    logic [63:0] product;
+    logic [63:0] unit;
+    logic [63:0] midpoint;
+    p = exp2(fp_sub(s, l));
+    if (p[30:23] == 8'h00 || p[30:23] == 8'hFF) return draw_dp(32'd0);
+    p_significand = {41'd1, p[22:0]};
+    y_significand = {41'd1, 23'(random32())};
+    product = p_significand * y_significand;
+    unit = product >= (64'd1 << 47) ? 64'd1 << 40 : 64'd1 << 39;
+    midpoint = (product / unit) * unit + unit / 2;
+    y_significand = (midpoint + p_significand / 2) / p_significand;
+    if (y_significand < (64'd1 << 23) || y_significand >= (64'd1 << 24)) return draw_dp(32'd0);
+    return {random32() % 2 == 1, 8'(random_range(112, 142)), y_significand[22:0]};
+  endfunction
+
+  // A score 2^-k of L's size whose set bits sit where the alignment of
+  // x = S - L takes its guard bits and the edges of its sticky bit
+  function automatic logic [31:0] aligned_s(logic [31:0] l);
+    int shift;
+    int exponent;
+    int places [7];
+    logic [22:0] fraction;
+    shift = random_range(0, 27);
+    exponent = int'(l[30:23]) - shift;
+    if (exponent < 1) exponent = 1;
+    places = '{shift - 1, shift - 2, shift - 3, 0, 1, 2, random_range(0, 22)};
+    fraction = '0;
+    foreach (places[i]) begin
+      if (places[i] >= 0 && places[i] <= 22 && random_range(0, 1) == 1) fraction[places[i]] = 1'b1;
+    end
+    return {random32() % 2 == 1, 8'(exponent), fraction};
+  endfunction
+
+  typedef enum int {
+    ROW_PLAIN,
+    ROW_TIE,
+    ROW_SENSITIVE
+  } row_kind_t;
+
   logic [31:0] row_l = 32'h4000_0000;
   logic [31:0] row_d = 32'h3F00_0000;
-  bit          tie_row = 1'b0;
+  row_kind_t   row_kind = ROW_PLAIN;
 
   function automatic beat_t draw_beat();
     beat_t beat;
@@ -170,19 +217,27 @@ module abe_tile_tb;
     // L and D stay for a few beats, as along a row
     if (random_range(0, 99) < 35) begin
       kind = random_range(0, 99);
-      tie_row = 1'b0;
-      if (kind < 60) begin
+      row_kind = ROW_PLAIN;
+      if (kind < 35) begin
         row_l = to_fp32(uniform(-20.0, 40.0));
         row_d = to_fp32(uniform(-4.0, 4.0));
-      end else if (kind < 72) begin
+      end else if (kind < 45) begin
         // P a power of two and y = dP, so the low dP bits set up BF16 ties
         row_l = {1'b0, 8'(random_range(120, 134)), 23'd0};
         row_d = random_range(0, 1) == 1 ? 32'h8000_0000 : 32'h0000_0000;
-        tie_row = 1'b1;
-      end else if (kind < 82) begin
+        row_kind = ROW_TIE;
+      end else if (kind < 75) begin
+        case (random_range(0, 4))
+          0: row_l = wide();
+          1: row_l = {random_range(0, 9) < 3, random_range(0, 9) < 7 ? 8'd1 : 8'(random_range(2, 3)), 23'(random32())};
+          default: row_l = {random32() % 2 == 1, 8'(random_range(128, 133)), 23'(random32())};
+        endcase
+        row_d = random_range(0, 1) == 1 ? 32'h8000_0000 : 32'h0000_0000;
+        row_kind = ROW_SENSITIVE;
+      end else if (kind < 85) begin
         row_l = wide();
         row_d = wide();
-      end else if (kind < 90) begin
+      end else if (kind < 92) begin
         row_l = random32();
         row_d = random32();
       end else begin
@@ -195,10 +250,17 @@ module abe_tile_tb;
     for (int c = 0; c < 2; c++) begin
       beat.s[32*c +: 32] = draw_s(row_l);
       beat.dp[32*c +: 32] = draw_dp(row_d);
-      if (tie_row && random_range(0, 1) == 1) begin
+      if (row_kind == ROW_TIE && random_range(0, 1) == 1) begin
         beat.s[32*c +: 32] = random_range(0, 1) == 1 ? row_l : to_fp32(real'(random_range(-3, 3)) + to_real(row_l));
         beat.dp[32*c +: 32] = {random32() % 2 == 1, 8'(random_range(100, 150)), 7'(random32()),
                                rounding_bits()};
+      end
+      if (row_kind == ROW_SENSITIVE && random_range(0, 9) < 8) begin
+        // Zero and denormal scores against a tiny L give x at the flush limit
+        kind = random_range(0, 99);
+        if (kind < 25) beat.s[32*c +: 32] = {random_range(0, 9) < 3, 8'd0, 23'(random32() % 3)};
+        else if (kind < 70) beat.s[32*c +: 32] = aligned_s(row_l);
+        beat.dp[32*c +: 32] = sensitive_dp(beat.s[32*c +: 32], row_l);
       end
     end
     return beat;
@@ -463,6 +525,12 @@ module abe_tile_tb;
 
   // Tests
 
+  // Full-rate data with few stalls, for the arithmetic corners
+  task automatic stream(int beats);
+    drive_style = any_style();
+    traffic(beats, 2, 3, 100);
+  endtask
+
   task automatic test_random();
     int stall_choices [5] = '{0, 3, 20, 50, 90};
     int burst_choices [3] = '{1, 4, 40};
@@ -474,6 +542,7 @@ module abe_tile_tb;
               burst_choices[random_range(0, 2)], beat_choices[random_range(0, 4)]);
       if (random_range(0, 99) < 12) reset_tile(random_range(1, 10), 30, 80);
     end
+    stream(8000);
     drain();
   endtask
 
@@ -530,6 +599,7 @@ module abe_tile_tb;
       drive_style = any_style();
       traffic(random_range(50, 150), 40, 6, 90);
     end
+    stream(8000);
     drain();
   endtask
 
@@ -591,6 +661,7 @@ module abe_tile_tb;
       reset_tile(random_range(1, 9), 40, 60);
     end
     traffic(100, 20, 4, 90);
+    stream(8000);
     drain();
   endtask
 
