@@ -23,48 +23,21 @@
     "sync": true
   },
   "bench": {
-    "top": "abe_engine_tb",
+    "top": "abe_tile_tb",
     "files": [
-      "rtl/abe_sync.sv",
-      "rtl/abe_reset_sync.sv",
-      "rtl/abe_sram_64x256.sv",
-      "rtl/abe_sram_256x128.sv",
-      "rtl/abe_sram_256x64.sv",
-      "rtl/abe_sram_128x64.sv",
-      "rtl/abe_input_buffer.sv",
-      "rtl/abe_row_stats.sv",
-      "rtl/abe_broadcast.sv",
-      "rtl/abe_staging.sv",
-      "rtl/abe_sink.sv",
-      "rtl/abe_apb.sv",
-      "rtl/abe_engine.sv",
-      "sram/fakeram7_64x256.sv",
-      "sram/fakeram_256x128.sv",
-      "sram/fakeram_256x64.sv",
-      "sram/fakeram7_128x64.sv",
       "tb/abe_tb_pkg.sv",
       "tb/abe_ref_pkg.sv",
-      "tb/abe_sink_model_pkg.sv",
-      "tb/abe_port_monitor.sv",
-      "tb/abe_engine_tb.sv"
+      "tb/abe_tile_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=credit +seed=2",
-      "+test=credit +seed=3",
-      "+test=fill +seed=4",
-      "+test=gaps +seed=5",
-      "+test=sink +seed=6",
-      "+test=rs_block +seed=7",
-      "+test=resets +seed=8",
-      "+test=short +seed=9",
-      "+test=sink +seed=10",
-      "+test=resets +seed=11 +verilator+rand+reset+2 +verilator+seed+11"
-    ],
-    "instance": "dut.g_tile[0].tile"
+      "+test=random +seed=1",
+      "+test=stalls +seed=2",
+      "+test=reset +seed=3",
+      "+test=reset +seed=4 +verilator+rand+reset+2 +verilator+seed+4"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/abe_model.py",

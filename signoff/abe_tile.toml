@@ -39,12 +39,3 @@ reason = "the tile holds no asynchronous reset for test_mode to bypass; the port
 
 # The engine's top takes the tile's control from its shadow and never reads
 # res_valid, so the tile's own bench drives its ports directly.
-[[extra_bench]]
-top = "abe_tile_tb"
-files = ["tb/abe_tb_pkg.sv", "tb/abe_ref_pkg.sv", "tb/abe_tile_tb.sv"]
-plusargs = [
-  "+test=random +seed=1",
-  "+test=stalls +seed=2",
-  "+test=reset +seed=3",
-  "+test=reset +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
-]
