@@ -105,13 +105,14 @@ proc is_physical {master_name} {
     return 0
 }
 
-# The scan enable is held by case analysis in the constraints, which repair
-# passes over, so its net is repaired with the case lifted and gets its
-# buffer tree
+# The scan enable and the test mode are held by case analysis in the
+# constraints, which repair passes over, so their nets are repaired with the
+# case lifted and get their buffer trees
 proc repair_design_with_scan_enable {} {
-    unset_case_analysis [get_ports scan_en]
+    set ports [get_ports {scan_en test_mode}]
+    unset_case_analysis $ports
     repair_design
-    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 $ports
 }
 
 proc save_stage {name} {

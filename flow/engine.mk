@@ -120,10 +120,12 @@ $(eval $(call engine_stage,routes,$(ENGINE)/clock.odb,flow/engine/global_route.t
     ROUTE_ADJUSTMENT=$(ENGINE_ROUTE_ADJUSTMENT) UPPER_LAYERS=$(ENGINE_UPPER_LAYERS) UPPER_ROUTE_ADJUSTMENT=$(ENGINE_UPPER_ROUTE_ADJUSTMENT)))
 $(eval $(call engine_stage,routed,$(ENGINE)/routes.odb,flow/engine/detail_route.tcl,$(ENGINE_TREE_INPUTS),Detailed routing,$(ENGINE_REPAIR_ENV)))
 
-$(ENGINE)/final/abe_engine.def $(ENGINE)/final/abe_engine.odb $(ENGINE)/final/abe_engine.v: $(ENGINE)/routed.odb ;
+$(eval $(call engine_stage,eco,$(ENGINE)/routed.odb,flow/engine/eco.tcl,$(ENGINE_TREE_INPUTS),Clock balance and hold ECO,$(ENGINE_REPAIR_ENV)))
+
+$(ENGINE)/final/abe_engine.def $(ENGINE)/final/abe_engine.odb $(ENGINE)/final/abe_engine.v: $(ENGINE)/eco.odb ;
 
 # Timing of the routed engine at SS and FF
-$(ENGINE)/final_timing.sum: $(ENGINE)/routed.odb $(ENGINE_FUNC_SDC) $(ENGINE_SCRIPTS) $(ENGINE_TREE_INPUTS) \
+$(ENGINE)/final_timing.sum: $(ENGINE)/eco.odb $(ENGINE_FUNC_SDC) $(ENGINE_SCRIPTS) $(ENGINE_TREE_INPUTS) \
     flow/engine/final_timing.tcl FORCE
 	$(engine_stamp)
 
@@ -160,14 +162,14 @@ $(ENGINE)/abe_engine.png: $(ENGINE)/final/abe_engine.def flow/engine/picture.tcl
 # Hand-off views
 ENGINE_VIEWS_SDC := constraints/abe_engine.views.sdc
 
-$(ENGINE)/abstract.sum: $(ENGINE)/routed.odb $(ENGINE_SCRIPTS) flow/abstract.tcl FORCE
+$(ENGINE)/abstract.sum: $(ENGINE)/eco.odb $(ENGINE_SCRIPTS) flow/abstract.tcl FORCE
 	$(engine_stamp)
 
 $(ENGINE)/abe_engine.lef: $(ENGINE)/abstract.sum
 	@echo "Abstract of abe_engine"
 	@$(ENGINE_ENV) INPUT_DB=$(ENGINE)/final/abe_engine.odb LEF=$@ $(call layout,flow/abstract.tcl,$(ENGINE)/logs/abstract.log)
 
-$(ENGINE)/views_%.sum: $(ENGINE)/routed.odb $(ENGINE_VIEWS_SDC) $(ENGINE_FUNC_SDC) $(ENGINE_SCRIPTS) $(TILE_FAST_LIB) \
+$(ENGINE)/views_%.sum: $(ENGINE)/eco.odb $(ENGINE_VIEWS_SDC) $(ENGINE_FUNC_SDC) $(ENGINE_SCRIPTS) $(TILE_FAST_LIB) \
     flow/engine/views.tcl FORCE
 	$(engine_stamp)
 
@@ -251,7 +253,7 @@ engine-early: $(ENGINE)/placed.def
 	signoff run signoff/abe_engine.toml --early $(ENGINE)/placed.def
 
 .PHONY: engine-synth engine-floorplan engine-place engine-timing engine-picture engine-clock engine-routes engine-route \
-    engine-final-timing engine-views
+    engine-final-timing engine-views engine-eco
 engine-synth: $(ENGINE)/synth/abe_engine.v
 engine-floorplan: $(ENGINE)/grid.odb
 engine-place: $(ENGINE)/placed.odb
@@ -262,3 +264,4 @@ engine-routes: $(ENGINE)/routes.odb
 engine-route: $(ENGINE)/routed.odb
 engine-final-timing: $(ENGINE)/final/reports/summary.rpt
 engine-views: $(ENGINE_HANDOFF)
+engine-eco: $(ENGINE)/eco.odb

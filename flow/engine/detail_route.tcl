@@ -17,10 +17,3 @@ global_connect
 check_placement
 
 save_stage routed
-
-# Final layout and netlist
-set final $::env(STAGE_DIR)/final
-file mkdir $final
-write_db $final/$::env(DESIGN).odb
-write_def $final/$::env(DESIGN).def
-write_verilog -remove_cells $::env(PHYSICAL_CELLS) $final/$::env(DESIGN).v

@@ -137,6 +137,23 @@ proc chain_root {} {
     error "the clock port drives no tree of the top"
 }
 
+# The chain's buffers from the clock port on
+proc chain_buffers {} {
+    set buffers {}
+    set inst [[chain_root] getInst]
+    while {[string match clock_chain* [$inst getName]]} {
+        lappend buffers $inst
+        set next ""
+        foreach pin [[[$inst findITerm Y] getNet] getITerms] {
+            if {[$pin isInputSignal]} {
+                set next [$pin getInst]
+            }
+        }
+        set inst $next
+    }
+    return $buffers
+}
+
 proc lengthen_chain {} {
     set root [chain_root]
     lassign [$root getAvgXY] found x y
@@ -161,8 +178,29 @@ proc shorten_chain {} {
     return 1
 }
 
+# Parasitics extracted from the routed wires, for every corner loaded. The
+# timer takes them from a SPEF file.
+proc read_extracted_parasitics {} {
+    global corners
+    set spef $::env(STAGE_DIR)/reports/extracted.spef
+    file mkdir [file dirname $spef]
+    extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
+    write_spef $spef
+    foreach corner $corners {
+        if {[llength $corners] > 1} {
+            read_spef -corner $corner $spef
+        } else {
+            read_spef $spef
+        }
+    }
+}
+
 proc chain_gap {parasitics} {
-    estimate_parasitics $parasitics
+    if {$parasitics eq "-extracted"} {
+        read_extracted_parasitics
+    } else {
+        estimate_parasitics $parasitics
+    }
     lassign [mean_arrivals] top tile
     puts [format "Mean register arrival at SS: top %.1f ps, tiles %.1f ps" $top $tile]
     return [expr {$top - $tile}]
@@ -183,6 +221,5 @@ proc balance_clock_chain {parasitics} {
         shorten_chain
         set gap [chain_gap $parasitics]
     }
-    puts [format "Chain of %d buffers, top %.1f ps from the tiles" \
-        [llength [lsearch -all [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] clock_chain*]] $gap]
+    puts [format "Chain of %d buffers, top %.1f ps from the tiles" [llength [chain_buffers]] $gap]
 }

@@ -1,0 +1,106 @@
+# Clock balance and hold on the routed engine, on extracted parasitics
+#
+# The tiles' branch runs along the crowded spine, whose global routes
+# foretold it slower than the extracted wires show, so the top's registers
+# came out later than the tiles'. The chain ahead of the top's tree is
+# balanced once more on the extracted wires, the changed nets are routed
+# again, and hold is then repaired on a second extraction.
+
+source flow/engine/setup.tcl
+read_stage
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+load_wire_model
+
+set block [ord::get_db_block]
+lassign [split $::env(ROUTING_LAYERS) -] bottom top
+
+# Pins of each signal net and where they stand
+proc net_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set places [lmap pin [$net getITerms] {
+            lassign [$pin getAvgXY] found x y
+            list [[$pin getInst] getName] [[$pin getMTerm] getName] $x $y
+        }]
+        dict set pins [$net getName] [lsort $places]
+    }
+    return $pins
+}
+
+# The wires of every net whose pins changed or moved since the snapshot are
+# routed again
+proc route_changes {before round} {
+    global block bottom top
+    set changed 0
+    dict for {name places} [net_pins] {
+        if {![dict exists $before $name] || [dict get $before $name] ne $places} {
+            set wire [[$block findNet $name] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            incr changed
+        }
+    }
+    puts "Nets routed again: $changed"
+    global_route -end_incremental
+    detailed_route -output_drc $::env(STAGE_DIR)/reports/eco_${round}_drc.rpt \
+        -bottom_routing_layer $bottom -top_routing_layer $top
+}
+
+remove_fillers
+
+# Clock chain
+# Each buffer of the chain takes its share of the chain's delay, so the
+# number to take out or add follows from the gap in one step.
+set gap [chain_gap -extracted]
+set chain [chain_buffers]
+set stage [expr {([get_property [get_pins [[lindex $chain end] getName]/Y] arrival_max_rise] \
+    - [get_property [get_pins [[lindex $chain 0] getName]/A] arrival_max_rise]) / [llength $chain]}]
+set steps [expr {round($gap / $stage)}]
+puts [format "Chain of %d buffers at %.1f ps each, %+d to close a gap of %.1f ps" [llength $chain] $stage \
+    [expr {-$steps}] $gap]
+
+global_route -start_incremental
+set before [net_pins]
+for {set k 0} {$k < abs($steps)} {incr k} {
+    if {$steps > 0} {
+        shorten_chain
+    } else {
+        lengthen_chain
+    }
+}
+detailed_placement
+route_changes $before chain
+set gap [chain_gap -extracted]
+
+# Timing on the extracted wires
+global_route -start_incremental
+set before [net_pins]
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40
+detailed_placement
+global_connect
+route_changes $before timing
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+read_extracted_parasitics
+foreach corner $corners {
+    puts [format "Corner %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $corner \
+        [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+        [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+}
+save_stage eco
+
+# Final layout and netlist
+set final $::env(STAGE_DIR)/final
+file mkdir $final
+write_db $final/$::env(DESIGN).odb
+write_def $final/$::env(DESIGN).def
+write_verilog -remove_cells $::env(PHYSICAL_CELLS) $final/$::env(DESIGN).v
