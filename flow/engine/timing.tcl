@@ -20,7 +20,7 @@ foreach inst [$block getInsts] {
     set size [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
         set macros [expr {$macros + $size}]
-    } elseif {[string match $::env(PHYSICAL_CELLS) [$master getName]]} {
+    } elseif {[is_physical [$master getName]]} {
         set taps [expr {$taps + $size}]
     } else {
         incr cells
