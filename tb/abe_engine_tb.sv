@@ -346,7 +346,7 @@ module abe_engine_tb;
   endfunction
 
   // Operands of one column at the edges of dS = P * y, y = dP - D
-  localparam int EDGE_KINDS = 12;
+  localparam int EDGE_KINDS = 14;
 
   function automatic void edge_operands(logic [31:0] l, logic [31:0] d, int kind,
                                         output logic [31:0] s, output logic [31:0] dp);
@@ -402,6 +402,20 @@ module abe_engine_tb;
       9: begin
         s = fp_sub(l, random_fp32(100, 127, 50));
         dp = {~d[31], 8'(random_range(253, 254)), 23'(random32())};
+      end
+
+      // y and x from cancellation: dP next to D and S next to L, from one
+      // unit to 23 low bits apart
+      10: begin
+        s = fp_sub(l, random_fp32(110, 127, 0));
+        dp = d ^ 32'(random32() & ((32'd1 << random_range(1, 23)) - 1));
+        if (chance(40)) dp = near(d, 2);
+        if (chance(20)) dp[30:23] = dp[30:23] + 8'd1;
+      end
+      11: begin
+        s = l ^ 32'(random32() & ((32'd1 << random_range(1, 23)) - 1));
+        if (chance(40)) s = near(l, 2);
+        dp = random_fp32(112, 129, 50);
       end
 
       // P = 1 and dP about 2^24 above D, so that D supplies the round and
