@@ -1674,6 +1674,24 @@ module abe_engine_tb;
       fail($sformatf("%0d one-beat rows taken with no statistics, expected 32", mc_row - first));
     rs_pause = 0;
     wait_idle(3000);
+
+    // The buffer holds 128 beats behind a row whose statistics are held.
+    // Each round takes 129 beats, so the oldest beat of the full buffer sits
+    // in every entry in turn, and a row ends at the beat left waiting on the
+    // link where the oldest held beat does not.
+    for (int round = 0; round < 128; round++) begin
+      longint base;
+      rs_pause = 1;
+      base = beats_in;
+      for (int r = 0; r < 26; r++) add_row((26 * round + r) % 256, random_range(0, 127), 0, 1, r < 25 ? 5 : 4, 400 + round);
+      while (beats_in - base < 128) @(posedge clk);
+      wait_cycles(8);
+      if (beats_in - base != 128)
+        fail($sformatf("%0d beats taken behind a row with no statistics, expected 128", beats_in - base));
+      rs_pause = 0;
+      wait_idle(3000);
+    end
+    $display("rs_block: the input buffer filled to 128 beats with its oldest beat in each of 128 entries");
   endtask
 
   // Sweep an assertion of one reset over an APB transfer
