@@ -324,6 +324,7 @@ module abe_engine_tb;
     end
     if (special_percent > 0 && chance(special_percent)) l = special_value();
     if (special_percent > 0 && chance(special_percent)) d = special_value();
+
     // zero, huge and tiny D for the edge kinds
     if (edge_percent > 0) begin
       case (random_range(0, 9))
@@ -1683,7 +1684,8 @@ module abe_engine_tb;
       longint base;
       rs_pause = 1;
       base = beats_in;
-      for (int r = 0; r < 26; r++) add_row((26 * round + r) % 256, random_range(0, 127), 0, 1, r < 25 ? 5 : 4, 400 + round);
+      for (int r = 0; r < 26; r++)
+        add_row((26 * round + r) % 256, random_range(0, 127), 0, 1, r < 25 ? 5 : 4, 400 + round);
       while (beats_in - base < 128) @(posedge clk);
       wait_cycles(8);
       if (beats_in - base != 128)
@@ -1732,12 +1734,12 @@ module abe_engine_tb;
   endtask
 
   // Rows for the next phase, so that every reset meets traffic
+  longint beats_out_at_phase = 0;
+
   task automatic more_traffic(int count);
     add_random_rows(count, 8, 60, 15, 0, flagged_heads);
     while (beats_out < 40 + beats_out_at_phase) @(posedge clk);
   endtask
-
-  longint beats_out_at_phase = 0;
 
   task automatic test_resets();
     int steps;
