@@ -131,3 +131,44 @@ the commit that lifted the rows) read:
    PASS  routing      6 of 6 items passed
    figures: ir_drop_pct=0.127 ir_drop_mv=0.889 power_mw=5.88
             setup_slack_ns=0.029987 hold_slack_ns=0.009235
+
+Whole run after the fixes
+-------------------------
+
+Run 2026-12-24 tile-signoff-3, at commit 082dfdb, rebuilt the tile from its
+RTL with the lifted rows and the tile's own bench as its sign-off bench, and
+ran the whole sign-off with ``--record``:
+
+::
+
+   PASS  slack, clocks, electrical, sdc, constrained, exceptions
+   PASS  bench, coverage, mutants, gatesim, power, ir
+   PASS  equiv, rtl, structure, crossings, placement, grid, routing, drc, lvs
+         note: rtl: 255 of 3963 compare points rest on 20000 random cycles
+               (the multiplier's partial products)
+   figures: synth_cells=11237 cell_area_um2=1686.5 power_mw=4.60
+            setup_slack_ns=0.029987 hold_slack_ns=0.009235
+   SIGNOFF PASS abe_tile: 26 passed; not applicable: frozen, macros,
+         antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First pass (52585b8)
+     - After the fixes (082dfdb)
+   * - Verdict
+     - FAIL, then OPEN
+     - PASS
+   * - Setup slack at SS (ps)
+     - +28.0
+     - +30.0
+   * - Hold slack at FF (ps)
+     - +10.8
+     - +9.2
+   * - Static drop (worst rail)
+     - 2.04% VSS (first measured after the bench fix)
+     - 0.13%
+   * - Power (mW, workload)
+     - not measured
+     - 4.60

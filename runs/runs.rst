@@ -57,3 +57,15 @@ Figures that rest on the macros' typical-only timing are estimates.
      - 40,783
      - 4,827.1 of cells, 70.0% of 579.5 x 115.3 um with macros and tiles
      - engine_first_placement.rst
+   * - 2026-12-24 tile-signoff-3
+     - 082dfdb
+     - abe_tile
+     - whole sign-off, SIGNOFF PASS
+     - +30.0
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0 (14,390 stock-rule markers, not judged)
+     - 12,189 placed, 11,237 synthesized
+     - 1,686.5 (63.4% of 27.2 x 99.9 um, taps included)
+     - abe_tile-first-pass.rst
