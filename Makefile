@@ -44,3 +44,15 @@ engine-early-synth: $(ENGINE)/synth/abe_engine.v
 # The landing check
 .PHONY: ci
 ci: lock model-test function-ci tile-ci engine-early-synth engine-check
+
+# Hand-off views of both levels: GDS, LEF, Liberty, netlists, SPEF and SDC
+.PHONY: views
+views: tile-views engine-views
+
+# Every level from the RTL to GDS, the sign-off command on each, then the
+# project's own checks. A failure here is the next work, not a landing bar.
+.PHONY: signoff
+signoff:
+	$(MAKE) tile-signoff
+	$(MAKE) engine-signoff
+	$(MAKE) checks
