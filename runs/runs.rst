@@ -69,3 +69,15 @@ Figures that rest on the macros' typical-only timing are estimates.
      - 12,189 placed, 11,237 synthesized
      - 1,686.5 (63.4% of 27.2 x 99.9 um, taps included)
      - abe_tile-first-pass.rst
+   * - 2026-12-24 engine-signoff-1
+     - 9b5d4fb
+     - abe_engine
+     - whole sign-off, SIGNOFF FAIL
+     - +34.1
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0 (105,140 stock-rule markers, not judged)
+     - 35,929 placed, 22,320 synthesized
+     - 4,907.2 of cells, 70.4% with macros and tiles
+     - engine_first_signoff.rst
