@@ -83,6 +83,6 @@ reason = "accesses complete from the setup phase and are 32 bits wide, so apb_pe
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "g_tile*/scan_in*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement, through the tiles' scan inputs, which the RTL ties low"

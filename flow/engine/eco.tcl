@@ -77,9 +77,11 @@ detailed_placement
 route_changes $before chain
 set gap [chain_gap -extracted]
 
-# Timing on the extracted wires
+# Slew and timing on the extracted wires. Some long nets came out over the
+# slew limit there, while their global routes met it.
 global_route -start_incremental
 set before [net_pins]
+repair_design_with_scan_enable
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40
 detailed_placement
