@@ -13,7 +13,7 @@ The engine is hardened on ASAP7 at 1.111 ns (0.9 GHz, SS, 0.63 V, 100 C) as
 eight placements of one tile (`abe_tile`, two lanes) and a top level
 (`abe_engine`) with fourteen SRAM macros.
 
-![The routed engine (run engine-signoff-1): statistics and sink macros, dS staging and input buffer on the west, the eight tiles on the east](doc/images/abe_engine_routed.png)
+![The routed engine, flow of commit e707ffb: statistics and sink macros, dS staging and input buffer on the west, the eight tiles on the east](doc/images/abe_engine_routed.png)
 
 ## Status
 
