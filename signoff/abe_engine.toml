@@ -82,7 +82,7 @@ names = ["apb_penable", "apb_paddr[0]", "apb_paddr[1]"]
 reason = "accesses complete from the setup phase and are 32 bits wide, so apb_penable and the byte address bits [1:0] are not read"
 
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "g_tile*/scan_in*"]
+hold = { scan_en = 0, "abe_tile/scan_in" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after global placement, through the tiles' scan inputs, which the RTL ties low"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement; the chains also drive the tiles' scan inputs, which the RTL ties low and which reach only scan inputs that scan_en = 0 deselects"
