@@ -81,3 +81,15 @@ Figures that rest on the macros' typical-only timing are estimates.
      - 35,929 placed, 22,320 synthesized
      - 4,907.2 of cells, 70.4% with macros and tiles
      - engine_first_signoff.rst
+   * - 2026-12-24 engine-signoff-2
+     - ec315e4
+     - abe_engine
+     - whole sign-off, SIGNOFF FAIL (equiv, rtl: configuration)
+     - +17.4
+     - 0
+     - +13.7 (FF)
+     - 0
+     - 0 (104,605 stock-rule markers, not judged)
+     - 38,141 placed, 22,320 synthesized
+     - 5,077.7 of cells, 70.7% with macros and tiles
+     - abe_engine-first-pass.rst
