@@ -3,9 +3,9 @@ Engine, first full pass
 
 The first full pass took the placed engine through the clock tree, global
 and detailed routing, an ECO stage on the routed database, GDS and the
-hand-off views, and ran the whole sign-off three times. Run
-2026-12-24 engine-signoff-2 at commit ec315e4 is the one the figures below
-come from. It used the tile of its passing run tile-signoff-3. The flow
+hand-off views, and ran the whole sign-off three times. The figures below
+come from run 2026-12-24 engine-signoff-2 at commit ec315e4, whose layout
+run engine-signoff-3 signed off. It used the tile of its passing run tile-signoff-3. The flow
 from synthesis to the views takes about 5 minutes on 4 threads, most of it
 in detailed routing, and a whole sign-off run takes 26 minutes.
 
@@ -68,9 +68,14 @@ which the chains drive and the RTL ties low), gatesim, power and drop (a
 bench edit in progress), and levels (the tile's own run was on an older
 GDS). The ECO stage now repairs slew on the extracted wires. Run
 engine-signoff-2 at ec315e4 failed only equiv and rtl, because the tiles'
-scan inputs were named as ports. Held at 0 like scan_en, both pass in an
---only run at 7d2da0b, rtl with 108 of 21,899 points resting on random
-cycles. The pending rows of the first run were cleared.
+scan inputs were named as ports. Held at 0 like scan_en, both pass, rtl
+with 108 of 21,899 points resting on random cycles. Run engine-signoff-3 at
+7d2da0b, on the same layout with that configuration and the pending rows of
+the first run cleared, passed every check.
+
+::
+
+   SIGNOFF PASS abe_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 ::
 

@@ -93,3 +93,15 @@ Figures that rest on the macros' typical-only timing are estimates.
      - 38,141 placed, 22,320 synthesized
      - 5,077.7 of cells, 70.7% with macros and tiles
      - abe_engine-first-pass.rst
+   * - 2026-12-24 engine-signoff-3
+     - 7d2da0b
+     - abe_engine
+     - whole sign-off, SIGNOFF PASS
+     - +17.4
+     - 0
+     - +13.7 (FF)
+     - 0
+     - 0 (104,605 stock-rule markers, not judged)
+     - 38,141 placed, 22,320 synthesized
+     - 5,077.7 of cells, 70.7% with macros and tiles
+     - abe_engine-first-pass.rst
