@@ -17,28 +17,32 @@ eight placements of one tile (`abe_tile`, two lanes) and a top level
 
 ## Status
 
-The tile (`abe_tile`) is signed off: its whole sign-off run ended
-SIGNOFF PASS at commit 082dfdb (run tile-signoff-3). The engine
-(`abe_engine`) is routed and has had one whole sign-off run, which failed,
-so the engine and the design as a whole are **not signed off**. Its open
-items are listed in `signoff/pending` and below. RTL freeze is declared at
-commit 8298312 (see `doc/plan.rst`, RTL freeze). Each figure names its run,
-and `runs/runs.rst` gives the commit of each run.
+Both levels are signed off. The tile (`abe_tile`) ended SIGNOFF PASS at
+commit 082dfdb (run tile-signoff-3), and the engine (`abe_engine`), built
+around that tile, ended SIGNOFF PASS at commit 7d2da0b (run
+engine-signoff-3). The project's own checks (flat timing, skew across the
+hierarchy, SLVT share, four-state and scan shift) pass on that layout.
+`signoff/pending` is empty. RTL freeze is declared at commit 8298312 (see
+`doc/plan.rst`, RTL freeze). Figures that rest on the SRAMs' typical-only
+views (power, drop, macro timing) are estimates. `runs/runs.rst` gives the
+commit of each run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.111 ns | tile +30.0 ps; engine +34.1 ps | tile-signoff-3, engine-signoff-1 |
-| Hold at SS and FF | no negative slack | tile +9.2 ps; engine +13.5 ps (FF) | tile-signoff-3, engine-signoff-1 |
+| Core clock, setup at SS with 5% OCV | 1.111 ns | tile +30.0 ps; engine +17.4 ps | tile-signoff-3, engine-signoff-3 |
+| Hold at SS and FF | no negative slack | tile +9.2 ps; engine +13.7 ps (FF) | tile-signoff-3, engine-signoff-3 |
+| Flat timing, top stall and broadcast registers to every tile register | met at SS with OCV | +128.0 ps worst (tile 7) | own check on engine-signoff-3's layout |
+| Clock skew across the hierarchy | 100 ps | 41.2 ps SS, 29.7 TT, 24.0 FF over 16,115 flip-flops | own check on engine-signoff-3's layout |
 | Throughput, `ds_per_kcycle_over_lanes` | at least 8000 | 8000 | engine bench, workload run |
 | Latency, beat in to dS out | at most 24 cycles | 19 cycles (10 + 9 lane stages), 20 after a yielded read | engine bench |
 | Tile utilization | 60% | 63.4% routed, taps included | tile-signoff-3 |
-| Channels between tiles | at most 10 um | 5 um | engine-place-1 |
-| Outline | about 6:1 | 579.5 x 115.3 um, 5.0:1 | engine-place-1 |
+| Channels between tiles | at most 10 um | 5 um | engine-signoff-3 |
+| Outline | about 6:1 | 579.5 x 115.3 um, 5.0:1 | engine-signoff-3 |
 | SLVT share | at most 35% | 0% (no SLVT cell is used) | own check |
-| Static IR drop | 1% tile, 2% engine | tile 0.13%; engine not yet judged (estimate 1.71% at placement) | tile-signoff-3, CI placement |
-| Clock skew, engine registers | 100 ps across the hierarchy | 49.9 ps over the top's own registers; flat figure open | engine-signoff-1 |
+| Static IR drop | 1% tile, 2% engine | tile 0.13%; engine 0.76% (estimate) | tile-signoff-3, engine-signoff-3 |
+| Power | | engine 166.6 mW (estimate) | engine-signoff-3 |
 | Tile cells | 24,000 planned | 11,237 synthesized, 12,189 placed | tile-signoff-3 |
-| Top cells | 16,000 planned | 22,320 synthesized, 35,929 placed | engine-signoff-1 |
+| Top cells | 16,000 planned | 22,320 synthesized, 38,141 placed | engine-signoff-3 |
 
 ## Building and testing
 
@@ -80,15 +84,12 @@ sign-off. The engine's stages are `make engine-place` and the targets in
 
 ## Open items
 
-- The engine's whole sign-off (engine-signoff-1) failed on slew at 11 pins
-  (worst 399 ps against 320 ps at SS), on the scan inputs of the tiles
-  that equivalence compares with the RTL's ties, and on the tile level,
-  whose passing run was on a later GDS than the engine used. Its gate
-  simulation and power runs did not build, because the bench of that
-  moment reached inside the design; the committed bench does not. These
-  stand in `signoff/pending` with their figures.
-- Flat timing and clock skew across the hierarchy (`scripts/checks.mk`)
-  have not passed on a routed engine yet.
 - The outline is 5.0:1 instead of about 6:1, because the tile is half its
   planned size.
 - The top supports `LANES` = 2 only; the tile supports 1 and 2.
+- The core scan outputs meet their 445 ps budget only on extracted wires;
+  on global routes they miss by up to 60 ps, and the flow's global-route
+  floor is set to let them through.
+- 8,766 hold buffers sit mostly on the score inputs.
+- `scripts/flat_design.tcl` uses a linking option that only the layout tool
+  in `tools/` has.
