@@ -57,3 +57,7 @@ load_ff = 5
 [[goal]]
 figure = "bench_ds_per_kcycle_over_lanes"
 min = 8000
+
+[[goal]]
+figure = "die_area_um2"
+max = 66900
