@@ -30,3 +30,9 @@ cell_models = $(SYNTHESIS) models $(foreach library,$(2),--lib $(library)) -o $(
 
 # $(call equivalence,FOLDER), with the EQUIV_ variables of tools/equivalence.sh
 equivalence = tools/equivalence.sh $(1)
+
+# The tools above, installed and on PATH
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTHESIS) $(LAYOUT) $(SIMULATOR) $(EQUIVALENCE); do \
+	command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
