@@ -12,7 +12,13 @@ EQUIVALENCE := eqcheck
 LAYOUT_HOOKS := tools/layout_hooks.tcl
 export LAYOUT_HOOKS
 
-# A new tool version or a changed hook makes every stage again
+# Timer options beyond OpenROAD's, for the own checks only. The file stays
+# out of the stages' stamp, so that a change to it does not make the layout
+# again.
+TIMING_HOOKS := tools/timing_hooks.tcl
+export TIMING_HOOKS
+
+# A new tool version or a changed layout hook makes every stage again
 TOOL_VERSIONS := $(shell $(SYNTHESIS) --version; $(LAYOUT) --version; $(EQUIVALENCE) --version; \
     sha256sum $(LAYOUT_HOOKS))
 
