@@ -19,9 +19,27 @@ foreach library $::env(LIBERTY) {
 read_verilog $engine_netlist
 read_verilog $tile_netlist
 
-# A cell that no library or netlist defines would become an empty box
-if {![link_design -no_black_boxes abe_engine]} {
-    error "the engine does not link: a cell has no library or netlist"
+# A cell that no library or netlist defines would become an empty box and
+# take its paths out of the timing, so it fails the link. The tool layer may
+# give a link that refuses such a cell itself.
+if {[info exists ::env(TIMING_HOOKS)] && $::env(TIMING_HOOKS) ne ""} {
+    source $::env(TIMING_HOOKS)
+}
+if {[llength [info procs timing_link]]} {
+    if {![timing_link abe_engine]} {
+        error "the engine does not link: a cell has no library or netlist"
+    }
+} else {
+    link_design abe_engine
+    set empty_boxes {}
+    foreach cell [get_cells -hierarchical *] {
+        if {![get_property $cell is_hierarchical] && [get_property $cell liberty_cell] in {{} NULL}} {
+            lappend empty_boxes [get_full_name $cell]
+        }
+    }
+    if {[llength $empty_boxes]} {
+        error "the engine does not link: [llength $empty_boxes] cells have no library or netlist ([lrange $empty_boxes 0 4])"
+    }
 }
 
 proc tile_instances {} {
