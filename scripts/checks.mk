@@ -37,26 +37,39 @@ CHECK_RTL = $(shell python3 -c 'import json; print(*json.load(open("designs/abe_
 
 check_env = ENGINE_NETLIST=$(ENGINE_FINAL_NETLIST) TILE_NETLIST=$(TILE_FINAL_NETLIST)
 
-.PHONY: checks flat-timing clock-skew slvt-share four-state four-state-rtl four-state-netlist \
+.PHONY: checks flat-timing flat-timing-FF clock-skew slvt-share four-state four-state-rtl four-state-netlist \
     scan-shift scan-shift-tile scan-shift-engine $(CHECK_CORNERS:%=clock-skew-%)
 
 checks: flat-timing clock-skew slvt-share four-state scan-shift
 
 # Every timing run takes 4 threads
-flat-timing $(CHECK_CORNERS:%=clock-skew-%) slvt-share: THREADS := 4
+flat-timing flat-timing-FF $(CHECK_CORNERS:%=clock-skew-%) slvt-share: THREADS := 4
 
 $(CHECK_CELLS): $(call check_libs,TT)
 	@mkdir -p $(@D)
 	$(if $(cell_models),,$(error tools/tools.mk gives no cell_models recipe))
 	@$(call cell_models,$@,$(filter-out $(CHECK_SRAM_LIBS),$^))
 
-# Flat timing across the tile boundary at SS
-flat-timing:
+# Flat timing across the tile boundary: hold at FF in a session of its own,
+# then setup and hold at SS and the table of both corners
+FLAT_TIMING_FF_RESULTS = $(CHECKS)/flat_timing_FF.dict
+
+flat-timing: flat-timing-FF
 	@mkdir -p $(CHECKS)
 	@echo "Flat timing of abe_engine at SS"
-	@$(check_env) LIBERTY="$(call check_libs,SS)" ENGINE_SPEF=$(ENGINE_SPEF_SS) TILE_SPEF=$(TILE_SPEF_SS) \
-	SDC=$(FLAT_TIMING_SDC) timeout $(CHECK_TIMEOUT) $(call layout,scripts/flat_timing.tcl,$(CHECKS)/flat_timing.log)
-	@grep -E '^(stall|g_tile|flat timing)' $(CHECKS)/flat_timing.log
+	@$(check_env) CORNER=SS LIBERTY="$(call check_libs,SS)" ENGINE_SPEF=$(ENGINE_SPEF_SS) TILE_SPEF=$(TILE_SPEF_SS) \
+	SDC=$(FLAT_TIMING_SDC) HOLD_FF_RESULTS=$(FLAT_TIMING_FF_RESULTS) \
+	timeout $(CHECK_TIMEOUT) $(call layout,scripts/flat_timing.tcl,$(CHECKS)/flat_timing.log)
+	@grep -E '^(setup|hold|flat timing)' $(CHECKS)/flat_timing.log
+	@sed -n '/^====/,/^$$/p' $(CHECKS)/flat_timing.log
+
+flat-timing-FF:
+	@mkdir -p $(CHECKS)
+	@echo "Flat hold timing of abe_engine at FF"
+	@$(check_env) CORNER=FF LIBERTY="$(call check_libs,FF)" ENGINE_SPEF=$(ENGINE_SPEF_FF) TILE_SPEF=$(TILE_SPEF_FF) \
+	SDC=$(FLAT_TIMING_SDC) HOLD_FF_RESULTS=$(FLAT_TIMING_FF_RESULTS) \
+	timeout $(CHECK_TIMEOUT) $(call layout,scripts/flat_timing.tcl,$(CHECKS)/flat_timing_FF.log)
+	@grep -E '^(hold|flat timing)' $(CHECKS)/flat_timing_FF.log
 
 # Clock skew over the flat engine, one session a corner
 clock-skew: $(CHECK_CORNERS:%=clock-skew-%)
@@ -122,6 +135,8 @@ flat-timing-cases:
 	$(CASE_MAKE) flat-timing CHECKS=$(CASES)/flat_timing_tight FLAT_TIMING_SDC=tests/cases/flat_timing_tight.sdc)
 	$(call expect_failure,flat_timing_cut,no paths,\
 	$(CASE_MAKE) flat-timing CHECKS=$(CASES)/flat_timing_cut FLAT_TIMING_SDC=tests/cases/flat_timing_cut.sdc)
+	$(call expect_failure,flat_timing_hold,flat timing at FF: [0-9]+ groups with negative slack,\
+	$(CASE_MAKE) flat-timing CHECKS=$(CASES)/flat_timing_hold FLAT_TIMING_SDC=tests/cases/flat_timing_hold.sdc)
 
 clock-skew-case:
 	$(call expect_failure,clock_skew_slow_tile,clock skew: .* is over,\
