@@ -39,13 +39,14 @@ were left unannotated, and none of them has a load.
 Results
 -------
 
-Each tile registers 194 signals from the top at its ports. Its stall
-register takes the top's stall register, and its port registers take 193
-bits of the broadcast register (``bc_valid``, 64 bits each of S and dP, 32
+Each tile takes 194 bits from the stall and broadcast registers into
+registers at its ports. Its stall register takes the top's stall register,
+and its port registers take 193 bits of the broadcast register (``bc_valid``, 64 bits each of S and dP, 32
 each of L and D). These 1,552 endpoints are every tile register that a path
 from the top's stall or broadcast registers reaches in one cycle, and every
-one of them is timed. The remaining tile registers sit behind the port
-registers and the clock gates, so their paths start inside the tile.
+one of them is timed. Every other tile register takes its data from inside
+the tile, apart from the reset register at the port, which the top's reset
+synchronizer drives.
 
 ====  =========  =========  =============  ============  ============
 Tile  From       Endpoints  Setup SS (ps)  Hold SS (ps)  Hold FF (ps)
