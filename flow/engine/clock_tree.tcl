@@ -100,12 +100,13 @@ report_clock_skew
 report_clock_latency
 
 # Repairs
-# The score and statistics inputs have no hold budget, and their registers
-# are clocked about 550 ps late at SS, so OCV alone takes some 50 ps of hold
-# from each. Their buffers exceed the repair's default share of the cells.
+# The score and statistics inputs have no hold budget. It counts from a
+# register near the mean arrival, about 580 ps at SS, and the port paths
+# share none of the tree with their registers, so OCV takes 5% of it twice
+# and each input needs about 60 ps of delay at SS and 45 ps at FF.
 repair_design_with_scan_enable
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40
+repair_hold
 
 detailed_placement
 optimize_mirroring

@@ -83,7 +83,7 @@ global_route -start_incremental
 set before [net_pins]
 repair_design_with_scan_enable
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40
+repair_hold
 detailed_placement
 global_connect
 route_changes $before timing

@@ -29,7 +29,7 @@ balance_clock_chain -global_routing
 # Repairs on the routes
 repair_design_with_scan_enable
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40
+repair_hold
 detailed_placement
 optimize_mirroring
 global_connect

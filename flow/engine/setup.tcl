@@ -19,6 +19,18 @@ foreach corner $corners {
     read_liberty {*}$option $::env(TILE_[string toupper $corner]_LIB)
 }
 
+# Hold repair with the kit's delay cells alone
+# Given every buffer, the repair takes the smallest RVT ones, which give
+# about 10 ps each at FF, and strung eight or nine of them on each score
+# input. An HB3 or HB4 delay cell gives about three times that for a similar
+# area, so the plain buffers are barred while hold is repaired.
+proc repair_hold {} {
+    set_dont_use [get_lib_cells */BUF*]
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40
+    unset_dont_use [get_lib_cells */BUF*]
+    bar_cells
+}
+
 proc um {dbu} {
     return [ord::dbu_to_microns $dbu]
 }
