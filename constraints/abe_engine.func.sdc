@@ -64,8 +64,7 @@ set_output_delay {*}$apb -max 5000 $apb_out
 set_output_delay {*}$apb -min 0 $apb_out
 
 # Scan links, chains 0 to 3 in clk and chain 4 in apb_clk
-# The core chains end in tile 7 and return along the whole row to the west
-# edge, so they get the matrix-core budget of the other core-clock ports.
+# The core chains take the matrix-core budget of the other core-clock ports.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_input_delay {*}$core -max 445 $core_scan_in

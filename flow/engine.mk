@@ -36,10 +36,6 @@ ENGINE_HOLD_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L
 ENGINE_CLOCK_TRUNK_STEP := 80
 ENGINE_CLOCK_CHAIN_BUFFER := BUFx4_ASAP7_75t_L
 # Routing
-# The core scan outputs return from tile 7 to the west edge, about 560 um,
-# and miss their port budget by up to 60 ps on the global routes. The floor
-# lets them on to detailed routing, after which the ECO stage mends them.
-ENGINE_ROUTE_SLACK_FLOOR := 60
 ENGINE_ROUTE_ADJUSTMENT := 0.20
 ENGINE_UPPER_LAYERS := M6-M7
 ENGINE_UPPER_ROUTE_ADJUSTMENT := 0.05
@@ -60,7 +56,7 @@ $(ENGINE)/%: private THREADS := 4
 ENGINE_SETTINGS = $(FLOW_SETTINGS) $(SRAM_MASTERS) $(ENGINE_SYNTH_DONT_USE) $(ENGINE_ROUTING_LAYERS) \
     $(ENGINE_CLOCK_ROUTING_LAYERS) $(ENGINE_PLACE_DENSITY) $(ENGINE_CLOCK_MAX_SKEW) $(ENGINE_HOLD_MARGIN) \
     $(ENGINE_SRAM_CLOCK_LEAD) $(ENGINE_HOLD_CELLS) $(ENGINE_CLOCK_GATE) $(ENGINE_CLOCK_TRUNK_STEP) \
-    $(ENGINE_CLOCK_CHAIN_BUFFER) $(ENGINE_ROUTE_SLACK_FLOOR) $(ENGINE_ROUTE_ADJUSTMENT) $(ENGINE_UPPER_LAYERS) $(ENGINE_UPPER_ROUTE_ADJUSTMENT)
+    $(ENGINE_CLOCK_CHAIN_BUFFER) $(ENGINE_ROUTE_ADJUSTMENT) $(ENGINE_UPPER_LAYERS) $(ENGINE_UPPER_ROUTE_ADJUSTMENT)
 
 define engine_stamp
 	@mkdir -p $(@D)/logs
@@ -116,7 +112,7 @@ $(ENGINE)/sram_views/%.lib: $(KIT_LIB)/%.lib flow/engine/sram_tree_view.py flow/
 ENGINE_TREE_INPUTS := $(ENGINE_FUNC_SDC) $(TILE_FAST_LIB) $(SRAM_TREE_LIBS)
 
 $(eval $(call engine_stage,clock,$(ENGINE)/placed.odb,flow/engine/clock_tree.tcl,$(ENGINE_TREE_INPUTS),Clock tree,$(ENGINE_REPAIR_ENV)))
-$(eval $(call engine_stage,routes,$(ENGINE)/clock.odb,flow/engine/global_route.tcl,$(ENGINE_TREE_INPUTS),Global routing,$(ENGINE_REPAIR_ENV) ROUTE_SLACK_FLOOR=$(ENGINE_ROUTE_SLACK_FLOOR) \
+$(eval $(call engine_stage,routes,$(ENGINE)/clock.odb,flow/engine/global_route.tcl,$(ENGINE_TREE_INPUTS),Global routing,$(ENGINE_REPAIR_ENV) ROUTE_SLACK_FLOOR=$(ROUTE_SLACK_FLOOR) \
     ROUTE_ADJUSTMENT=$(ENGINE_ROUTE_ADJUSTMENT) UPPER_LAYERS=$(ENGINE_UPPER_LAYERS) UPPER_ROUTE_ADJUSTMENT=$(ENGINE_UPPER_ROUTE_ADJUSTMENT)))
 $(eval $(call engine_stage,routed,$(ENGINE)/routes.odb,flow/engine/detail_route.tcl,$(ENGINE_TREE_INPUTS),Detailed routing,$(ENGINE_REPAIR_ENV)))
 

@@ -104,38 +104,50 @@ foreach clock [dict keys $domains] {
     dict set domains $clock [lsort -integer -index 1 [lsort -integer -index 2 [dict get $domains $clock]]]
 }
 
-# Chains 0 to 3 take every fourth core flip-flop of the snake, so each
-# runs from the west edge to the east strip, and then through its own
-# chain of tiles 0 to 7. Chain 4 holds the APB domain.
+# Chains 0 to 3 each run from their west scan_in pin through their own
+# chain of tiles 0 to 7 first, then back west through every fourth core
+# flip-flop of the snake, and end on the flip-flop of that quarter nearest
+# their scan_out pin. In the functional mode scan_out then follows a
+# register beside its pin, while the long wires to and from the tiles reach
+# only scan inputs. Chain 4 holds the APB domain.
+proc pin_distance {inst port} {
+    lassign [$inst getLocation] x y
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    return [expr {abs($x - $px) + abs($y - $py)}]
+}
+
 set tiles [instances_of abe_tile]
 set core_flops [dict get $domains clk]
 for {set k 0} {$k < 5} {incr k} {
+    set port [$block findBTerm scan_out\[$k\]]
+    set previous [port_net scan_in\[$k\]]
     if {$k < 4} {
         set flops {}
         for {set i $k} {$i < [llength $core_flops]} {incr i 4} {
-            lappend flops [lindex $core_flops $i 0]
+            set flops [linsert $flops 0 [lindex $core_flops $i 0]]
         }
-    } else {
-        set flops [lmap entry [dict get $domains apb_clk] {lindex $entry 0}]
-    }
-    set previous [port_net scan_in\[$k\]]
-    foreach inst $flops {
-        [$inst findITerm SI] connect $previous
-        set previous [output_net [$inst findITerm QN]]
-    }
-    set length [llength $flops]
-    if {$k < 4} {
+        set last [lindex [lsort -integer -index 1 [lmap inst $flops {list $inst [pin_distance $inst $port]}]] 0 0]
+        set flops [lsearch -all -inline -not -exact $flops $last]
+        lappend flops $last
         foreach tile $tiles {
             reconnect [$tile findITerm scan_in\[$k\]] $previous
             set previous [output_net [$tile findITerm scan_out\[$k\]]]
         }
+    } else {
+        set flops [lmap entry [dict get $domains apb_clk] {lindex $entry 0}]
     }
-    set port [$block findBTerm scan_out\[$k\]]
+    foreach inst $flops {
+        [$inst findITerm SI] connect $previous
+        set previous [output_net [$inst findITerm QN]]
+    }
     set constant [$port getNet]
     $port disconnect
     $port connect $previous
     remove_if_unread $constant
-    puts "Chain $k: $length flip-flops of the top[expr {$k < 4 ? ", then tiles 0 to 7" : ""}]"
+    puts [format "Chain %d: %s%d flip-flops of the top, the last %.1f um from its pin" $k \
+        [expr {$k < 4 ? "tiles 0 to 7, then " : ""}] [llength $flops] [um [pin_distance [lindex $flops end] $port]]]
 }
 
 save_stage stitched
