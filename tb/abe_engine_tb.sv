@@ -22,6 +22,12 @@ module abe_engine_tb;
   realtime apb_drive_delay = 4.0;
   realtime reset_length;
 
+  // One generator for each thread: the test sequence, the core-side drivers
+  // and receiver, and the background APB accesses
+  random_stream test_random;
+  random_stream core_random;
+  random_stream apb_random;
+
   // Engine ports
   logic clk = 0;
   logic rst_n = 1;
@@ -169,6 +175,9 @@ module abe_engine_tb;
   longint beat_out_cycle[$];
   longint last_out_cycle = 0;
 
+  // digest of every dS beat returned, to compare runs of one seed
+  longint unsigned ds_digest = 0;
+
   bit dirty = 1;
   int dirty_epoch = 0;
   longint latency_checked = 0;
@@ -214,7 +223,6 @@ module abe_engine_tb;
   bit credit_enable = 1;
   int credit_mode = 0;
   int credit_percent = 100;
-  int credit_step = 0;
   bit next_credit = 0;
   int consume_mode = 0;
   int consume_percent = 100;
@@ -229,7 +237,7 @@ module abe_engine_tb;
   bit ready_change_value[$];
   realtime last_ready_fall_time = -1;
 
-  // Clocks
+  // Run settings and clocks
 
   initial begin
     realtime apb_phase;
@@ -238,12 +246,19 @@ module abe_engine_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.111;
     if ($value$plusargs("trace_from=%d", trace_from)) trace_count = 200;
     if ($value$plusargs("trace_count=%d", trace_count)) ;
-    seed_random(seed * 7919 + test_name.len());
+    test_random = new(seed, 1);
+    core_random = new(seed, 2);
+    apb_random = new(seed, 3);
     mc_drive_delay = 0.40 * period_ns;
     rs_drive_delay = 0.45 * period_ns;
     reset_length = (8 * period_ns > 4 * APB_PERIOD) ? 8 * period_ns : 4 * APB_PERIOD;
-    apb_phase = 0.1 + 0.001 * random_range(0, 9800);
-    scan_in = 5'(random32());
+
+    // APB events fall on whole nanoseconds from this phase, and core clock
+    // edges on multiples of 4 ps at the nominal period. A phase of 2 ps past
+    // that grid keeps the two apart, so that no simulator has to order an
+    // APB event against a core edge.
+    apb_phase = 0.102 + 0.004 * test_random.range(0, 2400);
+    scan_in = 5'(test_random.next());
     fork
       forever begin
         #(period_ns / 2.0) clk = 1;
@@ -273,36 +288,43 @@ module abe_engine_tb;
     return value;
   endfunction
 
-  // Stimulus values
+  // Stimulus values. A statement draws once at most, because the order in
+  // which a simulator evaluates the operands of one expression is not
+  // defined.
 
-  function automatic logic [31:0] random_fp32(int exponent_low, int exponent_high, int negative_percent);
-    return {chance(negative_percent), 8'(random_range(exponent_low, exponent_high)), 23'(random32())};
+  function automatic logic [31:0] random_fp32(random_stream source, int exponent_low, int exponent_high,
+                                              int negative_percent);
+    logic sign;
+    logic [7:0] exponent;
+    sign = source.chance(negative_percent);
+    exponent = 8'(source.range(exponent_low, exponent_high));
+    return {sign, exponent, 23'(source.next())};
   endfunction
 
-  function automatic logic [31:0] special_value();
-    case (random_range(0, 12))
+  function automatic logic [31:0] special_value(random_stream source);
+    case (source.range(0, 12))
       0: return 32'h7FC0_0000;
       1: return 32'hFFC1_2345;
       2: return 32'h7F80_0000;
       3: return 32'hFF80_0000;
       4: return 32'h0000_0000;
       5: return 32'h8000_0000;
-      6: return {1'b0, 8'd0, 23'(random32())};
-      7: return {1'b1, 8'd0, 23'(random32())};
+      6: return {1'b0, 8'd0, 23'(source.next())};
+      7: return {1'b1, 8'd0, 23'(source.next())};
       8: return 32'h7F7F_FFFF;
       9: return 32'h0080_0000;
-      10: return random_fp32(131, 135, 10);
-      11: return random_fp32(248, 254, 50);
-      default: return random_fp32(1, 20, 50);
+      10: return random_fp32(source, 131, 135, 10);
+      11: return random_fp32(source, 248, 254, 50);
+      default: return random_fp32(source, 1, 20, 50);
     endcase
   endfunction
 
   // an integer as FP32, exactly
-  function automatic logic [31:0] small_integer(int low, int high);
+  function automatic logic [31:0] small_integer(random_stream source, int low, int high);
     int value;
     int magnitude;
     int exponent;
-    value = random_range(low, high);
+    value = source.range(low, high);
     if (value == 0) return 32'd0;
     magnitude = value < 0 ? -value : value;
     exponent = 0;
@@ -310,113 +332,124 @@ module abe_engine_tb;
     return {value < 0, 8'(exponent + 127), 23'((magnitude << (23 - exponent)) & 32'h7F_FFFF)};
   endfunction
 
-  function automatic logic [63:0] new_stats();
+  function automatic logic [63:0] new_stats(random_stream source);
     logic [31:0] l;
     logic [31:0] d;
-    l = random_fp32(126, 131, 25);
-    d = random_fp32(112, 128, 50);
+    l = random_fp32(source, 126, 131, 25);
+    d = random_fp32(source, 112, 128, 50);
 
     // integer L and a zero or integer D make x exact and y short, so that
     // the product lands on rounding ties
-    if (tie_percent > 0 && chance(tie_percent)) begin
-      l = small_integer(-8, 8);
-      d = chance(50) ? 32'd0 : small_integer(-4, 4);
+    if (tie_percent > 0 && source.chance(tie_percent)) begin
+      l = small_integer(source, -8, 8);
+      d = source.chance(50) ? 32'd0 : small_integer(source, -4, 4);
     end
-    if (special_percent > 0 && chance(special_percent)) l = special_value();
-    if (special_percent > 0 && chance(special_percent)) d = special_value();
+    if (special_percent > 0 && source.chance(special_percent)) l = special_value(source);
+    if (special_percent > 0 && source.chance(special_percent)) d = special_value(source);
 
     // zero, huge and tiny D for the edge kinds
     if (edge_percent > 0) begin
-      case (random_range(0, 9))
-        0, 1, 2: d = zero_or_denormal();
-        3, 4: d = random_fp32(253, 254, 50);
-        5: d = random_fp32(1, 2, 50);
+      case (source.range(0, 9))
+        0, 1, 2: d = zero_or_denormal(source);
+        3, 4: d = random_fp32(source, 253, 254, 50);
+        5: d = random_fp32(source, 1, 2, 50);
         default: ;
       endcase
     end
     return {d, l};
   endfunction
 
-  function automatic logic [31:0] zero_or_denormal();
-    return {chance(50), 8'd0, chance(50) ? 23'd0 : 23'(random32())};
+  function automatic logic [31:0] zero_or_denormal(random_stream source);
+    logic sign;
+    logic zero;
+    sign = source.chance(50);
+    zero = source.chance(50);
+    return {sign, 8'd0, zero ? 23'd0 : 23'(source.next())};
   endfunction
 
   // An FP32 value a few units in the last place from a given one
-  function automatic logic [31:0] near(logic [31:0] value, int units);
-    return value + 32'(random_range(-units, units));
+  function automatic logic [31:0] near(random_stream source, logic [31:0] value, int units);
+    return value + 32'(source.range(-units, units));
   endfunction
 
   // Operands of one column at the edges of dS = P * y, y = dP - D
   localparam int EDGE_KINDS = 14;
 
-  function automatic void edge_operands(logic [31:0] l, logic [31:0] d, int kind,
+  function automatic void edge_operands(random_stream source, logic [31:0] l, logic [31:0] d, int kind,
                                         output logic [31:0] s, output logic [31:0] dp);
     logic [7:0] exponent;
+    logic sign;
+    logic [6:0] high_fraction;
+    logic tie;
+    int low_bits;
     case (kind)
       // y = +0 against a large, a small and an infinite P
       0: begin
-        s = fp_add(l, small_integer(1, 120));
+        s = fp_add(l, small_integer(source, 1, 120));
         dp = d;
       end
       1: begin
-        s = fp_sub(l, random_fp32(112, 133, 0));
+        s = fp_sub(l, random_fp32(source, 112, 133, 0));
         dp = d;
       end
       2: begin
-        s = chance(30) ? 32'h7F80_0000 : fp_add(l, small_integer(130, 250));
+        s = source.chance(30) ? 32'h7F80_0000 : fp_add(l, small_integer(source, 130, 250));
         dp = d;
       end
 
       // a zero dP, so y = -D or a signed zero
       3: begin
-        s = fp_add(l, small_integer(1, 120));
-        dp = zero_or_denormal();
+        s = fp_add(l, small_integer(source, 1, 120));
+        dp = zero_or_denormal(source);
       end
 
       // P = 0 against a large or infinite y, and against y = 0
       4: begin
-        s = chance(30) ? 32'hFF80_0000 : fp_sub(l, small_integer(130, 250));
-        dp = chance(20) ? {chance(50), 8'hFF, 23'd0} : random_fp32(128, 254, 50);
+        s = source.chance(30) ? 32'hFF80_0000 : fp_sub(l, small_integer(source, 130, 250));
+        dp = source.chance(20) ? {source.chance(50), 8'hFF, 23'd0} : random_fp32(source, 128, 254, 50);
       end
       5: begin
-        s = chance(50) ? 32'hFF80_0000 : fp_sub(l, small_integer(130, 250));
-        dp = chance(50) ? d : zero_or_denormal();
+        s = source.chance(50) ? 32'hFF80_0000 : fp_sub(l, small_integer(source, 130, 250));
+        dp = source.chance(50) ? d : zero_or_denormal(source);
       end
 
       // x rounded next to 128, where P overflows, and next to -126, where
       // it flushes (0x42FFFFFF and 0xC2FBFFFF are one unit inside)
       6: begin
-        s = fp_add(l, near(32'h42FF_FFFF, 1));
-        dp = random_fp32(100, 126, 50);
+        s = fp_add(l, near(source, 32'h42FF_FFFF, 1));
+        dp = random_fp32(source, 100, 126, 50);
       end
       7: begin
-        s = fp_add(l, near(32'hC2FB_FFFF, 1));
-        dp = random_fp32(128, 140, 50);
+        s = fp_add(l, near(source, 32'hC2FB_FFFF, 1));
+        dp = random_fp32(source, 128, 140, 50);
       end
 
       // y next to the flush limit against a large P, and y overflowing
       // against P near 1
       8: begin
-        s = fp_add(l, small_integer(1, 120));
-        dp = random_fp32(1, 2, 50);
+        s = fp_add(l, small_integer(source, 1, 120));
+        dp = random_fp32(source, 1, 2, 50);
       end
       9: begin
-        s = fp_sub(l, random_fp32(100, 127, 50));
-        dp = {~d[31], 8'(random_range(253, 254)), 23'(random32())};
+        s = fp_sub(l, random_fp32(source, 100, 127, 50));
+        exponent = 8'(source.range(253, 254));
+        dp = {~d[31], exponent, 23'(source.next())};
       end
 
       // y and x from cancellation: dP next to D and S next to L, from one
       // unit to 23 low bits apart
       10: begin
-        s = fp_sub(l, random_fp32(110, 127, 0));
-        dp = d ^ 32'(random32() & ((32'd1 << random_range(1, 23)) - 1));
-        if (chance(40)) dp = near(d, 2);
-        if (chance(20)) dp[30:23] = dp[30:23] + 8'd1;
+        s = fp_sub(l, random_fp32(source, 110, 127, 0));
+        low_bits = source.range(1, 23);
+        dp = d ^ 32'(source.next() & ((32'd1 << low_bits) - 1));
+        if (source.chance(40)) dp = near(source, d, 2);
+        if (source.chance(20)) dp[30:23] = dp[30:23] + 8'd1;
       end
       11: begin
-        s = l ^ 32'(random32() & ((32'd1 << random_range(1, 23)) - 1));
-        if (chance(40)) s = near(l, 2);
-        dp = random_fp32(112, 129, 50);
+        low_bits = source.range(1, 23);
+        s = l ^ 32'(source.next() & ((32'd1 << low_bits) - 1));
+        if (source.chance(40)) s = near(source, l, 2);
+        dp = random_fp32(source, 112, 129, 50);
       end
 
       // P = 1 and dP about 2^24 above D, so that D supplies the round and
@@ -424,31 +457,35 @@ module abe_engine_tb;
       // kinds are these.
       default: begin
         s = l;
-        exponent = d[30:23] == 0 ? 8'(random_range(100, 140)) : 8'(int'(d[30:23]) + random_range(23, 25));
-        if (d[30:23] != 0 && chance(30)) exponent = d[30:23] + 8'd24;
+        exponent = d[30:23] == 0 ? 8'(source.range(100, 140)) : 8'(int'(d[30:23]) + source.range(23, 25));
+        if (d[30:23] != 0 && source.chance(30)) exponent = d[30:23] + 8'd24;
         if (exponent == 8'hFF || exponent < d[30:23]) exponent = 8'hFE;
-        dp = {chance(50), exponent, 7'(random32()), chance(50) ? 16'h8000 : 16'(random_range(0, 2) - 1) ^ 16'h8000};
+        sign = source.chance(50);
+        high_fraction = 7'(source.next());
+        tie = source.chance(50);
+        dp = {sign, exponent, high_fraction, tie ? 16'h8000 : 16'(source.range(0, 2) - 1) ^ 16'h8000};
       end
     endcase
   endfunction
 
-  function automatic logic [1023:0] new_beat_data(logic [31:0] l, logic [31:0] d);
+  function automatic logic [1023:0] new_beat_data(random_stream source, logic [31:0] l, logic [31:0] d);
     logic [1023:0] data;
     for (int c = 0; c < 16; c++) begin
       logic [31:0] s;
       logic [31:0] dp;
-      s = fp_sub(l, random_fp32(118, 132, 8));
-      if (chance(masked_percent)) s = 32'hFF80_0000;
-      dp = random_fp32(112, 129, 50);
-      if (tie_percent > 0 && chance(tie_percent)) begin
-        s = fp_add(l, small_integer(-20, 4));
-        dp = {chance(50), 8'(random_range(120, 130)), 8'(random32()), 15'd0};
+      s = fp_sub(l, random_fp32(source, 118, 132, 8));
+      if (source.chance(masked_percent)) s = 32'hFF80_0000;
+      dp = random_fp32(source, 112, 129, 50);
+      if (tie_percent > 0 && source.chance(tie_percent)) begin
+        s = fp_add(l, small_integer(source, -20, 4));
+        dp = random_fp32(source, 120, 130, 50) & 32'hFFFF_8000;
       end
-      if (special_percent > 0 && chance(special_percent)) s = special_value();
-      if (special_percent > 0 && chance(special_percent)) dp = special_value();
+      if (special_percent > 0 && source.chance(special_percent)) s = special_value(source);
+      if (special_percent > 0 && source.chance(special_percent)) dp = special_value(source);
 
       // the kinds rotate over the columns, so every lane meets each of them
-      if (edge_percent > 0 && chance(edge_percent)) edge_operands(l, d, (edge_step + c) % EDGE_KINDS, s, dp);
+      if (edge_percent > 0 && source.chance(edge_percent))
+        edge_operands(source, l, d, (edge_step + c) % EDGE_KINDS, s, dp);
       data[32*c +: 32] = s;
       data[512 + 32*c +: 32] = dp;
     end
@@ -463,7 +500,7 @@ module abe_engine_tb;
     if (open_generation[tag] < 0) begin
       stats_t stats;
       stats.tag = tag;
-      {stats.d, stats.l} = new_stats();
+      {stats.d, stats.l} = new_stats(test_random);
       stats.previous_release = last_release_row[tag];
       generations.push_back(stats);
       generation_accept_cycle.push_back(-1);
@@ -490,6 +527,13 @@ module abe_engine_tb;
     end
   endfunction
 
+  // An unflagged row of a random head and of one to a given number of beats
+  function automatic void add_short_row(int tag, int longest, int pass);
+    int head;
+    head = test_random.range(0, 127);
+    add_row(tag, head, 0, 1, test_random.range(1, longest), pass);
+  endfunction
+
   // Rows of one query block, each pass through all rows in order
   function automatic void add_block(int half, int row_count, int passes, int head, bit flag, int beats,
                                     int pass_base);
@@ -513,18 +557,18 @@ module abe_engine_tb;
       bit first_use;
       bit flag;
       bit last_use;
-      if (pool_tag.size() < 3 || (pool_tag.size() < 12 && chance(40))) begin
+      if (pool_tag.size() < 3 || (pool_tag.size() < 12 && test_random.chance(40))) begin
         // reuse a tag just released, so that its new statistics wait for the release
         tag = -1;
-        if (recent_release.size() > 0 && chance(50)) tag = recent_release.pop_back();
+        if (recent_release.size() > 0 && test_random.chance(50)) tag = recent_release.pop_back();
         if (tag < 0 || open_generation[tag] >= 0 || tag inside {pool_tag})
-          do tag = random_range(0, 255); while (open_generation[tag] >= 0 || tag inside {pool_tag});
+          do tag = test_random.range(0, 255); while (open_generation[tag] >= 0 || tag inside {pool_tag});
         pool_tag.push_back(tag);
-        pool_uses.push_back(random_range(1, 3));
+        pool_uses.push_back(test_random.range(1, 3));
         pick = pool_tag.size() - 1;
         first_use = 1;
       end else begin
-        pick = random_range(0, pool_tag.size() - 1);
+        pick = test_random.range(0, pool_tag.size() - 1);
         tag = pool_tag[pick];
         first_use = 0;
       end
@@ -536,12 +580,12 @@ module abe_engine_tb;
         recent_release.push_back(tag);
         if (recent_release.size() > 4) recent_release.delete(0);
       end
-      if (chance(one_beat_percent)) beats = 1;
-      else if (chance(short_percent)) beats = random_range(1, 7);
+      if (test_random.chance(one_beat_percent)) beats = 1;
+      else if (test_random.chance(short_percent)) beats = test_random.range(1, 7);
       else beats = 4;
-      flag = first_use && flag_heads.size() > 0 && chance(flag_percent);
+      flag = first_use && flag_heads.size() > 0 && test_random.chance(flag_percent);
       if (pass_length > 1 && (i % pass_length) < pass_length / 2) flag = 0;
-      add_row(tag, flag ? flag_heads[random_range(0, flag_heads.size() - 1)] : random_range(0, 127),
+      add_row(tag, flag ? flag_heads[test_random.range(0, flag_heads.size() - 1)] : test_random.range(0, 127),
               flag, last_use, beats, pass_counter + i / pass_length);
     end
     pass_counter += count / pass_length + 1;
@@ -603,6 +647,8 @@ module abe_engine_tb;
       fail($sformatf("dS beat %0d of row %0d (tag %0d) wrong: last %b expected %b;%s", beats_out,
                      item.row, rows[item.row].tag, mc_out_last, item.last, detail));
     end
+    ds_digest = (ds_digest ^ mc_out_data[63:0] ^ mc_out_data[127:64] ^ mc_out_data[191:128] ^ mc_out_data[255:192] ^
+                 64'(mc_out_last)) * 64'h0000_0100_0000_01B3;
     in_flight--;
     beats_out++;
     rx_held++;
@@ -667,7 +713,7 @@ module abe_engine_tb;
       mc_beat = 0;
     end
     offer_valid = 0;
-    if (mc_gap_mode == 1 || (mc_gap_mode == 2 && chance(mc_gap_percent))) mc_idle_next = 1;
+    if (mc_gap_mode == 1 || (mc_gap_mode == 2 && core_random.chance(mc_gap_percent))) mc_idle_next = 1;
   endfunction
 
   function automatic void take_stats();
@@ -711,7 +757,7 @@ module abe_engine_tb;
       g = rows[r].generation;
       if (!listed.exists(g)) begin
         listed[g] = 1;
-        {generations[g].d, generations[g].l} = new_stats();
+        {generations[g].d, generations[g].l} = new_stats(core_random);
         generation_accept_cycle[g] = -1;
         generation_present_cycle[g] = -1;
         rs_order.push_back(g);
@@ -749,22 +795,24 @@ module abe_engine_tb;
     case (consume_mode)
       0: count = rx_held;
       1: count = 0;
-      default: count = (rx_held > 0 && chance(consume_percent)) ? 1 : 0;
+      default: count = (rx_held > 0 && core_random.chance(consume_percent)) ? 1 : 0;
     endcase
     rx_held -= count;
     rx_owed += count;
   endfunction
 
+  // The fixed patterns follow the cycle count from time 0, not from the
+  // first cycle judged, which comes earlier in a simulator without unknown
+  // values
   function automatic void decide_credit();
     bit pulse;
     pulse = 0;
-    credit_step++;
     if (rx_owed > 0 && credit_enable) begin
       case (credit_mode)
         0: pulse = 1;
-        1: pulse = credit_step[0];
-        2: pulse = chance(credit_percent);
-        default: pulse = (credit_step % 3) != 2;
+        1: pulse = cycle[0];
+        2: pulse = core_random.chance(credit_percent);
+        default: pulse = (cycle % 3) != 2;
       endcase
     end
     next_credit = pulse;
@@ -780,10 +828,10 @@ module abe_engine_tb;
     if (mc_pause || mc_row >= rows.size()) return;
     row = rows[mc_row];
     if (row.sink && !sink_restored) return;
-    if (mc_gap_mode == 0 && mc_gap_percent > 0 && chance(mc_gap_percent)) return;
+    if (mc_gap_mode == 0 && mc_gap_percent > 0 && core_random.chance(mc_gap_percent)) return;
     offer_l = generations[row.generation].l;
     offer_d = generations[row.generation].d;
-    offer_data = new_beat_data(offer_l, offer_d);
+    offer_data = new_beat_data(core_random, offer_l, offer_d);
     offer_expected = beat(offer_data, offer_l, offer_d);
     offer_valid = 1;
   endfunction
@@ -795,7 +843,7 @@ module abe_engine_tb;
     g = rs_order[rs_position];
     release_row = generations[g].previous_release;
     if (release_row >= 0 && !row_accepted[release_row]) return;
-    if (rs_gap_percent > 0 && chance(rs_gap_percent)) return;
+    if (rs_gap_percent > 0 && core_random.chance(rs_gap_percent)) return;
     rs_offer_valid = 1;
     rs_offer_data = {generations[g].d, generations[g].l};
     rs_offer_tag = 8'(generations[g].tag);
@@ -888,8 +936,8 @@ module abe_engine_tb;
 
   // One transfer. The master abandons it when apb_rst_n falls, and starts
   // in the first cycle after apb_rst_n rises.
-  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
-                              output apb_result_t result);
+  task automatic apb_transfer(random_stream source, input bit write, input logic [11:0] address,
+                              input logic [31:0] wdata, output apb_result_t result);
     int waited;
     while (apb_busy) @(posedge apb_clk);
     apb_busy = 1;
@@ -908,7 +956,7 @@ module abe_engine_tb;
     apb_penable = 0;
     apb_pwrite = write;
     apb_paddr = address;
-    apb_pwdata = write ? wdata : 32'(random32());
+    apb_pwdata = write ? wdata : 32'(source.next());
     @(posedge apb_clk or negedge apb_rst_n);
     if (apb_rst_n !== 1'b1) begin
       result.abandoned = 1;
@@ -992,13 +1040,13 @@ module abe_engine_tb;
   endfunction
 
   // bits [1:0] of the address are ignored, so the bench sets them at random
-  function automatic logic [11:0] sink_address(int head, bit partial);
-    return 12'h400 + 12'(8 * head) + (partial ? 12'h4 : 12'h0) + 12'(random_range(0, 3));
+  function automatic logic [11:0] sink_address(random_stream source, int head, bit partial);
+    return 12'h400 + 12'(8 * head) + (partial ? 12'h4 : 12'h0) + 12'(source.range(0, 3));
   endfunction
 
-  task automatic apb_status(output logic [31:0] value);
+  task automatic apb_status(random_stream source, output logic [31:0] value);
     apb_result_t result;
-    apb_transfer(0, 12'(random_range(0, 3)), 0, result);
+    apb_transfer(source, 0, 12'(source.range(0, 3)), 0, result);
     value = result.rdata;
   endtask
 
@@ -1026,22 +1074,23 @@ module abe_engine_tb;
     head_model[head].add_access(kind, value, result.setup_time, done);
   endfunction
 
-  task automatic sink_write(int head, bit partial, logic [31:0] value, output apb_result_t result);
-    apb_transfer(1, sink_address(head, partial), value, result);
+  task automatic sink_write(random_stream source, int head, bit partial, logic [31:0] value,
+                            output apb_result_t result);
+    apb_transfer(source, 1, sink_address(source, head, partial), value, result);
     record_sink_access(head, 1, partial, value, result);
   endtask
 
-  task automatic sink_read(int head, bit partial, output apb_result_t result);
-    apb_transfer(0, sink_address(head, partial), 0, result);
+  task automatic sink_read(random_stream source, int head, bit partial, output apb_result_t result);
+    apb_transfer(source, 0, sink_address(source, head, partial), 0, result);
     record_sink_access(head, 0, partial, result.rdata, result);
   endtask
 
-  function automatic logic [31:0] new_logit();
-    return random_fp32(125, 131, 30);
+  function automatic logic [31:0] new_logit(random_stream source);
+    return random_fp32(source, 125, 131, 30);
   endfunction
 
-  function automatic logic [31:0] new_partial();
-    return random_fp32(110, 130, 50);
+  function automatic logic [31:0] new_partial(random_stream source);
+    return random_fp32(source, 110, 130, 50);
   endfunction
 
   task automatic wait_status_ready();
@@ -1049,7 +1098,7 @@ module abe_engine_tb;
     int polls;
     polls = 0;
     do begin
-      apb_status(value);
+      apb_status(test_random, value);
       polls++;
       if (polls > 400) begin
         fail("STATUS never showed the core domain ready");
@@ -1063,8 +1112,8 @@ module abe_engine_tb;
     apb_result_t result;
     wait_status_ready();
     foreach (heads_used[k]) begin
-      if (logits) sink_write(heads_used[k], 0, new_logit(), result);
-      sink_write(heads_used[k], 1, new_partial(), result);
+      if (logits) sink_write(test_random, heads_used[k], 0, new_logit(test_random), result);
+      sink_write(test_random, heads_used[k], 1, new_partial(test_random), result);
     end
     sink_restored = 1;
   endtask
@@ -1084,14 +1133,16 @@ module abe_engine_tb;
     end
   endfunction
 
-  // Run control
+  // Run control. The test sequence moves at falling edges of clk, after the
+  // core step of the rising edge, so that a setting it changes takes effect
+  // at the same edge in every simulator.
 
   task automatic wait_cycles(int count);
-    repeat (count) @(posedge clk);
+    repeat (count) @(negedge clk);
   endtask
 
   task automatic wait_accepted(int row);
-    while (mc_row < row || (mc_row == row && mc_beat == 0 && row < rows.size())) @(posedge clk);
+    while (mc_row < row || (mc_row == row && mc_beat == 0 && row < rows.size())) @(negedge clk);
   endtask
 
   // every row taken and returned
@@ -1099,7 +1150,7 @@ module abe_engine_tb;
     longint start;
     start = cycle;
     while (!(mc_row >= rows.size() && expected.size() == 0)) begin
-      @(posedge clk);
+      @(negedge clk);
       if (cycle - last_out_cycle > limit && cycle - start > limit) begin
         fail($sformatf("no dS beat for %0d cycles with %0d beats in flight and row %0d of %0d next",
                        limit, expected.size(), mc_row, rows.size()));
@@ -1134,6 +1185,8 @@ module abe_engine_tb;
   endtask
 
   task automatic start_engine(int depth);
+    realtime apb_release;
+    realtime core_release;
     rx_depth = depth;
     rx_owed = depth;
 
@@ -1141,13 +1194,15 @@ module abe_engine_tb;
     #(1.0);
     set_core_reset(0);
     set_apb_reset(0);
+    apb_release = reset_length + 5.0 + 0.01 * test_random.range(0, 2000);
+    core_release = reset_length + 5.0 + 0.01 * test_random.range(0, 2000);
     fork
       begin
-        #(reset_length + 5.0 + 0.01 * random_range(0, 2000));
+        #(apb_release);
         set_apb_reset(1);
       end
       begin
-        #(reset_length + 5.0 + 0.01 * random_range(0, 2000));
+        #(core_release);
         set_core_reset(1);
       end
     join
@@ -1162,8 +1217,8 @@ module abe_engine_tb;
     apb_result_t result;
     wait_cycles(SINK_MARGIN_CYCLES + 20);
     foreach (heads_used[k]) begin
-      sink_read(heads_used[k], 0, result);
-      sink_read(heads_used[k], 1, result);
+      sink_read(test_random, heads_used[k], 0, result);
+      sink_read(test_random, heads_used[k], 1, result);
     end
   endtask
 
@@ -1176,6 +1231,7 @@ module abe_engine_tb;
              test_name, latency_checked, latency_max, apb_accesses, monitor.longest_apb_access);
     $display("%s: %0d sink store accesses checked against the update order, at most %0d orders open at once",
              test_name, sink_accesses_checked, sink_widest_orders);
+    $display("%s: dS digest %016h", test_name, ds_digest);
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -1254,22 +1310,29 @@ module abe_engine_tb;
   task automatic apb_background();
     apb_result_t result;
     logic [31:0] value;
+    int choice;
     while (!background_stop) begin
-      repeat (random_range(8, 40)) @(posedge apb_clk);
+      repeat (apb_random.range(8, 40)) @(posedge apb_clk);
+
+      // The test sequence may start an access at a rising edge. Starting
+      // here at the falling edge leaves the bus to it in every simulator.
+      @(negedge apb_clk);
       if (background_stop) break;
       if (background_hold) continue;
-      case (random_range(0, 5))
-        0: apb_status(value);
-        1: apb_transfer(0, 12'(random_range(12'h800, 12'hFFF)), 0, result);
-        2, 3: if (sink_restored && heads_used.size() > 0) sink_read(heads_used[random_range(0, heads_used.size() - 1)], 1, result);
-        default: if (sink_restored && heads_used.size() > 0) sink_read(heads_used[random_range(0, heads_used.size() - 1)], 0, result);
-      endcase
+      choice = apb_random.range(0, 5);
+      if (choice == 0) begin
+        apb_status(apb_random, value);
+      end else if (choice == 1) begin
+        apb_transfer(apb_random, 0, 12'(apb_random.range(12'h800, 12'hFFF)), 0, result);
+      end else if (sink_restored && heads_used.size() > 0) begin
+        sink_read(apb_random, heads_used[apb_random.range(0, heads_used.size() - 1)], choice < 4, result);
+      end
     end
   endtask
 
   function automatic int new_head();
     int head;
-    do head = random_range(1, 126); while (head inside {heads_used});
+    do head = test_random.range(1, 126); while (head inside {heads_used});
     use_head(head);
     return head;
   endfunction
@@ -1293,7 +1356,7 @@ module abe_engine_tb;
     mc_pause = 1;
     start_engine(1023);
     software_restore(1);
-    while (stats_taken < 64) @(posedge clk);
+    while (stats_taken < 64) @(negedge clk);
     wait_cycles(30);
     mc_pause = 0;
     fork
@@ -1346,30 +1409,30 @@ module abe_engine_tb;
     end
 
     while (mc_row < rows.size()) begin
-      choice = random_range(0, 99);
+      choice = test_random.range(0, 99);
       if (choice < 25) begin
         credit_enable = 1;
         credit_mode = 0;
         consume_mode = 0;
-        wait_cycles(random_range(50, 300));
+        wait_cycles(test_random.range(50, 300));
       end else if (choice < 45) begin
         credit_enable = 0;
-        wait_cycles(random_range(1, 40));
+        wait_cycles(test_random.range(1, 40));
       end else if (choice < 60) begin
         credit_enable = 0;
-        wait_cycles(random_range(500, 900));
+        wait_cycles(test_random.range(500, 900));
       end else if (choice < 82) begin
         credit_enable = 1;
         credit_mode = 2;
-        credit_percent = random_range(20, 90);
+        credit_percent = test_random.range(20, 90);
         consume_mode = 2;
-        consume_percent = random_range(30, 100);
-        wait_cycles(random_range(100, 400));
+        consume_percent = test_random.range(30, 100);
+        wait_cycles(test_random.range(100, 400));
       end else begin
         credit_enable = 1;
-        credit_mode = random_range(0, 1) ? 1 : 3;
+        credit_mode = test_random.range(0, 1) ? 1 : 3;
         consume_mode = 0;
-        wait_cycles(random_range(50, 200));
+        wait_cycles(test_random.range(50, 200));
       end
     end
     credit_enable = 1;
@@ -1396,12 +1459,12 @@ module abe_engine_tb;
     software_restore(1);
 
     // the whole receive depth granted before any beat
-    while (rx_owed > 0) @(posedge clk);
+    while (rx_owed > 0) @(negedge clk);
     mc_pause = 0;
     last_taken = cycle;
     taken = beats_in;
     while (cycle - last_taken < 300) begin
-      @(posedge clk);
+      @(negedge clk);
       if (beats_in != taken) begin
         taken = beats_in;
         last_taken = cycle;
@@ -1434,7 +1497,7 @@ module abe_engine_tb;
     last_taken = cycle;
     taken = beats_in;
     while (in_flight < target && cycle - last_taken < 100 && mc_row < rows.size()) begin
-      @(posedge clk);
+      @(negedge clk);
       if (beats_in != taken) begin
         taken = beats_in;
         last_taken = cycle;
@@ -1460,7 +1523,7 @@ module abe_engine_tb;
 
     // the input brings at most a half or two thirds of a beat a cycle, so a
     // full-rate return drains the backlog within these many cycles
-    while (in_flight > 40 && cycle - start_cycle < (mode == 1 ? 22 : 34) * backlog / 10 + 300) @(posedge clk);
+    while (in_flight > 40 && cycle - start_cycle < (mode == 1 ? 22 : 34) * backlog / 10 + 300) @(negedge clk);
     rate = real'(beats_out - start_out) / real'(cycle - start_cycle);
     if (mode == 1 || rate < 0.9)
       $display("gaps: %s drained %0d of %0d beats in %0d cycles, %0.3f beats per cycle", name,
@@ -1483,7 +1546,7 @@ module abe_engine_tb;
       mc_gap_mode = 0;
       mc_gap_percent = 0;
       if (round < 4) wait_engine_full();
-      else wait_backlog(random_range(100, 250));
+      else wait_backlog(test_random.range(100, 250));
       mc_pause = 1;
       credit_enable = 1;
       wait_cycles(round % 4);
@@ -1500,18 +1563,18 @@ module abe_engine_tb;
   task automatic race_head(int head, int count);
     apb_result_t result;
     for (int k = 0; k < count; k++) begin
-      repeat (random_range(0, 6)) @(posedge apb_clk);
+      repeat (test_random.range(0, 6)) @(posedge apb_clk);
       case (k % 6)
-        0, 2, 4: sink_read(head, 1, result);
-        1: sink_write(head, 1, new_partial(), result);
-        3: sink_write(head, 0, new_logit(), result);
-        default: sink_read(head, 0, result);
+        0, 2, 4: sink_read(test_random, head, 1, result);
+        1: sink_write(test_random, head, 1, new_partial(test_random), result);
+        3: sink_write(test_random, head, 0, new_logit(test_random), result);
+        default: sink_read(test_random, head, 0, result);
       endcase
     end
   endtask
 
   task automatic wait_row_out(int row);
-    while (first_incomplete_row <= row) @(posedge clk);
+    while (first_incomplete_row <= row) @(negedge clk);
   endtask
 
   // One flagged row for each case, on a head of its own, and the partial
@@ -1527,8 +1590,8 @@ module abe_engine_tb;
     foreach (SINK_CASES[k]) begin
       {s, l, d, g, after} = SINK_CASES[k];
       heads.push_back(new_head());
-      sink_write(heads[k], 0, s, result);
-      sink_write(heads[k], 1, g, result);
+      sink_write(test_random, heads[k], 0, s, result);
+      sink_write(test_random, heads[k], 1, g, result);
     end
 
     foreach (SINK_CASES[k]) begin
@@ -1542,7 +1605,7 @@ module abe_engine_tb;
 
     foreach (SINK_CASES[k]) begin
       {s, l, d, g, after} = SINK_CASES[k];
-      sink_read(heads[k], 1, result);
+      sink_read(test_random, heads[k], 1, result);
       if (result.slverr || result.rdata !== after)
         fail($sformatf("sink case %0d (s %h, L %h, D %h, g %h): partial %h, expected %h", k, s, l, d, g,
                        result.rdata, after));
@@ -1570,7 +1633,7 @@ module abe_engine_tb;
 
     // the head changes every row
     for (int r = 0; r < 64; r++) add_row(128 + r, head[1 + r % 6], 1, 1, 4, 1);
-    for (int k = 0; k < 10; k++) race_head(head[1 + random_range(0, 5)], 2);
+    for (int k = 0; k < 10; k++) race_head(head[1 + test_random.range(0, 5)], 2);
     wait_row_out(191);
 
     // s rewritten between two flagged rows of one head
@@ -1581,8 +1644,8 @@ module abe_engine_tb;
       add_row(10 + variant, h, 1, 1, 4, 2 + variant);
       wait_row_out(first);
       wait_cycles(SINK_MARGIN_CYCLES + 8);
-      if (variant < 2) sink_write(h, 0, new_logit(), result);
-      else sink_write(h, 1, new_partial(), result);
+      if (variant < 2) sink_write(test_random, h, 0, new_logit(test_random), result);
+      else sink_write(test_random, h, 1, new_partial(test_random), result);
       add_row(20 + variant, h, 1, 1, 4, 2 + variant);
       add_row(30 + variant, head[3], 1, 1, 4, 2 + variant);
       wait_row_out(first + 2);
@@ -1593,10 +1656,10 @@ module abe_engine_tb;
       int h;
       h = head[4 + variant % 2];
       first = rows.size();
-      add_row(40 + variant, h, 1, 1, random_range(1, 4), 6 + variant);
+      add_row(40 + variant, h, 1, 1, test_random.range(1, 4), 6 + variant);
       wait_accepted(first);
       wait_cycles(variant * 3);
-      sink_write(h, variant % 2, variant % 2 ? new_partial() : new_logit(), result);
+      sink_write(test_random, h, variant % 2, variant % 2 ? new_partial(test_random) : new_logit(test_random), result);
       add_row(50 + variant, h, 1, 1, 4, 6 + variant);
       wait_row_out(first + 1);
     end
@@ -1605,16 +1668,16 @@ module abe_engine_tb;
     check_sink_cases(10);
 
     // register map: unmapped addresses and STATUS writes change nothing
-    apb_transfer(1, 12'h000, 32'hFFFF_FFFF, result);
-    apb_transfer(1, 12'h002, 32'h0000_0001, result);
+    apb_transfer(test_random, 1, 12'h000, 32'hFFFF_FFFF, result);
+    apb_transfer(test_random, 1, 12'h002, 32'h0000_0001, result);
     foreach (head[k]) begin
-      apb_transfer(1, 12'h800 | sink_address(head[k], k % 2), 32'h1234_5678, result);
-      apb_transfer(0, 12'hC00 | sink_address(head[k], k % 2), 0, result);
-      apb_transfer(1, 12'(8 * head[k] + 4 * (k % 2)), 32'h4321_8765, result);
-      apb_transfer(0, 12'(8 * head[k] + 4 * (k % 2)) | 12'h004, 0, result);
+      apb_transfer(test_random, 1, 12'h800 | sink_address(test_random, head[k], k % 2), 32'h1234_5678, result);
+      apb_transfer(test_random, 0, 12'hC00 | sink_address(test_random, head[k], k % 2), 0, result);
+      apb_transfer(test_random, 1, 12'(8 * head[k] + 4 * (k % 2)), 32'h4321_8765, result);
+      apb_transfer(test_random, 0, 12'(8 * head[k] + 4 * (k % 2)) | 12'h004, 0, result);
     end
-    apb_transfer(0, 12'hFFC, 0, result);
-    apb_transfer(0, 12'h3FC, 0, result);
+    apb_transfer(test_random, 0, 12'hFFC, 0, result);
+    apb_transfer(test_random, 0, 12'h3FC, 0, result);
     wait_idle(3000);
     readback_heads();
   endtask
@@ -1625,7 +1688,7 @@ module abe_engine_tb;
     longint returned;
     int first;
     credit_enable = 0;
-    for (int r = 0; r < 150; r++) add_row(r, random_range(0, 127), 0, 1, 4, r);
+    for (int r = 0; r < 150; r++) add_row(r, test_random.range(0, 127), 0, 1, 4, r);
     add_row(200, 5, 0, 1, 4, 150);
     add_row(200, 6, 0, 1, 4, 151);
     add_row(201, 7, 0, 1, 4, 152);
@@ -1634,7 +1697,7 @@ module abe_engine_tb;
 
     // the release row sits behind 600 beats, so the new statistics for its
     // tag wait, and the next entry fills the holding buffer
-    while (generation_accept_cycle[rows[151].generation] < 0 && cycle < 5000) @(posedge clk);
+    while (generation_accept_cycle[rows[151].generation] < 0 && cycle < 5000) @(negedge clk);
     if (generation_accept_cycle[rows[151].generation] < 0) fail("statistics for the released tag never taken");
     blocked_cycle = cycle;
 
@@ -1659,7 +1722,7 @@ module abe_engine_tb;
     // rows at the head of the input buffer wait for statistics
     rs_pause = 1;
     returned = beats_out;
-    for (int r = 0; r < 24; r++) add_row(r, random_range(0, 127), 0, 1, random_range(1, 7), 200 + r);
+    for (int r = 0; r < 24; r++) add_short_row(r, 7, 200 + r);
     wait_cycles(300);
     if (beats_out != returned) fail("beats returned before their statistics arrived");
     rs_pause = 0;
@@ -1668,7 +1731,7 @@ module abe_engine_tb;
     // the buffer holds 32 rows
     rs_pause = 1;
     first = rows.size();
-    for (int r = 0; r < 40; r++) add_row(40 + r, random_range(0, 127), 0, 1, 1, 300 + r);
+    for (int r = 0; r < 40; r++) add_row(40 + r, test_random.range(0, 127), 0, 1, 1, 300 + r);
     wait_cycles(200);
     $display("rs_block: %0d one-beat rows taken while their statistics were held", mc_row - first);
     if (mc_row - first < 31 || mc_row - first > 33)
@@ -1685,8 +1748,8 @@ module abe_engine_tb;
       rs_pause = 1;
       base = beats_in;
       for (int r = 0; r < 26; r++)
-        add_row((26 * round + r) % 256, random_range(0, 127), 0, 1, r < 25 ? 5 : 4, 400 + round);
-      while (beats_in - base < 128) @(posedge clk);
+        add_row((26 * round + r) % 256, test_random.range(0, 127), 0, 1, r < 25 ? 5 : 4, 400 + round);
+      while (beats_in - base < 128) @(negedge clk);
       wait_cycles(8);
       if (beats_in - base != 128)
         fail($sformatf("%0d beats taken behind a row with no statistics, expected 128", beats_in - base));
@@ -1703,10 +1766,10 @@ module abe_engine_tb;
   task automatic restore_after_core_reset();
     apb_result_t result;
     wait_status_ready();
-    sink_read(sweep_head, 0, result);
+    sink_read(test_random, sweep_head, 0, result);
     if (result.slverr) fail("sink store access right after STATUS showed ready answered with apb_pslverr");
-    sink_write(sweep_head, 0, new_logit(), result);
-    foreach (flagged_heads[k]) sink_write(flagged_heads[k], 1, new_partial(), result);
+    sink_write(test_random, sweep_head, 0, new_logit(test_random), result);
+    foreach (flagged_heads[k]) sink_write(test_random, flagged_heads[k], 1, new_partial(test_random), result);
     sink_restored = 1;
   endtask
 
@@ -1726,10 +1789,10 @@ module abe_engine_tb;
 
   task automatic sweep_access(int step, output apb_result_t result);
     case (step % 4)
-      0: sink_write(sweep_head, 0, new_logit(), result);
-      1: sink_read(sweep_head, 0, result);
-      2: sink_write(flagged_heads[0], 1, new_partial(), result);
-      default: sink_read(flagged_heads[0], 1, result);
+      0: sink_write(test_random, sweep_head, 0, new_logit(test_random), result);
+      1: sink_read(test_random, sweep_head, 0, result);
+      2: sink_write(test_random, flagged_heads[0], 1, new_partial(test_random), result);
+      default: sink_read(test_random, flagged_heads[0], 1, result);
     endcase
   endtask
 
@@ -1738,11 +1801,13 @@ module abe_engine_tb;
 
   task automatic more_traffic(int count);
     add_random_rows(count, 8, 60, 15, 0, flagged_heads);
-    while (beats_out < 40 + beats_out_at_phase) @(posedge clk);
+    while (beats_out < 40 + beats_out_at_phase) @(negedge clk);
   endtask
 
   task automatic test_resets();
     int steps;
+    realtime delay;
+    realtime apb_delay;
     realtime fall_before;
     apb_result_t result;
     logic [31:0] status;
@@ -1758,8 +1823,8 @@ module abe_engine_tb;
     join_none
 
     // core reset alone in mid-traffic
-    while (beats_out < 150) @(posedge clk);
-    core_reset_pulse(0.01 * random_range(0, 111));
+    while (beats_out < 150) @(negedge clk);
+    core_reset_pulse(0.01 * test_random.range(0, 111));
     restore_after_core_reset();
     wait_cycles(200);
 
@@ -1769,11 +1834,12 @@ module abe_engine_tb;
     fall_before = last_ready_fall_time;
     beats_out_at_phase = beats_out;
     more_traffic(60);
+    delay = 0.1 * test_random.range(0, 500);
     fork
-      sink_write(sweep_head, 0, new_logit(), result);
+      sink_write(test_random, sweep_head, 0, new_logit(test_random), result);
       begin
         wait (apb_psel === 1'b1);
-        #(0.1 * random_range(0, 500));
+        #(delay);
         set_apb_reset(0);
       end
     join
@@ -1782,23 +1848,24 @@ module abe_engine_tb;
         #(reset_length);
         set_apb_reset(1);
       end
-      sink_read(sweep_head, 0, result);
+      sink_read(test_random, sweep_head, 0, result);
     join
     if (result.slverr) fail("first access after the APB reset answered with apb_pslverr");
-    sink_write(sweep_head, 0, new_logit(), result);
+    sink_write(test_random, sweep_head, 0, new_logit(test_random), result);
 
     // apb_rst_n asserted in each cycle of a transfer
     steps = monitor.longest_apb_access + 2;
     for (int k = 0; k <= steps; k++) begin
       beats_out_at_phase = beats_out;
       more_traffic(30);
+      delay = 0.01 * test_random.range(0, 999);
       fork
         sweep_access(k, result);
         begin
           wait (apb_psel === 1'b1);
           @(posedge apb_clk);
           repeat (k) @(posedge apb_clk);
-          #(0.01 * random_range(0, 999));
+          #(delay);
           set_apb_reset(0);
         end
       join
@@ -1807,11 +1874,11 @@ module abe_engine_tb;
           #(reset_length);
           set_apb_reset(1);
         end
-        sink_read(k % 4 < 2 ? sweep_head : flagged_heads[0], k % 4 < 2 ? 0 : 1, result);
+        sink_read(test_random, k % 4 < 2 ? sweep_head : flagged_heads[0], k % 4 < 2 ? 0 : 1, result);
       join
       if (result.slverr) fail("first access after the APB reset answered with apb_pslverr");
-      if (k % 4 == 0) sink_write(sweep_head, 0, new_logit(), result);
-      if (k % 4 == 2) sink_write(flagged_heads[0], 1, new_partial(), result);
+      if (k % 4 == 0) sink_write(test_random, sweep_head, 0, new_logit(test_random), result);
+      if (k % 4 == 2) sink_write(test_random, flagged_heads[0], 1, new_partial(test_random), result);
     end
     if (last_ready_fall_time != fall_before) fail("core_ready fell during an APB reset alone");
 
@@ -1819,13 +1886,14 @@ module abe_engine_tb;
     for (int k = 0; k <= steps; k++) begin
       beats_out_at_phase = beats_out;
       more_traffic(40);
+      delay = 0.01 * test_random.range(0, 999);
       fork
         sweep_access(k, result);
         begin
           wait (apb_psel === 1'b1);
           @(posedge apb_clk);
           repeat (k) @(posedge apb_clk);
-          core_reset_pulse(0.01 * random_range(0, 999));
+          core_reset_pulse(delay);
         end
       join
       wait (core_ready === 1'b1);
@@ -1835,19 +1903,21 @@ module abe_engine_tb;
     // both resets together
     beats_out_at_phase = beats_out;
     more_traffic(60);
-    #(0.01 * random_range(0, 999));
+    #(0.01 * test_random.range(0, 999));
     set_core_reset(0);
     set_apb_reset(0);
+    delay = reset_length + 0.01 * test_random.range(0, 3000);
+    apb_delay = reset_length + 0.01 * test_random.range(0, 3000);
     fork
       begin
-        #(reset_length + 0.01 * random_range(0, 3000));
+        #(delay);
         set_core_reset(1);
       end
       begin
-        #(reset_length + 0.01 * random_range(0, 3000));
+        #(apb_delay);
         set_apb_reset(1);
       end
-      apb_status(status);
+      apb_status(test_random, status);
     join
     restore_after_core_reset();
     background_hold = 0;
@@ -1877,26 +1947,31 @@ module abe_engine_tb;
     for (int r = 0; r < 32; r++) add_row(r, heads[0], 0, 1, 4, r);
     start_engine(1023);
     software_restore(1);
-    while (stats_taken < 32) @(posedge clk);
+    while (stats_taken < 32) @(negedge clk);
     wait_cycles(30);
     mc_pause = 0;
     wait_idle(2000);
     if (latency_checked < 128) fail($sformatf("latency checked on %0d of 128 back-to-back beats", latency_checked));
 
     // short flagged rows, some closer than four cycles
-    for (int r = 0; r < 60; r++)
-      add_row(64 + r, heads[random_range(0, 2)], chance(70), 1, random_range(1, 3), 100 + r);
+    for (int r = 0; r < 60; r++) begin
+      int head;
+      bit flag;
+      head = heads[test_random.range(0, 2)];
+      flag = test_random.chance(70);
+      add_row(64 + r, head, flag, 1, test_random.range(1, 3), 100 + r);
+    end
     wait_idle(2000);
 
     // one-beat rows at full rate
-    for (int r = 0; r < 100; r++) add_row(128 + r, random_range(0, 127), 0, 1, 1, 200 + r);
+    for (int r = 0; r < 100; r++) add_row(128 + r, test_random.range(0, 127), 0, 1, 1, 200 + r);
     wait_idle(2000);
 
     // unflagged rows of one to three beats, statistics loaded first, return
     // one beat every cycle
     mc_pause = 1;
-    for (int r = 0; r < 96; r++) add_row(128 + r, random_range(0, 127), 0, 1, random_range(1, 3), 300 + r);
-    while (rs_position < rs_order.size()) @(posedge clk);
+    for (int r = 0; r < 96; r++) add_short_row(128 + r, 3, 300 + r);
+    while (rs_position < rs_order.size()) @(negedge clk);
     wait_cycles(30);
     first_out = int'(beats_out);
     mc_pause = 0;
@@ -1932,7 +2007,7 @@ module abe_engine_tb;
     mc_pause = 1;
     first = rows.size();
     for (int r = 0; r < 16; r++) add_row(r, heads[1], r % 4 == 0, 1, 4, 400 + r);
-    while (rs_position < rs_order.size()) @(posedge clk);
+    while (rs_position < rs_order.size()) @(negedge clk);
     wait_cycles(30);
     mc_pause = 0;
     checked = latency_checked;

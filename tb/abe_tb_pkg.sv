@@ -36,6 +36,41 @@ package abe_tb_pkg;
     return (random32() % 100) < percent;
   endfunction
 
+  // A generator of its own for each thread of a bench. A thread then draws
+  // the same values whatever order a simulator gives the threads within a
+  // time step, so a seed replays in every simulator.
+  class random_stream;
+
+    longint unsigned state;
+
+    // splitmix64 of the seed and the stream number gives unrelated states
+    function new(int seed, int stream);
+      longint unsigned mix;
+      mix = 64'(unsigned'(seed)) * 64'h9E37_79B9_7F4A_7C15 + 64'(unsigned'(stream)) * 64'hD1B5_4A32_D192_ED03;
+      mix = (mix ^ (mix >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+      mix = (mix ^ (mix >> 27)) * 64'h94D0_49BB_1331_11EB;
+      mix = mix ^ (mix >> 31);
+      state = mix == 0 ? 64'd1 : mix;
+    endfunction
+
+    function int unsigned next();
+      state ^= state << 13;
+      state ^= state >> 7;
+      state ^= state << 17;
+      return state[63:32];
+    endfunction
+
+    // uniform in [low, high]
+    function int range(int low, int high);
+      return low + int'(next() % (high - low + 1));
+    endfunction
+
+    function bit chance(int percent);
+      return (next() % 100) < percent;
+    endfunction
+
+  endclass
+
   typedef struct {
     int tag;
     int head;
