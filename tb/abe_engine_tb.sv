@@ -178,6 +178,18 @@ module abe_engine_tb;
   // digest of every dS beat returned, to compare runs of one seed
   longint unsigned ds_digest = 0;
 
+  // dS beats returned, to tell a repeated beat from a wrong one
+  bit returned_beats[logic [256:0]];
+  longint rows_out = 0;
+
+  // Credit withheld while the receiver had room, and beats held without it
+  longint withdrawals = 0;
+  longint withheld_cycles = 0;
+  longint withheld_run = 0;
+  longint longest_withdrawal = 0;
+  longint starved_cycles = 0;
+  int deepest_backlog = 0;
+
   bit dirty = 1;
   int dirty_epoch = 0;
   longint latency_checked = 0;
@@ -639,7 +651,16 @@ module abe_engine_tb;
     item = expected.pop_front();
     if (mc_out_data !== item.data || mc_out_last !== item.last) begin
       string detail;
-      detail = "";
+      int later;
+      later = -1;
+      for (int k = 0; k < expected.size() && later < 0; k++)
+        if (mc_out_data === expected[k].data && mc_out_last === expected[k].last) later = k + 1;
+      if (returned_beats.exists({mc_out_last, mc_out_data}))
+        detail = " it repeats a beat already returned;";
+      else if (later > 0)
+        detail = $sformatf(" it is the beat due %0d later, so the beat due now was lost or overwritten;", later);
+      else
+        detail = "";
       for (int c = 0; c < 16; c++)
         if (mc_out_data[16*c +: 16] !== item.data[16*c +: 16] && detail.len() < 200)
           detail = {detail, $sformatf(" column %0d got %h expected %h;", c, mc_out_data[16*c +: 16],
@@ -647,6 +668,7 @@ module abe_engine_tb;
       fail($sformatf("dS beat %0d of row %0d (tag %0d) wrong: last %b expected %b;%s", beats_out,
                      item.row, rows[item.row].tag, mc_out_last, item.last, detail));
     end
+    returned_beats[{mc_out_last, mc_out_data}] = 1;
     ds_digest = (ds_digest ^ mc_out_data[63:0] ^ mc_out_data[127:64] ^ mc_out_data[191:128] ^ mc_out_data[255:192] ^
                  64'(mc_out_last)) * 64'h0000_0100_0000_01B3;
     in_flight--;
@@ -661,6 +683,7 @@ module abe_engine_tb;
         head_model[rows[item.row].head].set_output(row_update[item.row], $realtime);
     end
     if (item.last) begin
+      rows_out++;
       rows_in_flight--;
       if (rows[item.row].beats == 1) begin
         one_beat_rows_in_flight--;
@@ -818,6 +841,21 @@ module abe_engine_tb;
     next_credit = pulse;
   endfunction
 
+  // A withdrawal is a run of cycles in which the receiver has room and
+  // sends no credit
+  function automatic void count_credit();
+    if (rx_owed > 0 && !next_credit) begin
+      withheld_cycles++;
+      withheld_run++;
+      if (withheld_run == 1) withdrawals++;
+      if (withheld_run > longest_withdrawal) longest_withdrawal = withheld_run;
+    end else begin
+      withheld_run = 0;
+    end
+    if (dut_credit_balance <= 0 && in_flight > 0) starved_cycles++;
+    if (in_flight > deepest_backlog) deepest_backlog = in_flight;
+  endfunction
+
   function automatic void decide_mc();
     row_t row;
     if (offer_valid) return;
@@ -894,6 +932,7 @@ module abe_engine_tb;
     decide_mc();
     decide_rs();
     decide_credit();
+    if (ready) count_credit();
   endfunction
 
   // Sampling stays in a block without delays, so that it sees the values
@@ -1225,6 +1264,9 @@ module abe_engine_tb;
   task automatic finish_run();
     solve_heads();
     if (expected.size() != 0) fail($sformatf("%0d dS beats never returned", expected.size()));
+    if (core_resets == 0 && (beats_out != beats_in || rows_out != rows.size()))
+      fail($sformatf("%0d beats and %0d rows returned of %0d beats and %0d rows taken", beats_out, rows_out, beats_in,
+                     rows.size()));
     $display("%s: %0d rows, %0d beats in, %0d out, %0d sink updates, %0d statistics, %0d core resets",
              test_name, rows.size(), beats_in, beats_out, sink_updates, stats_taken, core_resets);
     $display("%s: latency checked on %0d beats, longest %0d cycles; %0d APB accesses, longest %0d apb_clk cycles",
@@ -1441,7 +1483,35 @@ module abe_engine_tb;
     wait_idle(4000);
     background_stop = 1;
     readback_heads();
+    report_credit();
   endtask
+
+  // One line of figures. The staging's own figures need the staging probe,
+  // which only an RTL build has.
+  function automatic string probe_figure(longint value);
+    return staging_probed ? $sformatf("%0d", value) : "n/a";
+  endfunction
+
+  function automatic void report_credit();
+    string line;
+    line = $sformatf("CREDIT beats_in %0d beats_out %0d rows %0d rows_out %0d", beats_in, beats_out, rows.size(),
+                     rows_out);
+    line = {line, $sformatf(" withdrawals %0d withheld_cycles %0d longest_withdrawal %0d", withdrawals,
+                            withheld_cycles, longest_withdrawal)};
+    line = {line, $sformatf(" starved_cycles %0d deepest_backlog %0d", starved_cycles, deepest_backlog)};
+    line = {line, $sformatf(" stall_episodes %s stall_cycles %s deepest_occupancy %s threshold_cycles %s",
+                            probe_figure(stall_episodes), probe_figure(stall_cycles), probe_figure(staging_deepest),
+                            probe_figure(staging_threshold_cycles))};
+    $display("%s", line);
+    if (!staging_probed)
+      $display("credit: stall and staging figures not available, because no probe is bound into the staging");
+
+    // the run must have filled the engine and held it at the stall
+    if (deepest_backlog < 640) fail($sformatf("the engine held at most %0d beats, never full", deepest_backlog));
+    if (staging_probed && (stall_episodes == 0 || staging_deepest != 512))
+      fail($sformatf("%0d stall episodes and a deepest staging occupancy of %0d, not the full 512", stall_episodes,
+                     staging_deepest));
+  endfunction
 
   // The staging filled exactly, then drained with one-cycle credit gaps
   task automatic test_fill();

@@ -11,6 +11,15 @@ package abe_tb_pkg;
     if (error_count == error_limit) $display("BENCH ERROR: further errors are counted but not printed");
   endfunction
 
+  // Staging figures of the credit run. Only the staging probe counts them,
+  // and it is bound into the RTL alone, because a netlist keeps no staging
+  // module.
+  bit staging_probed = 0;
+  int staging_deepest = 0;
+  longint staging_threshold_cycles = 0;
+  longint stall_cycles = 0;
+  longint stall_episodes = 0;
+
   // xorshift generator, so that every simulator draws the same stimulus
   longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
 

@@ -28,3 +28,4 @@ tb/abe_ref_pkg.sv
 tb/abe_sink_model_pkg.sv
 tb/abe_port_monitor.sv
 tb/abe_engine_tb.sv
+tb/abe_staging_probe.sv

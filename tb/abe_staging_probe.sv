@@ -1,0 +1,41 @@
+`timescale 1ns/1ps
+// Staging occupancy and stall register, counted for the credit run's figures
+module abe_staging_probe (
+  input logic       clk,
+  input logic       rst_n,
+  input logic [9:0] occupancy,
+  input logic [9:0] committed,
+  input logic       stall
+);
+
+  import abe_tb_pkg::*;
+
+  // the stall request is raised at 510 of the 512 entries
+  localparam int THRESHOLD = 510;
+
+  bit armed = 0;
+  bit previous_stall = 0;
+
+  // Nothing counts before the first reset, because a two-state simulator
+  // starts the registers at random values
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) armed = 1;
+    if (armed && rst_n === 1'b1 && !$isunknown({occupancy, committed, stall})) begin
+      staging_probed = 1;
+      if (occupancy > staging_deepest) staging_deepest = occupancy;
+      if (committed >= THRESHOLD) staging_threshold_cycles++;
+      if (stall) stall_cycles++;
+      if (stall && !previous_stall) stall_episodes++;
+      previous_stall = stall;
+    end
+  end
+
+endmodule
+
+bind abe_staging abe_staging_probe staging_probe (
+  .clk(clk),
+  .rst_n(rst_n),
+  .occupancy(occupancy),
+  .committed(committed),
+  .stall(stall)
+);
