@@ -13,6 +13,7 @@ include scripts/checks.mk
 include tb/unit/unit.mk
 include tools/unit-sim.mk
 include tools/bench-sim.mk
+include tb/bench.mk
 
 SIGNOFF_OUT := build/signoff
 
