@@ -1502,6 +1502,7 @@ module abe_engine_tb;
     line = {line, $sformatf(" stall_episodes %s stall_cycles %s deepest_occupancy %s threshold_cycles %s",
                             probe_figure(stall_episodes), probe_figure(stall_cycles), probe_figure(staging_deepest),
                             probe_figure(staging_threshold_cycles))};
+    line = {line, $sformatf(" reserve_cycles %s", probe_figure(staging_reserve_cycles))};
     $display("%s", line);
     if (!staging_probed)
       $display("credit: stall and staging figures not available, because no probe is bound into the staging");

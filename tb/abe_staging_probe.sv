@@ -10,7 +10,8 @@ module abe_staging_probe (
 
   import abe_tb_pkg::*;
 
-  // the stall request is raised at 510 of the 512 entries
+  // the stall request is raised at 510 of the 512 entries, and the last two
+  // are the reserve
   localparam int THRESHOLD = 510;
 
   bit armed = 0;
@@ -24,6 +25,7 @@ module abe_staging_probe (
       staging_probed = 1;
       if (occupancy > staging_deepest) staging_deepest = occupancy;
       if (committed >= THRESHOLD) staging_threshold_cycles++;
+      if (occupancy > THRESHOLD) staging_reserve_cycles++;
       if (stall) stall_cycles++;
       if (stall && !previous_stall) stall_episodes++;
       previous_stall = stall;

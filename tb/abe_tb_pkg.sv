@@ -17,6 +17,7 @@ package abe_tb_pkg;
   bit staging_probed = 0;
   int staging_deepest = 0;
   longint staging_threshold_cycles = 0;
+  longint staging_reserve_cycles = 0;
   longint stall_cycles = 0;
   longint stall_episodes = 0;
 
