@@ -1499,19 +1499,20 @@ module abe_engine_tb;
     line = {line, $sformatf(" withdrawals %0d withheld_cycles %0d longest_withdrawal %0d", withdrawals,
                             withheld_cycles, longest_withdrawal)};
     line = {line, $sformatf(" starved_cycles %0d deepest_backlog %0d", starved_cycles, deepest_backlog)};
-    line = {line, $sformatf(" stall_episodes %s stall_cycles %s deepest_occupancy %s threshold_cycles %s",
-                            probe_figure(stall_episodes), probe_figure(stall_cycles), probe_figure(staging_deepest),
-                            probe_figure(staging_threshold_cycles))};
-    line = {line, $sformatf(" reserve_cycles %s", probe_figure(staging_reserve_cycles))};
+    line = {line, $sformatf(" stall_episodes %s stall_cycles %s", probe_figure(staging_stall_episodes),
+                            probe_figure(staging_stall_cycles))};
+    line = {line, $sformatf(" deepest_occupancy %s threshold_cycles %s reserve_cycles %s",
+                            probe_figure(staging_deepest), probe_figure(staging_threshold_cycles),
+                            probe_figure(staging_reserve_cycles))};
     $display("%s", line);
     if (!staging_probed)
       $display("credit: stall and staging figures not available, because no probe is bound into the staging");
 
     // the run must have filled the engine and held it at the stall
     if (deepest_backlog < 640) fail($sformatf("the engine held at most %0d beats, never full", deepest_backlog));
-    if (staging_probed && (stall_episodes == 0 || staging_deepest != 512))
-      fail($sformatf("%0d stall episodes and a deepest staging occupancy of %0d, not the full 512", stall_episodes,
-                     staging_deepest));
+    if (staging_probed && (staging_stall_episodes == 0 || staging_deepest != 512))
+      fail($sformatf("%0d stall episodes and a deepest staging occupancy of %0d, not the full 512",
+                     staging_stall_episodes, staging_deepest));
   endfunction
 
   // The staging filled exactly, then drained with one-cycle credit gaps

@@ -26,8 +26,8 @@ module abe_staging_probe (
       if (occupancy > staging_deepest) staging_deepest = occupancy;
       if (committed >= THRESHOLD) staging_threshold_cycles++;
       if (occupancy > THRESHOLD) staging_reserve_cycles++;
-      if (stall) stall_cycles++;
-      if (stall && !previous_stall) stall_episodes++;
+      if (stall) staging_stall_cycles++;
+      if (stall && !previous_stall) staging_stall_episodes++;
       previous_stall = stall;
     end
   end

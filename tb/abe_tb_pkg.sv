@@ -18,8 +18,8 @@ package abe_tb_pkg;
   int staging_deepest = 0;
   longint staging_threshold_cycles = 0;
   longint staging_reserve_cycles = 0;
-  longint stall_cycles = 0;
-  longint stall_episodes = 0;
+  longint staging_stall_cycles = 0;
+  longint staging_stall_episodes = 0;
 
   // xorshift generator, so that every simulator draws the same stimulus
   longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
