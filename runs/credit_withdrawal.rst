@@ -8,7 +8,7 @@ list runs with seeds 2 and 3. It holds credit back until the dS staging
 reaches its stall and the input buffer fills behind it, then returns credit
 in random patterns for the rest of the stream, so that the stall is raised
 and released many times, at every beat position of a row. The figures below
-are from commit 878c81e on the RTL, and from the final netlists of the
+are from commit 94349a8 on the RTL, and from the final netlists of the
 previous layout.
 
 What the run drives
@@ -223,12 +223,12 @@ Results
      - Seed 2
      - Seed 3
    * - RTL
-     - 878c81e
+     - 94349a8
      - ``make credit-rtl``, the simulator, with the probe
      - BENCH PASS
      - BENCH PASS
    * - RTL
-     - 878c81e
+     - 94349a8
      - the sign-off command, ``--only lock,design,bench,coverage,mutants``
        (Verilator, no probe), with all eleven bench runs passing, 100% of
        lines and 99.7% of branches covered, and 30 of 30 and 20 of 20
@@ -237,7 +237,7 @@ Results
      - BENCH PASS
    * - Final netlists of the engine and the tile, previous layout (main
        at 7d2da0b, run engine-signoff-3)
-     - 878c81e
+     - 94349a8
      - ``make credit-netlist`` with ``ENGINE_FINAL_NETLIST`` and
        ``TILE_FINAL_NETLIST`` set to that layout's netlists, the kit's cell
        models and the macro models, from unknown values
