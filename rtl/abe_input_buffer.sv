@@ -344,8 +344,6 @@ module abe_input_buffer
   end
 
   // Data stage
-  logic read_bank_d;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
@@ -355,17 +353,21 @@ module abe_input_buffer
   end
 
   always_ff @(posedge clk) begin
-    read_bank_d <= read_bank_q;
     read_first <= read_first_q;
     read_last <= read_last_q;
     read_sink <= read_sink_q;
     read_head <= read_head_q;
   end
 
+  // Each macro column has its own copy of the bank select, so that one
+  // register drives only the 256 muxes beside that column
   for (genvar m = 0; m < 4; m++) begin : g_read_data
+    logic         bank_d;
     logic [255:0] word;
 
-    assign word = read_bank_d ? bank_data[1][m] : bank_data[0][m];
+    always_ff @(posedge clk) bank_d <= read_bank_q;
+
+    assign word = bank_d ? bank_data[1][m] : bank_data[0][m];
     assign read_data[128*m +: 128] = word[127:0];
     assign read_data[512 + 128*m +: 128] = word[255:128];
   end
