@@ -53,12 +53,8 @@ proc read_netlist {} {
     bar_cells
 }
 
-# A level may free delay cells that the general bar covers, for hold
 proc bar_cells {} {
     set_dont_use $::env(LAYOUT_DONT_USE)
-    if {[info exists ::env(LAYOUT_HOLD_CELLS)] && $::env(LAYOUT_HOLD_CELLS) ne ""} {
-        unset_dont_use $::env(LAYOUT_HOLD_CELLS)
-    }
     layout_step design_read
 }
 
