@@ -30,6 +30,9 @@ balance_clock_chain -global_routing
 repair_design_with_scan_enable
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_hold
+# Hold padding at an end that a long path shares costs that path its setup
+# (51 ps at one end of the input buffer), and a last setup pass wins it back
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 optimize_mirroring
 global_connect
