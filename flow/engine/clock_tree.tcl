@@ -65,9 +65,8 @@ lassign [clock_pin_location [lindex $tiles end]] east_x
 set trunk_y [expr {$pin_y - 3.0}]
 set middle [expr {($west_x + $east_x) / 2}]
 set port [[$block findBTerm clk] getBBox]
-set port_x [um [$port xMax]]
-set port_y [um [expr {([$port yMin] + [$port yMax]) / 2}]]
-set net [branch_buffer clk $tiles [expr {$port_x + 2.0}] $port_y tile_clock]
+set port_x [um [expr {([$port xMin] + [$port xMax]) / 2}]]
+set net [branch_buffer clk $tiles $port_x [expr {[um [$port yMax]] + 2.0}] tile_clock]
 set steps [expr {int(ceil(($middle - $port_x) / $::env(CLOCK_TRUNK_STEP)))}]
 for {set k 1} {$k <= $steps} {incr k} {
     set x [expr {$port_x + ($middle - $port_x) * $k / $steps}]

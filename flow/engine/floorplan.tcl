@@ -13,8 +13,8 @@ initialize_floorplan \
 source $::env(KIT_DIR)/openRoad/make_tracks.tcl
 
 puts [format "Outline %.3f x %.3f um, core %.3f x %.3f um" $die_w $die_h $core_w $core_h]
-puts [format "Strips: west %.2f, staging %.2f, input buffer %.2f, east %.2f, tiles %.2f um" \
-    [expr {$west_end - $stack_x}] [expr {$staging_end - $staging_x}] \
-    [expr {$buffer_end - $buffer_x}] $east_strip [expr {$tile_end - $tile_x}]]
+puts [format "Strips: west %.2f, input buffer %.2f, staging %.2f, east %.2f, tiles %.2f um" \
+    [expr {$west_end - $stack_x}] [expr {$buffer_end - $buffer_x}] \
+    [expr {$staging_end - $staging_x}] $east_strip [expr {$tile_end - $tile_x}]]
 
 save_stage floorplan

@@ -22,6 +22,12 @@ foreach inst [$block getInsts] {
 }
 puts "East strip: $members cells"
 
+# The spine holds only the buses' repeaters, which repair adds later. Left
+# open, it drew the register arrays of the staging, the sink and the row
+# statistics, whose wires then crowded the mouth of the spine.
+set spine [odb::dbBlockage_create $block [dbu $tile_x] [dbu $core_margin] [dbu $tile_end] [dbu [expr {$tile_y - $halo}]]]
+$spine setSoft
+
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
 save_stage global

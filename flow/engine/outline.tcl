@@ -23,7 +23,7 @@ set halo 1.08
 # Gap between stacked SRAMs, so that the router reaches the end pins of
 # each pin edge without touching the macro above
 set stack_gap 0.54
-set spine_height 12.0
+set spine_height 22.14
 set tile_channel 5.0
 
 # Pin channels, each sized for the port logic and five hold buffers per
@@ -52,18 +52,22 @@ set core_top [expr {$core_margin + $core_h}]
 set stack_x $core_margin
 set west_end [expr {$stack_x + max($rowstat_w, $sink_w) + $west_channel}]
 
-# dS staging, pins east
-set staging_x $west_end
-set staging_pitch [expr {$staging_w + $staging_channel}]
-set staging_end [expr {$staging_x + 4 * $staging_pitch}]
-
 # Input buffer, four columns of two, pins east
-set buffer_x $staging_end
+# Over a column of two stacked macros only M6 runs east, so the buffer lies
+# west of the staging, whose macros leave room below them for M2 and M4.
+# The read data then crosses the staging, and the 256 dS bits from the east
+# strip reach the staging without crossing the input buffer.
+set buffer_x $west_end
 set buffer_pitch [expr {$buffer_w + $buffer_channel}]
 set buffer_end [expr {$buffer_x + 4 * $buffer_pitch}]
 
+# dS staging, pins east
+set staging_x $buffer_end
+set staging_pitch [expr {$staging_w + $staging_channel}]
+set staging_end [expr {$staging_x + 4 * $staging_pitch}]
+
 # East strip and the tile row
-set east_x $buffer_end
+set east_x $staging_end
 set tile_x [expr {$east_x + $east_strip}]
 set tile_pitch [expr {$tile_w + $tile_channel}]
 set tile_end [expr {$tile_x + 8 * $tile_w + 7 * $tile_channel}]
