@@ -155,6 +155,14 @@ $(ENGINE)/abe_engine.png: $(ENGINE)/final/abe_engine.def flow/engine/picture.tcl
 	openroad -no_init -no_splash -threads 4 -exit flow/engine/picture.tcl > $(ENGINE)/logs/final_picture.log 2>&1 \
 	|| { tail -n 20 $(ENGINE)/logs/final_picture.log; exit 1; }
 
+# Floorplan picture of the routed engine, without the wires
+$(ENGINE)/abe_engine_floorplan.png: $(ENGINE)/final/abe_engine.def flow/engine/picture.tcl
+	@echo "Floorplan picture of the routed abe_engine"
+	@QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT_DIR) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+	SRAM_LEFS="$(SRAM_LEFS)" TILE_LEF=$(TILE_LEF) DEF=$< IMAGE=$(abspath $@) HIDE_ROUTING=1 \
+	openroad -no_init -no_splash -threads 4 -exit flow/engine/picture.tcl > $(ENGINE)/logs/floorplan_picture.log 2>&1 \
+	|| { tail -n 20 $(ENGINE)/logs/floorplan_picture.log; exit 1; }
+
 # Hand-off views
 ENGINE_VIEWS_SDC := constraints/abe_engine.views.sdc
 
@@ -249,7 +257,8 @@ engine-early: $(ENGINE)/placed.def
 	signoff run signoff/abe_engine.toml --early $(ENGINE)/placed.def
 
 .PHONY: engine-synth engine-floorplan engine-place engine-timing engine-picture engine-clock engine-routes engine-route \
-    engine-final-timing engine-views engine-eco
+    engine-final-timing engine-views engine-eco engine-floorplan-picture
+engine-floorplan-picture: $(ENGINE)/abe_engine_floorplan.png
 engine-synth: $(ENGINE)/synth/abe_engine.v
 engine-floorplan: $(ENGINE)/grid.odb
 engine-place: $(ENGINE)/placed.odb
