@@ -10,6 +10,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/engine.mk
 include scripts/checks.mk
+include flow/views.mk
 include tb/unit/unit.mk
 include tools/unit-sim.mk
 include tools/bench-sim.mk

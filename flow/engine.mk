@@ -184,11 +184,8 @@ $(ENGINE)/abe_engine_%.lib $(ENGINE)/abe_engine_%.spef: $(ENGINE)/views_%.sum
 $(ENGINE)/abe_engine.v: $(ENGINE)/final/abe_engine.v
 	@cp $< $@
 
-$(ENGINE)/abe_engine.sdc: $(ENGINE_FUNC_SDC)
-	@cp $< $@
-
 ENGINE_HANDOFF := $(addprefix $(ENGINE)/,abe_engine.lef abe_engine_slow.lib abe_engine_fast.lib abe_engine_slow.spef \
-    abe_engine_fast.spef abe_engine.v abe_engine.sdc abe_engine.png final/abe_engine.gds)
+    abe_engine_fast.spef abe_engine.v abe_engine.png final/abe_engine.gds)
 
 # Whole sign-off of the routed engine, which takes a long time
 .PHONY: engine-signoff

@@ -237,11 +237,8 @@ $(TILE)/abe_tile_%.lib $(TILE)/abe_tile_%.spef: $(TILE)/views_%.sum
 $(TILE)/abe_tile.v: $(TILE)/final/abe_tile.v
 	@cp $< $@
 
-$(TILE)/abe_tile.sdc: $(TILE_FUNC_SDC)
-	@cp $< $@
-
 TILE_HANDOFF := $(addprefix $(TILE)/,abe_tile.lef abe_tile_slow.lib abe_tile_fast.lib abe_tile_typical.lib \
-    abe_tile_slow.spef abe_tile_fast.spef abe_tile.v abe_tile.sdc abe_tile.png final/abe_tile.gds)
+    abe_tile_slow.spef abe_tile_fast.spef abe_tile.v abe_tile.png final/abe_tile.gds)
 
 # Placement checks in every mode
 TILE_CHECK_DB ?= $(TILE)/placed.odb
