@@ -19,4 +19,12 @@ foreach sdc $::env(MODE_SDCS) {
     read_constraints $sdc
 }
 
+# The mean arrival that the budgets count from, as a note for the top
+set arrivals [lmap clock [all_clocks] {
+    format "%s %.1f ps" [get_name $clock] [mean_clock_arrival [get_name $clock]]
+}]
+
 write_sdc -no_timestamp $::env(OUTPUT)
+set stream [open $::env(OUTPUT) a]
+puts $stream "# Mean clock arrival at the registers, slow corner: [join $arrivals {, }]"
+close $stream

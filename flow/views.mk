@@ -105,3 +105,13 @@ view-check-cases:
 	$(CASE_MAKE) engine-view-check ENGINE_VIEW_GDS=$(TILE)/final/abe_tile.gds ENGINE_VIEW_LOG=$(CASES)/view_wrong_top/check.log)
 	$(call expect_failure,view_missing_gds,no_such.gds is missing,\
 	$(CASE_MAKE) tile-view-check TILE_VIEW_GDS=$(CASES)/no_such.gds TILE_VIEW_LOG=$(CASES)/view_missing_gds/check.log)
+
+# Pin map of the engine for the integration notes, from its checked views.
+# RUN names the run whose layout they come from.
+.PHONY: pin-map
+pin-map: $(ENGINE)/views.ok
+	$(if $(RUN),,$(error give the run of the layout, as in make pin-map RUN=engine-signoff-4))
+	python3 scripts/pin_map.py --design abe_engine --lef $(ENGINE_VIEW_LEF) \
+	--liberty SS $(ENGINE)/abe_engine_slow.lib --liberty FF $(ENGINE)/abe_engine_fast.lib \
+	--columns mc_in_data 32 16 --columns mc_out_data 16 16 --sdc $(firstword $(ENGINE_MODE_SDCS)) --run $(RUN) \
+	--csv doc/abe_engine_pins.csv --rst doc/abe_engine_pins.rst
