@@ -12,7 +12,13 @@ EQUIVALENCE := eqcheck
 LAYOUT_HOOKS := tools/layout_hooks.tcl
 export LAYOUT_HOOKS
 
-# A new tool version or a changed hook makes every stage again
+# Timer options beyond OpenROAD's, for the own checks only. The file stays
+# out of the stages' stamp, so that a change to it does not make the layout
+# again.
+TIMING_HOOKS := tools/timing_hooks.tcl
+export TIMING_HOOKS
+
+# A new tool version or a changed layout hook makes every stage again
 TOOL_VERSIONS := $(shell $(SYNTHESIS) --version; $(LAYOUT) --version; $(EQUIVALENCE) --version; \
     sha256sum $(LAYOUT_HOOKS))
 
@@ -30,3 +36,9 @@ cell_models = $(SYNTHESIS) models $(foreach library,$(2),--lib $(library)) -o $(
 
 # $(call equivalence,FOLDER), with the EQUIV_ variables of tools/equivalence.sh
 equivalence = tools/equivalence.sh $(1)
+
+# The tools above, installed and on PATH
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTHESIS) $(LAYOUT) $(SIMULATOR) $(EQUIVALENCE); do \
+	command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
