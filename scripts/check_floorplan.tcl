@@ -184,7 +184,8 @@ if {$top_layer > 7} {
 lappend figures "routing: tile $::env(TILE_ROUTING_LAYERS), top $::env(ROUTING_LAYERS)"
 
 # Scan chains: each scan output leads back to its own scan input through
-# scan flip-flops and, for chains 0 to 3, chain k of tiles 7 down to 0
+# scan flip-flops, buffers and delay cells and, for chains 0 to 3, chain k
+# of tiles 7 down to 0
 proc scan_source {net} {
     foreach pin [$net getITerms] {
         if {[$pin isOutputSignal]} {
@@ -225,7 +226,7 @@ for {set k 0} {$k < 5} {incr k} {
         } elseif {$master eq "abe_tile"} {
             lappend tiles_seen [$inst getName]
             set net [[$inst findITerm scan_in\[$k\]] getNet]
-        } elseif {[regexp {^(BUF|INV)} $master]} {
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
             set net [[lindex [lmap p [$inst getITerms] {if {[$p isInputSignal]} {set p} else continue}] 0] getNet]
         } else {
             break
