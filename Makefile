@@ -45,16 +45,22 @@ engine-early-synth: $(ENGINE)/synth/abe_engine.v
 
 # The landing check
 .PHONY: ci
-ci: lock model-test function-ci tile-ci engine-early-synth engine-check
+ci: lock model-test function-ci credit tile-ci engine-early-synth engine-check
 
 # Hand-off views of both levels: GDS, LEF, Liberty, netlists, SPEF and SDC
 .PHONY: views
 views: tile-views engine-views
 
-# Every level from the RTL to GDS, the sign-off command on each, then the
-# project's own checks. A failure here is the next work, not a landing bar.
+# Every level from the RTL to GDS, the sign-off command on each with its
+# figures recorded in runs/signoff.csv, then the hand-off views with their
+# load check and the project's own checks on the final layout. A failure
+# here is the next work, not a landing bar.
 .PHONY: signoff
 signoff:
-	$(MAKE) tile-signoff
-	$(MAKE) engine-signoff
+	$(MAKE) tile-signoff SIGNOFF_RECORD=--record
+	$(MAKE) engine-signoff SIGNOFF_RECORD=--record
+	$(MAKE) views
 	$(MAKE) checks
+	$(MAKE) engine-check ENGINE_CHECK_DEF=$(ENGINE)/final/abe_engine.def \
+	ENGINE_CHECK_TILE_SUMMARY=$(TILE)/final/reports/summary.rpt ENGINE_CHECK_LOG=$(ENGINE)/logs/final_floorplan_check.log
+	$(MAKE) credit-netlist

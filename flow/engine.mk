@@ -194,7 +194,7 @@ ENGINE_HANDOFF := $(addprefix $(ENGINE)/,abe_engine.lef abe_engine_slow.lib abe_
 # Whole sign-off of the routed engine, which takes a long time
 .PHONY: engine-signoff
 engine-signoff: $(ENGINE)/synth/abe_engine.v $(ENGINE)/final/abe_engine.def $(ENGINE_GDS) $(ENGINE_HANDOFF)
-	signoff run signoff/abe_engine.toml
+	signoff run signoff/abe_engine.toml $(SIGNOFF_RECORD)
 
 $(ENGINE)/grid.def: $(ENGINE)/grid.odb ;
 $(ENGINE)/placed.def $(ENGINE)/placed.v: $(ENGINE)/placed.odb ;

@@ -270,7 +270,7 @@ $(TILE)/equivalence.ok: $(TILE)/equivalence.sum
 # Whole sign-off of the routed tile, which takes several minutes
 .PHONY: tile-signoff
 tile-signoff: $(TILE)/synth/abe_tile.v $(TILE)/final/abe_tile.def $(TILE)/final/abe_tile.gds
-	signoff run signoff/abe_tile.toml
+	signoff run signoff/abe_tile.toml $(SIGNOFF_RECORD)
 
 # Constraints and taps by the sign-off command, before routing
 .PHONY: tile-early
