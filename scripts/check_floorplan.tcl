@@ -124,8 +124,7 @@ set sides {
     {^core_ready$} west
     {^rs_} north
     {^apb_} west
-    {^clk$} south
-    {^(rst_n|scan_en|test_mode|scan_in|scan_out)} west
+    {^(clk|rst_n|scan_en|test_mode|scan_in|scan_out)} west
 }
 set top_layer [layer_number [lindex [split $::env(ROUTING_LAYERS) -] 1]]
 foreach bterm [$block getBTerms] {

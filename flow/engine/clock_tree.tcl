@@ -2,6 +2,7 @@
 
 source flow/engine/setup.tcl
 read_stage
+source flow/engine/outline.tcl
 read_constraints $::env(SDC)
 load_wire_model
 
@@ -60,17 +61,32 @@ proc branch_buffer {net tiles x y name} {
 foreach tile $tiles {
     [$tile findITerm clk] connect $port_net
 }
-lassign [clock_pin_location [lindex $tiles 0]] west_x pin_y
-lassign [clock_pin_location [lindex $tiles end]] east_x
+lassign [clock_pin_location [lindex $tiles 0]] first_pin_x pin_y
+lassign [clock_pin_location [lindex $tiles end]] last_pin_x
 set trunk_y [expr {$pin_y - 3.0}]
-set middle [expr {($west_x + $east_x) / 2}]
+set middle [expr {($first_pin_x + $last_pin_x) / 2}]
 set port [[$block findBTerm clk] getBBox]
-set port_x [um [expr {([$port xMin] + [$port xMax]) / 2}]]
-set net [branch_buffer clk $tiles $port_x [expr {[um [$port yMax]] + 2.0}] tile_clock]
-set steps [expr {int(ceil(($middle - $port_x) / $::env(CLOCK_TRUNK_STEP)))}]
-for {set k 1} {$k <= $steps} {incr k} {
-    set x [expr {$port_x + ($middle - $port_x) * $k / $steps}]
-    set net [branch_buffer $net $tiles $x $trunk_y tile_clock]
+set port_x [um [$port xMax]]
+set port_y [um [expr {([$port yMin] + [$port yMax]) / 2}]]
+set net [branch_buffer clk $tiles [expr {$port_x + 2.0}] $port_y tile_clock]
+
+# From the west pin the trunk keeps to the strip under the macros as far as
+# the east strip, and only there rises into the spine. Run straight along
+# the spine's height, it crossed the input buffer, where the global routes
+# took it over the macros, and the tiles' clock arrived 300 ps later on the
+# routes than at placement.
+set turn_x [expr {$east_x + $east_strip / 2}]
+set x [expr {$port_x + 2.0}]
+set y $port_y
+foreach {next_x next_y} [list $turn_x $port_y $turn_x $trunk_y $middle $trunk_y] {
+    set length [expr {abs($next_x - $x) + abs($next_y - $y)}]
+    set steps [expr {max(1, int(ceil($length / $::env(CLOCK_TRUNK_STEP))))}]
+    for {set k 1} {$k <= $steps} {incr k} {
+        set net [branch_buffer $net $tiles [expr {$x + ($next_x - $x) * $k / $steps}] \
+            [expr {$y + ($next_y - $y) * $k / $steps}] tile_clock]
+    }
+    set x $next_x
+    set y $next_y
 }
 proc branch {net tiles y} {
     set half [expr {[llength $tiles] / 2}]

@@ -51,10 +51,10 @@ proc pin_row {edge layers from to pins} {
     }
 }
 
-# West edge, below the macro stack: reset, scan, then APB
+# West edge, below the macro stack: clocks, resets, scan, then APB
 set west_top [expr {[north_y $rowstat_h] - $sink_h - $stack_gap - $halo}]
 pin_row left [list M4] [expr {$core_margin + 1.0}] $west_top [concat \
-    rst_n core_ready scan_en test_mode [bus scan_in 5] [bus scan_out 5] \
+    clk rst_n core_ready scan_en test_mode [bus scan_in 5] [bus scan_out 5] \
     apb_clk apb_rst_n apb_psel apb_penable apb_pwrite [bus apb_paddr 12] \
     [bus apb_pwdata 32] [bus apb_prdata 32] apb_pready apb_pslverr]
 
@@ -62,14 +62,6 @@ pin_row left [list M4] [expr {$core_margin + 1.0}] $west_top [concat \
 set channel_x0 [expr {$stack_x + $rowstat_w + $halo}]
 pin_row top [list M3 M5] $channel_x0 [expr {$west_end - $halo}] [concat \
     rs_valid rs_ready [bus rs_tag 8] [bus rs_data 64]]
-
-# Core clock on the south edge below the east strip
-# From there the tiles' trunk runs along the spine alone, and the top's tree
-# starts between its logic and the tile row. From the west edge the trunk
-# crossed the input buffer, where the global routes detoured it over the
-# macros and took 160 ps for an 80 um step.
-set clock_x [expr {$east_x + $east_strip / 2}]
-pin_row bottom [list M5] [expr {$clock_x - 0.5}] [expr {$clock_x + 0.5}] [list clk]
 
 # South edge under the staging, in bit order
 pin_row bottom [list M3 M5] $staging_x $staging_end [concat \
