@@ -84,6 +84,11 @@ set before [net_pins]
 repair_design_with_scan_enable
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_hold
+# A delay cell drives weakly, and one set at the tile end of a result wire
+# left that wire 60 ps over the slew limit, so slew is repaired once more
+# and hold again behind it
+repair_design_with_scan_enable
+repair_hold
 # Hold padding at an end that a long path shares costs that path its setup
 # (51 ps at one end of the input buffer), and a last setup pass wins it back
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
