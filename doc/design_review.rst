@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by working concrete cases through
 it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, clock and power plans, and the design's own hazards.
-A second review later worked six more cases. Each row gives the failing case,
+A second review later worked seven more cases, and a third reviewed the
+lower outline before it was laid out in full. Each row gives the failing case,
 its severity, the fix or the reason for none, and the test or run that covers
 it. Bench runs are named as in ``designs/abe_engine.json``.
 
@@ -165,14 +166,22 @@ Second review
        reset and ``core_ready``, so both reset edges are synchronous.
      - bench run ``resets``; timing of the reset paths as synchronous data.
    * - S6
-     - Input ports were taken to change 0 ps after the clock at the ``clk``
-       port, so each input would need about 200 ps of hold delay.
-     - none
-     - No change. The port budgets count from the mean clock arrival at the
-       port registers, so an input needs only the register's hold time and
-       the spread of arrival over the port registers, which sign-off holds
-       within 30 ps.
-     - hold at FF on the input ports in the first full pass.
+     - The hold delay at the core-clock input ports was missing from the
+       cell budget. The case took the inputs to change 0 ps after the clock
+       at the ``clk`` port (about 200 ps an input), which is wrong, since
+       the budgets count from the mean clock arrival. The cost is real all
+       the same: the port paths share none of the tree with their
+       registers, so OCV takes 5% of the mean arrival twice, 60 to 70 ps at
+       SS. Hold repair added 8,768 buffers in run engine-signoff-3, eight or
+       nine small RVT buffers on most of the 1,044 score inputs.
+     - minor
+     - Hold is repaired with the kit's delay cells alone, which halves the
+       cells of the tree stage on the same placement (5,233 to 2,393). On
+       the lower outline hold repair adds 6,200 cells, four to six an input,
+       because the clock must enter at the west end and its mean arrival is
+       about 780 ps on the routes.
+     - runs record "Lower outline, scan outputs and hold repair"; hold at FF
+       in the sign-off run of that layout.
    * - S7
      - The sink partial's read, FP32 add and write cannot turn in four
        cycles: the macro's 218 ps output delay and the adder's first stage
@@ -186,6 +195,94 @@ Second review
        flagged row every four cycles for any sequence of heads.
      - bench run ``sink``: flagged rows of one head every four cycles,
        partials checked against the model.
+
+Lower outline
+-------------
+
+The change to a 6.0:1 outline (tile 33.7 x 79.9 um, engine 631.4 x 105.3 um,
+the input buffer west of the staging, a 22 um spine, the scan chains through
+the tiles first, hold repair with delay cells) was reviewed against the
+specification and the change alone. The cases below are those that showed
+a fault. Areas against their limits, the tracks at the spine's mouth and
+over the input buffer (55 to 59%), the tile's pin spacing (3 to 4 M3
+tracks), the tile's shorter internal wires, the wire to tile 7 (at most
+410 um against the split's 430 um) and the trunk's equal branches held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The core clock pin moved to the south edge below the east strip,
+       where the specification puts every clock on the west end, and the
+       floorplan check was changed to require it there.
+     - serious
+     - The pin is back on the west edge. The tiles' trunk keeps to the
+       strip under the macros as far as the east strip, so that it no
+       longer crosses the input buffer over the macros.
+     - floorplan check (pin sides) on the placed and the routed engine.
+   * - F2
+     - The interface description still ran the core chains through the
+       top's flip-flops first, so a test written from it expects the wrong
+       bit order at ``scan_out``.
+     - serious
+     - The Scan section gives the new order, tiles 0 to 7 first.
+     - scan shift run on the final netlists.
+   * - F3
+     - The integration notes put the credit link west of the score link,
+       the old order.
+     - serious
+     - Corrected: the score link lies under the input buffer and the credit
+       link east of it, under the staging.
+     - the generated pin list in the integration notes.
+   * - F4
+     - The RTL change after the freeze (per-column bank select) and the new
+       outline's runs had no record, and the README kept the old outline.
+     - serious
+     - Recorded in the runs record "Lower outline, scan outputs and hold
+       repair" and the run table; README brought to the new layout.
+     - the run table.
+   * - F5
+     - The Sizes table called the core height the tallest that fits 6:1 in
+       66,900 um2, which would be 103.41 um, while the scripts set 103.14 um
+       from a hand-set tile height and spine.
+     - minor
+     - The table now gives the tile, halo and spine, and the text says how
+       they were set against the area.
+     - none needed.
+   * - F6
+     - "Wires against tracks" and the score pin figures still described the
+       old outline (165 um, 6.3 pins per um).
+     - minor
+     - Recomputed for 105.3 um: about 2,330 tracks at the spine's mouth, 59%
+       used; 173 um of score pins at 6.0 per um, 7 to 9 tracks apart on a
+       layer.
+     - global routing of the routed layout (no overflow left).
+   * - F7
+     - The routes and ECO stages end with a setup pass after hold repair and
+       repair hold no more, so hold could be given back unseen.
+     - minor
+     - No change to the stages. The setup repair keeps hold in its own
+       passes, and final timing and sign-off time hold at SS and FF.
+     - hold at FF in final timing and in sign-off.
+   * - F8
+     - The integration notes gave the tiles' M5 straps a 2.16 um pitch;
+       the tile's straps stand 2.7 um apart.
+     - minor
+     - Corrected.
+     - none needed.
+   * - F9
+     - The tile's M5 supply pins run 9 to 23 nm past its 79.92 um outline
+       in its abstract.
+     - minor
+     - Left open. The engine's sign-off reads the layout flat and passes
+       its rule and connection checks.
+     - listed in the README's open items.
 
 Found in verification
 ---------------------

@@ -54,9 +54,9 @@ and centred on a track of its layer.
    :start-after: .. part edges
    :end-before: .. part columns
 
-The south edge carries the two matrix-core links. The credit link
-(``mc_out_``) lies under the dS staging, west of the score link, and the
-score link (``mc_in_``) lies under the input buffer. After the handshake and
+The south edge carries the two matrix-core links. The score link
+(``mc_in_``) lies under the input buffer, and the credit link (``mc_out_``)
+lies under the dS staging, east of the score link. After the handshake and
 row fields of the score link come S and dP of each key column in turn, 32
 bits of S and then 32 bits of dP, from column 0 in the west to column 15 in
 the east. Input-buffer macro column m stands over key columns 4m to 4m+3, so
@@ -100,7 +100,8 @@ Power
 -----
 
 The cells have M1 and M2 rails, joined to M5 straps of 0.12 um at a 2.16 um
-pitch. The tiles' M5 straps are the tiles' supply pins. The engine's mesh has
+pitch, and the tiles' own M5 straps, at a 2.7 um pitch, are the tiles'
+supply pins. The engine's mesh has
 M8 straps of 1.2 um at a 5.4 um pitch and M9 straps of 1.6 um at a 10.8 um
 pitch over the whole outline, with via stacks down to the tiles' straps and
 to M5 straps over each macro's M4 supply stripes, as

@@ -329,9 +329,9 @@ Scan
 ----
 
 In shift mode ``test_mode`` = 1 and ``scan_en`` = 1, and both clocks run at
-10 ns. Chains 0 to 3 run from ``scan_in[k]`` through a quarter of the top's
-core flip-flops and then through chain k of tiles 0 to 7 to
-``scan_out[k]``. Chain 4 holds the APB domain. With ``test_mode`` = 1 the
+10 ns. Chains 0 to 3 run from ``scan_in[k]`` through chain k of tiles 0 to
+7 first and then through a quarter of the top's core flip-flops to
+``scan_out[k]``, which follows the flip-flop nearest its pin. Chain 4 holds the APB domain. With ``test_mode`` = 1 the
 reset synchronizers are bypassed, so ``rst_n`` and ``apb_rst_n`` act on the
 flip-flops directly, and the clock gates are enabled by ``scan_en``. Chains
 are stitched by location after placement, so their lengths are given in the
