@@ -6,6 +6,10 @@
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
+# A Python with the klayout module, for the GDS merge and the view check
+PYTHON_EXE ?= python3
+export PYTHON_EXE
+
 include tools/tools.mk
 include flow/flow.mk
 include flow/engine.mk
