@@ -1,7 +1,7 @@
 Credit withdrawal
 =================
 
-The requirements ask for a run that withdraws credit at random cycles and
+The specification asks for a run that withdraws credit at random cycles and
 still gets bit-exact dS, with no beat lost or repeated. That run is the
 engine testbench's credit run (``+test=credit``), which the sign-off bench
 list runs with seeds 2 and 3. It holds credit back until the dS staging
