@@ -193,7 +193,8 @@ ENGINE_HANDOFF := $(addprefix $(ENGINE)/,abe_engine.lef abe_engine_slow.lib abe_
 
 # Whole sign-off of the routed engine, which takes a long time
 .PHONY: engine-signoff
-engine-signoff: $(ENGINE)/synth/abe_engine.v $(ENGINE)/final/abe_engine.def $(ENGINE_GDS) $(ENGINE_HANDOFF)
+# The configuration also reads the tile's views at every corner, typical too
+engine-signoff: $(ENGINE)/synth/abe_engine.v $(ENGINE)/final/abe_engine.def $(ENGINE_GDS) $(ENGINE_HANDOFF) $(TILE_HANDOFF)
 	signoff run signoff/abe_engine.toml $(SIGNOFF_RECORD)
 
 $(ENGINE)/grid.def: $(ENGINE)/grid.odb ;
