@@ -65,6 +65,7 @@ signoff:
 	$(MAKE) engine-signoff SIGNOFF_RECORD=--record
 	$(MAKE) views
 	$(MAKE) checks
+	$(MAKE) tile-final-timing
 	$(MAKE) engine-check ENGINE_CHECK_DEF=$(ENGINE)/final/abe_engine.def \
 	ENGINE_CHECK_TILE_SUMMARY=$(TILE)/final/reports/summary.rpt ENGINE_CHECK_LOG=$(ENGINE)/logs/final_floorplan_check.log
 	$(MAKE) credit-netlist
