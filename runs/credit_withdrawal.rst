@@ -9,7 +9,7 @@ reaches its stall and the input buffer fills behind it, then returns credit
 in random patterns for the rest of the stream, so that the stall is raised
 and released many times, at every beat position of a row. The figures below
 are from commit 94349a8 on the RTL, and from the final netlists of the
-previous layout.
+previous layout and of the signed-off one (run release-1).
 
 What the run drives
 -------------------
@@ -243,16 +243,20 @@ Results
        models and the macro models, from unknown values
      - BENCH PASS, same digest as the RTL
      - BENCH PASS, same digest as the RTL
-   * - **Final netlists of the final layout (to be filled)**
-     -
-     - ``make credit-netlist``
-     -
-     -
+   * - Final netlists of the engine and the tile, signed-off layout (run
+       release-1, commit cfca897)
+     - cfca897
+     - ``make credit-netlist``, run by ``make signoff`` from a clean
+       checkout, with the kit's cell models and the macro models, from
+       unknown values
+     - BENCH PASS, digest bba7e30415306c06, equal to the RTL's
+     - BENCH PASS, digest 4ed381e4ad5011a5, equal to the RTL's
 
 The sign-off command's gate-level bench (gatesim) also runs both credit
 seeds, on the engine's synthesized and final netlists with the tile as its
 RTL, from three random starts and from all ones. In run engine-signoff-3
-all four passed, with the bench as it was before the generators were split.
+all four passed with the bench as it was before the generators were split,
+and in run release-1 all of them passed with this bench.
 It does not run the tile's netlist inside the engine, which
 ``make credit-netlist`` does. On the netlists the stall and staging figures
 are not available, because the probe cannot be bound there. The port

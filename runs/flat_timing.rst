@@ -6,18 +6,19 @@ and cross the spine to all eight tiles within one cycle. Each level is
 signed off on its own, the engine with each tile as its timing view and the
 tile against the port budgets of the specification (Timing split at the
 tile boundary), so we time these paths once more over the flat engine.
-``make flat-timing`` runs the check (``scripts/flat_timing.tcl``). The
-figures below come from the check of commit 654f994 on the previous
-signed-off layout, that of run engine-signoff-3 at commit 7d2da0b with the
-tile of run tile-signoff-3. Every group met. The worst setup slack is
-+128.0 ps, from the broadcast register into tile 7, and the worst hold
-slack is +62.6 ps at FF, into tile 0.
+``make flat-timing`` runs the check (``scripts/flat_timing.tcl``), and
+``make signoff`` runs it on the final layout. The figures below come from
+run release-1, the whole ``make signoff`` of commit cfca897 from a clean
+checkout. Every group met. The worst setup slack is +183.2 ps, from the
+broadcast register into tile 6, and the worst hold slack is +59.1 ps at FF,
+into tile 0. On the previous layout (run engine-signoff-3, 5.0:1) the same
+check gave +128.0 ps and +62.6 ps.
 
 What the run reads
 ------------------
 
 The check links the engine's final netlist with the tile's final netlist
-in each of the eight tile instances, 135,667 cells in all, and times it from
+in each of the eight tile instances, and times it from
 Liberty alone. No LEF or DEF is read, so every wire delay comes from the
 extracted parasitics:
 
@@ -33,7 +34,7 @@ extracted parasitics:
 Setup and hold at SS run in one session on the SS libraries and slow SPEF.
 Hold at FF runs in a session of its own on the FF libraries and fast SPEF
 of both levels, and the SS session prints the table of both. The check
-fails when a net with a load has no parasitics. On this layout 39 drivers
+fails when a net with a load has no parasitics. On this layout 99 drivers
 were left unannotated, and none of them has a load.
 
 Results
@@ -51,63 +52,62 @@ synchronizer drives.
 ====  =========  =========  =============  ============  ============
 Tile  From       Endpoints  Setup SS (ps)  Hold SS (ps)  Hold FF (ps)
 ====  =========  =========  =============  ============  ============
-0     stall              1         +560.7        +274.9        +107.4
-0     broadcast        193         +417.6        +184.7         +62.6
-1     stall              1         +445.2        +366.6        +156.3
-1     broadcast        193         +341.9        +201.5         +74.3
-2     stall              1         +435.3        +376.1        +166.1
-2     broadcast        193         +289.0        +208.8         +76.5
-3     stall              1         +328.6        +462.3        +211.3
-3     broadcast        193         +147.1        +246.0        +123.5
-4     stall              1         +308.3        +482.3        +229.9
-4     broadcast        193         +207.0        +301.2        +144.9
-5     stall              1         +206.8        +563.8        +269.8
-5     broadcast        193         +143.9        +311.9        +160.9
-6     stall              1         +190.8        +578.6        +284.3
-6     broadcast        193         +143.8        +342.0        +173.1
-7     stall              1         +185.6        +583.5        +288.6
-7     broadcast        193         +128.0        +346.7        +181.9
-All   both            1552         +128.0        +184.7         +62.6
+0     stall              1         +599.4        +212.8         +84.4
+0     broadcast        193         +389.6        +145.5         +59.1
+1     stall              1         +578.3        +232.7        +103.0
+1     broadcast        193         +411.9        +181.3         +73.5
+2     stall              1         +493.6        +303.6        +144.1
+2     broadcast        193         +378.4        +197.0         +87.7
+3     stall              1         +474.8        +320.5        +162.0
+3     broadcast        193         +284.2        +249.1        +119.8
+4     stall              1         +462.6        +333.2        +171.0
+4     broadcast        193         +235.4        +262.3        +127.5
+5     stall              1         +275.5        +495.8        +248.8
+5     broadcast        193         +189.7        +321.9        +139.2
+6     stall              1         +255.3        +514.8        +266.6
+6     broadcast        193         +183.2        +381.4        +195.2
+7     stall              1         +249.4        +520.1        +271.9
+7     broadcast        193         +188.9        +319.3        +168.1
+All   both            1552         +183.2        +145.5         +59.1
 ====  =========  =========  =============  ============  ============
 
 The check also times the way back, from each tile's output register into
-the collection register (32 endpoints a tile). Its worst setup slack is
-+180.8 ps from tile 6, and its worst hold slack +53.7 ps at FF from tile 1.
+the collection register (32 endpoints a tile, 36 for tile 7). Its worst
+setup slack is +212.5 ps from tile 7, and its worst hold slack +56.5 ps at
+FF from tile 1.
 
-The worst setup path into tile 7 starts at a dP bit of the broadcast
-register. An inverter and four buffers in the top take 503 ps, and inside
-the tile the input buffer and two hold buffers take another 177 ps:
+The worst setup path into tile 7 starts at an S bit of the broadcast
+register. Four buffers and an inverter in the top take 573 ps after the
+register, and inside the tile the input buffer and two hold buffers take
+another 152 ps:
 
 ::
 
-   Startpoint: broadcast.g_slice[7].dp_q[46]$_DFF_P_
-   Endpoint: g_tile[7].tile/dp_q[46]$_DFF_P_
+   Startpoint: broadcast.g_slice[7].s_q[43]$_DFF_P_
+   Endpoint: g_tile[7].tile/s_q[43]$_DFF_P_
     Delay   Time   Description
-    630.2  630.2   clock network delay (propagated)
-    147.9  778.1 v broadcast.g_slice[7].dp_q[46]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
-     84.9  863.0 ^ _27499_/Y (INVx2_ASAP7_75t_R)
-     68.1  931.1 ^ load_slew7802/Y (BUFx2_ASAP7_75t_L)
-     86.2 1017.3 ^ load_slew16124/Y (BUFx3_ASAP7_75t_R)
-    123.5 1140.8 ^ rebuffer8983/Y (BUFx3_ASAP7_75t_R)
-    140.2 1281.0 ^ rebuffer8984/Y (BUFx3_ASAP7_75t_R)
-    106.6 1387.6 ^ g_tile[7].tile/input448/Y (BUFx4_ASAP7_75t_R)
-     36.5 1424.1 ^ g_tile[7].tile/hold1200/Y (BUFx4_ASAP7_75t_R)
-     34.3 1458.4 ^ g_tile[7].tile/hold1201/Y (BUFx4_ASAP7_75t_R)
-          1458.5   data arrival time
-    531.3 1642.3   clock network delay (propagated)
-    -33.0 1609.3   clock uncertainty
-    -22.8 1586.5   library setup time
-          128.0   slack (MET)
+    669.8  669.8   clock network delay (propagated)
+     64.6  734.4 ^ broadcast.g_slice[7].s_q[43]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+     65.8  800.2 ^ rebuffer15212/Y (BUFx3_ASAP7_75t_R)
+    144.8  945.0 ^ rebuffer15213/Y (BUFx2_ASAP7_75t_R)
+     89.0 1034.0 ^ rebuffer15214/Y (BUFx3_ASAP7_75t_L)
+    139.5 1173.5 ^ rebuffer15215/Y (BUFx3_ASAP7_75t_R)
+    134.3 1307.7 v rebuffer13402/Y (INVx1_ASAP7_75t_R)
+     73.7 1381.5 v g_tile[7].tile/input486/Y (BUFx2_ASAP7_75t_R)
+     38.0 1419.5 v g_tile[7].tile/hold1608/Y (BUFx2_ASAP7_75t_R)
+     40.0 1459.4 v g_tile[7].tile/hold1609/Y (BUFx4_ASAP7_75t_R)
+          1459.5   data arrival time
+    587.1 1698.1   clock network delay (propagated)
+    -33.0 1665.1   clock uncertainty
+    -16.7 1648.4   library setup time
+          188.9   slack (MET)
 
-The top's share, from its clock edge to the last buffer before the tile,
-is 651 ps against the 0.70 T (778 ps) that the tile's constraints assume.
-The rest, the last wire and the tile's buffers with setup, is 200 ps
-against 0.30 T (333 ps). Of the 227 ps that these leave after the 33 ps of
-uncertainty, the clock takes 99 ps, because the launch clock arrives that
-much after the capture clock. The top's tree and the tiles' trunk part at
-the clock pin and share no cell, so no common-path credit applies, and the
-late and early 5% derates on about 600 ps of each tree make up some 58 ps
-of the 99.
+The top's share, from its clock edge to the last cell before the tile, is
+638 ps against the 0.70 T (778 ps) that the tile's constraints assume. The
+launch clock arrives 83 ps after the capture clock: the top's tree and the
+tiles' trunk part at the clock pin and share no cell, so no common-path
+credit applies, and the late and early 5% derates on about 600 ps of each
+tree make up most of it.
 
 To regenerate the table, set the netlist and SPEF variables of
 ``scripts/checks.mk`` to the layout and run ``make flat-timing``. The table

@@ -105,3 +105,81 @@ Figures that rest on the macros' typical-only timing are estimates.
      - 38,141 placed, 22,320 synthesized
      - 5,077.7 of cells, 70.7% with macros and tiles
      - abe_engine-first-pass.rst
+   * - 2026-12-24 engine-trials 1 to 12
+     - d57419f, f02ad25
+     - abe_engine
+     - global routing of the lower outline, twelve floorplans
+     - +43.7 (last)
+     - 0
+     - +10.2 (FF)
+     - 1,783 cells left to detailed routing (last)
+     - not run
+     - 37,993 placed (last)
+     - 5,056.3 (last)
+     - engine_lower_outline.rst
+   * - 2026-12-24 tile-signoff-4
+     - 137d504
+     - abe_tile
+     - whole sign-off, SIGNOFF PASS
+     - +33.4
+     - 0
+     - +10.6 (FF)
+     - 0
+     - 0 (14,884 stock-rule markers, not judged)
+     - 12,356 placed, 11,237 synthesized
+     - 1,702.3 (64.4% of 33.7 x 79.9 um, taps included)
+     - engine_lower_outline.rst
+   * - 2026-12-24 engine-signoff-4
+     - 137d504
+     - abe_engine
+     - whole sign-off, SIGNOFF FAIL (slew: 8 pins, worst 384.5 ps against
+       320 ps; the tile's record)
+     - +54.8
+     - 0
+     - +13.1 (FF)
+     - 0
+     - 0
+     - 38,693 placed, 22,428 synthesized
+     - 5,058.9 of cells
+     - engine_lower_outline.rst
+   * - 2026-12-24 clean-1
+     - f2cb48e
+     - both
+     - ``make signoff`` from a clean checkout, stopped: the engine's
+       sign-off found no typical timing view of the tile, which no target
+       had built (tile SIGNOFF PASS)
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - release.rst
+   * - 2026-12-24 clean-2
+     - 06c31c1
+     - both
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS at both levels,
+       views and own checks passed, then stopped at the floorplan check,
+       which found no routed tile report
+     - +65.6
+     - 0
+     - +11.3 (FF)
+     - 0
+     - 0
+     - 37,993 placed, 22,428 synthesized
+     - 5,056.3 of cells
+     - release.rst
+   * - 2026-12-24 release-1
+     - cfca897
+     - both
+     - ``make signoff`` from a clean checkout in 20 minutes: SIGNOFF PASS at
+       abe_tile and abe_engine, views loaded, every own check passed
+     - tile +33.4, engine +65.6
+     - 0
+     - tile +10.6, engine +11.3 (FF)
+     - 0
+     - 0 (14,884 and 105,546 stock-rule markers, not judged)
+     - tile 12,356, engine 37,993 placed
+     - tile 1,702.3; engine 5,056.3 of cells, 70.8% with macros and tiles
+     - release.rst, engine_lower_outline.rst
