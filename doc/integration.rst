@@ -124,11 +124,11 @@ count that drop in its own budget.
 +--------------------------------+-----------+------------------+-----------------+
 | Figure                         | Budget    | Measured         | Run             |
 +================================+===========+==================+=================+
-| Tile, worst rail               | 1%        | tile-signoff-N   | tile-signoff-N  |
+| Tile, worst rail               | 1%        | 0.08%            | release-1       |
 +--------------------------------+-----------+------------------+-----------------+
-| Engine, worst rail             | 2%        | engine-signoff-N | engine-signoff-N|
+| Engine, worst rail             | 2%        | 0.66%            | release-1       |
 +--------------------------------+-----------+------------------+-----------------+
-| Engine power, estimated        |           | engine-signoff-N | engine-signoff-N|
+| Engine power, estimated        |           | 169.4 mW         | release-1       |
 +--------------------------------+-----------+------------------+-----------------+
 
 The drop and power rest on the macros' assumed power (see Estimates).
@@ -156,13 +156,13 @@ edge reaches the pin.
 +---------------------------------------------------+------------------+------------------+
 | Figure, after the edge at ``clk``                 | Value (ps)       | Run              |
 +===================================================+==================+==================+
-| Mean register arrival, FF                         | engine-signoff-N | engine-signoff-N |
+| Mean register arrival, FF                         | 379.5            | release-1        |
 +---------------------------------------------------+------------------+------------------+
-| Spread over every core flip-flop, SS              | engine-signoff-N | engine-signoff-N |
+| Spread over every core flip-flop, SS              | 42.5             | release-1        |
 +---------------------------------------------------+------------------+------------------+
-| Spread over every core flip-flop, TT              | engine-signoff-N | engine-signoff-N |
+| Spread over every core flip-flop, TT              | 29.6             | release-1        |
 +---------------------------------------------------+------------------+------------------+
-| Spread over every core flip-flop, FF              | engine-signoff-N | engine-signoff-N |
+| Spread over every core flip-flop, FF              | 25.8             | release-1        |
 +---------------------------------------------------+------------------+------------------+
 
 The chip's tree must do three things:
@@ -266,10 +266,11 @@ its parity is given with its length.
 +-------+-------------+--------------------------------------+------------------+------------------+
 | Chain | Clock       | Order                                | Flip-flops       | Output parity    |
 +=======+=============+======================================+==================+==================+
-| 0 to 3| ``clk``     | tiles 0 to 7, then a quarter of the  | engine-signoff-N | engine-signoff-N |
-|       |             | top's core flip-flops, east to west  |                  |                  |
+| 0 to 3| ``clk``     | tiles 0 to 7, then a quarter of the  | 4,025, 4,033,    | inverting,       |
+|       |             | top's core flip-flops, east to west  | 4,024, 4,032     | inverting, not,  |
+|       |             |                                      |                  | not              |
 +-------+-------------+--------------------------------------+------------------+------------------+
-| 4     | ``apb_clk`` | the APB domain                       | engine-signoff-N | engine-signoff-N |
+| 4     | ``apb_clk`` | the APB domain                       | 80               | not inverting    |
 +-------+-------------+--------------------------------------+------------------+------------------+
 
 +-----------+--------------+---------------+----------------------------------------------------+
@@ -357,4 +358,4 @@ same parasitics. The SDC of each mode is written from the routed layout over
 the slow corner's parasitics, with the port delays tied to the register pin
 that stands for the mean arrival, so it reads without the sign-off command.
 Its last line notes that mean arrival at the slow corner. The pin map is made
-from the checked views by ``make pin-map RUN=engine-signoff-N``.
+from the checked views by ``make pin-map RUN=release-1``.
