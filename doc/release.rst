@@ -1,0 +1,126 @@
+Pediment-ABE release 1.0
+========================
+
+Release 1.0 hands over the engine (``abe_engine``) and its tile
+(``abe_tile``) as hard blocks for ASAP7 at 1.111 ns. The design is the RTL
+of commit cfca897, laid out by the flow of that commit.
+
+Sign-off
+--------
+
+Run release-1 took a clean checkout of commit cfca897 with ``build/`` empty
+through ``make signoff``. It built both levels from the RTL to GDS, ran the
+sign-off command on each and recorded their figures in
+``runs/signoff.csv``, built and loaded the hand-off views, and ran the
+project's own checks on the final layout. It took 20 minutes. Two clean
+runs before it stopped on targets that the flow had not made: at commit
+f2cb48e the engine's sign-off found no typical view of the tile (run
+clean-1), and at commit 06c31c1 both levels passed but the floorplan check
+found no timing report of the routed tile (run clean-2). Commits 06c31c1
+and cfca897 added those targets, and changed no design or flow step.
+
+::
+
+   SIGNOFF PASS abe_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS abe_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   view check of abe_tile: the abstract, 3 timing views and 5 other views load
+   view check of abe_engine: the abstract, 2 timing views and 5 other views load
+   Floorplan check passed: 5 chains, 8 tiles, 14 SRAMs
+
+Excerpt of the engine's checks in that run:
+
+::
+
+   PASS  equiv        6 of 6 items passed, 74 s
+   PASS  bench        15 of 15 items passed, 80 s
+   PASS  electrical   13 of 13 items passed, 167 s
+   PASS  slack        42 of 42 items passed, 189 s
+   PASS  gatesim      22 of 22 items passed, 238 s
+   PASS  power        4 of 4 items passed, 277 s
+   PASS  lvs          7 of 7 items passed, 284 s
+   PASS  rtl          7 of 7 items passed, 368 s
+   PASS  mutants      2 of 2 items passed, 462 s
+   PASS  ir           2 of 2 items passed, 502 s
+   PASS  drc          3 of 3 items passed, 563 s
+   PASS  clocks       16 of 16 items passed, 712 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   note: 105546 markers lie in 16 rules that stock blocks break too, and are not judged
+   figures: setup_slack_ns=0.065591 hold_slack_ns=0.011285 ir_drop_pct=0.661
+            power_mw=169.40 clock_latency_ns=0.624 clock_skew_ns=0.0337
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Flat timing, stall and broadcast registers to every tile register
+     - +183.2 ps setup worst (tile 6); hold +145.5 ps at SS, +59.1 ps at FF
+   * - Clock skew over every core flip-flop of the flat engine
+     - 42.5 ps SS, 29.6 TT, 25.8 FF over 16,118 flip-flops
+   * - Tile utilization and channels, pin sides, scan chains
+     - passed: tile 64.4% routed, channels 5 um, pins on their edges, five chains
+   * - SLVT share
+     - 0% (no SLVT cell is used)
+   * - Four-state run after reset, RTL and netlists
+     - pass
+   * - Scan shift through every chain, tile and engine netlists
+     - pass
+   * - Credit-withdrawal run on the final netlists
+     - pass, seeds 2 and 3, dS digests equal to the RTL's
+
+Views
+-----
+
+``make views`` builds the views below from the signed-off layout, each
+corner's Liberty and SPEF in a session of its own, and then reads each LEF
+and Liberty back into the layout tool and each GDS into KLayout, failing if
+one does not load. The integration notes list the file names and what each
+view holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - abe_tile
+     - abe_engine
+   * - GDS
+     - ``build/tile/final/abe_tile.gds``
+     - ``build/engine/final/abe_engine.gds``, the tiles merged in, the SRAMs
+       as empty cells
+   * - Abstract (LEF)
+     - ``build/tile/abe_tile.lef``
+     - ``build/engine/abe_engine.lef``
+   * - Liberty, SS and FF
+     - ``build/tile/abe_tile_slow.lib``, ``abe_tile_fast.lib`` (and
+       ``abe_tile_typical.lib``)
+     - ``build/engine/abe_engine_slow.lib``, ``abe_engine_fast.lib``
+   * - Netlist
+     - ``build/tile/abe_tile.v``
+     - ``build/engine/abe_engine.v``
+   * - SPEF, SS and FF
+     - ``build/tile/abe_tile_slow.spef``, ``abe_tile_fast.spef``
+     - ``build/engine/abe_engine_slow.spef``, ``abe_engine_fast.spef``
+   * - SDC of each mode
+     - ``build/tile/abe_tile_func.sdc``, ``abe_tile_shift.sdc``
+     - ``build/engine/abe_engine_func.sdc``, ``abe_engine_shift.sdc``
+
+Open items
+----------
+
+No check is pending, and ``signoff/pending`` is empty. These stay open:
+
+- Hold repair adds 6,200 delay cells to the engine, four to six on
+  most score inputs. The core clock enters at the west end, its mean
+  arrival is about 780 ps on the routes, and OCV takes 5% of it twice on
+  every port path (``runs/engine_lower_outline.rst``).
+- The SRAMs have typical timing views only, so every figure that touches
+  them (macro timing, power, drop) is an estimate, and the chip must check
+  them again with the real memories.
+- The top supports ``LANES`` = 2 only.
+- The tile's M5 supply pins run 9 to 23 nm past its outline in its
+  abstract.
+- No typical timing view of the engine is written, and no SDC times the
+  capture mode.
+- The credit run's staging figures come from the RTL only, since the
+  netlists keep no probe point.

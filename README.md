@@ -11,38 +11,50 @@ over APB. Results are bit-exact against the reference model in `model/`.
 
 The engine is hardened on ASAP7 at 1.111 ns (0.9 GHz, SS, 0.63 V, 100 C) as
 eight placements of one tile (`abe_tile`, two lanes) and a top level
-(`abe_engine`) with fourteen SRAM macros.
+(`abe_engine`) with fourteen SRAM macros, in an outline of 631.4 x 105.3 um
+(6.0:1).
 
-![The routed engine, flow of commit e707ffb: statistics and sink macros, dS staging and input buffer on the west, the eight tiles on the east](doc/images/abe_engine_routed.png)
+![Floorplan of the routed engine in run release-1, wires and fill left out: the row-statistics and sink macros in the west strip, the input buffer's four columns of two macros, the four staging macros, the east strip, and the eight tiles over their spine](doc/images/abe_engine_floorplan.png)
 
 ## Status
 
-Both levels are signed off. The tile (`abe_tile`) ended SIGNOFF PASS at
-commit 082dfdb (run tile-signoff-3), and the engine (`abe_engine`), built
-around that tile, ended SIGNOFF PASS at commit 7d2da0b (run
-engine-signoff-3). The project's own checks (flat timing, skew across the
-hierarchy, SLVT share, four-state and scan shift) pass on that layout.
-`signoff/pending` is empty. RTL freeze is declared at commit 8298312 (see
-`doc/plan.rst`, RTL freeze). Figures that rest on the SRAMs' typical-only
-views (power, drop, macro timing) are estimates. `runs/runs.rst` gives the
-commit of each run.
+Release 1.0. Both levels are signed off in one run: `make signoff` from a
+clean checkout of commit cfca897 with `build/` empty (run release-1) gave
+SIGNOFF PASS at `abe_tile` and at `abe_engine`, and the project's own checks
+passed on that layout. `signoff/pending` is empty. Figures that rest on the
+SRAMs' typical-only views (power, drop, macro timing) are estimates.
+`doc/release.rst` lists the release, its views and what stays open, and
+`runs/runs.rst` gives the commit of every run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.111 ns | tile +30.0 ps; engine +17.4 ps | tile-signoff-3, engine-signoff-3 |
-| Hold at SS and FF | no negative slack | tile +9.2 ps; engine +13.7 ps (FF) | tile-signoff-3, engine-signoff-3 |
-| Flat timing, top stall and broadcast registers to every tile register | met at SS with OCV | +128.0 ps worst (tile 7) | own check on engine-signoff-3's layout |
-| Clock skew across the hierarchy | 100 ps | 41.2 ps SS, 29.7 TT, 24.0 FF over 16,115 flip-flops | own check on engine-signoff-3's layout |
+| Core clock, setup at SS with 5% OCV | 1.111 ns | tile +33.4 ps; engine +65.6 ps | release-1 |
+| Hold at SS and FF | no negative slack | tile +10.6 (FF) ps; engine +11.3 (FF) ps | release-1 |
+| Flat timing, top stall and broadcast registers to every tile register | met at SS with OCV | +183.2 ps setup worst (tile 6); hold +145.5 ps at SS, +59.1 ps at FF | own check, release-1 |
+| Clock skew across the hierarchy | 100 ps | 42.5 ps SS, 29.6 TT, 25.8 FF over 16,118 flip-flops | own check, release-1 |
 | Throughput, `ds_per_kcycle_over_lanes` | at least 8000 | 8000 | engine bench, workload run |
 | Latency, beat in to dS out | at most 24 cycles | 19 cycles (10 + 9 lane stages), 20 after a yielded read | engine bench |
-| Tile utilization | 60% | 63.4% routed, taps included | tile-signoff-3 |
-| Channels between tiles | at most 10 um | 5 um | engine-signoff-3 |
-| Outline | about 6:1 | 579.5 x 115.3 um, 5.0:1 | engine-signoff-3 |
-| SLVT share | at most 35% | 0% (no SLVT cell is used) | own check |
-| Static IR drop | 1% tile, 2% engine | tile 0.13%; engine 0.76% (estimate) | tile-signoff-3, engine-signoff-3 |
-| Power | | engine 166.6 mW (estimate) | engine-signoff-3 |
-| Tile cells | 24,000 planned | 11,237 synthesized, 12,189 placed | tile-signoff-3 |
-| Top cells | 16,000 planned | 22,320 synthesized, 38,141 placed | engine-signoff-3 |
+| Tile utilization | 60% | 64.4% routed, taps included | release-1 |
+| Channels between tiles | at most 10 um | 5 um | release-1 |
+| Outline | about 6:1 | 631.4 x 105.3 um, 6.0:1, 66,483 um2 (at most 66,900) | release-1 |
+| Tile outline | at most 2,750 um2 | 33.7 x 79.9 um, 2,693 um2 | release-1 |
+| SLVT share | at most 35% | 0% (no SLVT cell is used) | own check, release-1 |
+| Static IR drop | 1% tile, 2% engine | tile 0.08%; engine 0.66% (estimate) | release-1 |
+| Power | | engine 169.4 mW (estimate) | release-1 |
+| Tile cells | 24,000 planned | 11,237 synthesized, 12,356 placed | release-1 |
+| Top cells | 16,000 planned | 22,428 synthesized, 37,993 placed | release-1 |
+
+The two results beside closure:
+
+- Credit withdrawal (`runs/credit_withdrawal.rst`): the engine bench's
+  credit run withdraws credit at random cycles (388 and 461 withdrawals,
+  66 and 96 stall episodes for seeds 2 and 3) and gets bit-exact dS with no
+  beat lost or repeated, on the RTL and on the final netlists of both levels
+  of run release-1. Two planted faults, a beat dropped and a beat repeated at a
+  stall, make it fail.
+- Flat timing (`runs/flat_timing.rst`): from the stall and broadcast
+  registers to the 1,552 tile registers they reach, setup at SS +183.2
+  ps worst, hold +145.5 ps at SS and +59.1 ps at FF.
 
 ## Building and testing
 
@@ -50,14 +62,20 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It compares the locked limits, runs the model's typed cases, runs the
-engine testbench and mutants on the RTL through the sign-off command, takes
-the tile through global placement with its checks, proves that netlist
-equal to the RTL, and judges the constraints of both levels before routing.
+It checks that the tools are installed, compares the locked limits, runs the
+model's typed cases, runs the testbenches and mutants of both levels on the
+RTL through the sign-off command, runs the credit-withdrawal run with its
+planted faults, takes the tile through placement with its checks and proves
+that netlist equal to the RTL, and judges the constraints of both levels
+before routing. It takes about 7 minutes.
 
-`make tile-signoff` takes the tile from RTL to GDS and runs its whole
-sign-off. The engine's stages are `make engine-place` and the targets in
-`flow/engine.mk`. The project's own checks are in `scripts/checks.mk`.
+`make signoff` builds every level from the RTL to GDS, runs the sign-off
+command on each with its figures recorded in `runs/signoff.csv`, builds and
+loads the hand-off views, and runs the project's own checks on the final
+layout (flat timing, skew across the hierarchy, SLVT share, four-state, scan
+shift, tile utilization and channels, and the credit run on the final
+netlists). It takes about 20 minutes. `make views` builds the
+hand-off views of both levels alone; `doc/integration.rst` lists them.
 
 ## What the project needs
 
@@ -66,30 +84,30 @@ sign-off. The engine's stages are `make engine-place` and the targets in
 - The synthesis, place-and-route, simulation and equivalence tools, the open
   tools and the ASAP7 kit. Which tool runs each step, and its version, is in
   `tools/README.rst`. Nothing outside `tools/` names them.
+- A Python with the klayout module as `PYTHON_EXE` (default `python3`).
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification (`plan.rst`, with `top.rst`), interface, design review |
+| `doc/` | specification (`plan.rst`, with `top.rst`), interface, integration notes, design review, release |
 | `rtl/`, `sram/` | RTL, one module per file; simulation models of the macros |
-| `model/`, `tests/` | bit-exact reference model and its typed cases |
-| `tb/` | self-checking engine testbench, unit tests, pending misses |
+| `model/`, `tests/` | bit-exact reference model and its typed cases; bad inputs of the own checks |
+| `tb/` | self-checking engine testbench, tile testbench, unit tests |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout scripts, one per stage, and their make includes |
-| `scripts/` | own checks: flat timing, skew, SLVT share, four-state, scan shift, floorplan |
+| `scripts/` | own checks: flat timing, skew, SLVT share, four-state, scan shift, floorplan; the pin list |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `runs/` | run table and records |
 | `tools/` | tool layer |
 
 ## Open items
 
-- The outline is 5.0:1 instead of about 6:1, because the tile is half its
-  planned size.
+- Hold repair adds 6,200 delay cells to the engine, four to six on
+  most score inputs, because the core clock enters at the west end and its
+  mean arrival is about 780 ps on the routes (`runs/engine_lower_outline.rst`).
 - The top supports `LANES` = 2 only; the tile supports 1 and 2.
-- The core scan outputs meet their 445 ps budget only on extracted wires;
-  on global routes they miss by up to 60 ps, and the flow's global-route
-  floor is set to let them through.
-- 8,766 hold buffers sit mostly on the score inputs.
-- `scripts/flat_design.tcl` uses a linking option that only the layout tool
-  in `tools/` has.
+- The tile's M5 supply pins run 9 to 23 nm past its outline in its abstract.
+- No typical timing view of the engine is written.
+- The staging figures of the credit run (stall episodes, occupancy) are
+  measured on the RTL only; the netlists keep no probe point.
