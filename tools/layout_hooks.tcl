@@ -34,3 +34,11 @@ proc layout_step {point} {
         }
     }
 }
+
+# Layer range of named nets, which global and detailed routing and the
+# repairs keep to, and which buffers inserted on them take over
+proc layout_net_layers {nets layers} {
+    if {[llength $nets]} {
+        set_net_routing -layers $layers [get_nets $nets]
+    }
+}
