@@ -117,6 +117,35 @@ foreach {-> layer} [regexp -all -inline {LAYER (\S+) ;} $old] {
 append obstructions "  END\n"
 
 regsub {\n  OBS\n.*?\n  END\n} $text "\n$obstructions" text
+
+# Pins inside the outline
+# The supply straps end on their via stacks, a few nanometres past the die,
+# and the abstract copies them as they are. Every pin shape is cut back to
+# the outline, so that the level above sees no pin beyond the block's edge.
+set die_um [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {um $value}]
+lassign $die_um die_x0 die_y0 die_x1 die_y1
+set clipped {}
+set in_pin 0
+foreach line [split $text \n] {
+    if {[regexp {^  PIN } $line]} {
+        set in_pin 1
+    } elseif {[regexp {^  (END \S|OBS)} $line]} {
+        set in_pin 0
+    }
+    if {$in_pin && [regexp {^(\s*RECT\s+)(\S+) (\S+) (\S+) (\S+)(\s*;.*)$} $line -> head x0 y0 x1 y1 tail]} {
+        set x0 [expr {max($x0, $die_x0)}]
+        set y0 [expr {max($y0, $die_y0)}]
+        set x1 [expr {min($x1, $die_x1)}]
+        set y1 [expr {min($y1, $die_y1)}]
+        if {$x0 >= $x1 || $y0 >= $y1} {
+            error "a pin shape lies wholly outside the die: $line"
+        }
+        set line [format "%s%.3f %.3f %.3f %.3f%s" $head $x0 $y0 $x1 $y1 $tail]
+    }
+    lappend clipped $line
+}
+set text [join $clipped \n]
+
 set stream [open $::env(LEF) w]
 puts -nonewline $stream $text
 close $stream

@@ -6,6 +6,20 @@ read_stage
 read_constraints $::env(SDC)
 load_wire_model
 
+# Clock gates
+# Every register but three sits behind one of the RTL's gates, so the gate is
+# a stage of every branch. The RTL's ICGx1 needs a buffer after it for any
+# load, which costs a stage, so each gate is swapped for a stronger one of
+# the same pins.
+set block [ord::get_db_block]
+set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        $inst swapMaster $gate_master
+    }
+}
+detailed_placement
+
 # Tree
 clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT_BUFFER) \
     {*}[layout_options clock_tree]

@@ -65,6 +65,18 @@ SETUP_MARGIN := 0
 HOLD_MARGIN := 10
 export CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_MAX_SKEW SETUP_MARGIN HOLD_MARGIN
 
+# Tile clock tree
+# The tile's own tree, whose insertion delay the engine's tree waits for. Its
+# gates are swapped for a strong LVT gate, and its leaves may be BUFx16f, so
+# that the tree needs fewer and faster stages than the engine's buffer list
+# gives. The engine keeps CLOCK_BUFFERS and CLOCK_ROOT_BUFFER.
+TILE_CLOCK_GATE := ICGx8DC_ASAP7_75t_L
+TILE_CLOCK_BUFFERS := BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+TILE_CLOCK_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
+TILE_CLOCK_SETTINGS = $(TILE_CLOCK_GATE) $(TILE_CLOCK_BUFFERS) $(TILE_CLOCK_ROOT_BUFFER)
+TILE_CLOCK_ENV = CLOCK_GATE_CELL=$(TILE_CLOCK_GATE) CLOCK_BUFFERS="$(TILE_CLOCK_BUFFERS)" \
+    CLOCK_ROOT_BUFFER=$(TILE_CLOCK_ROOT_BUFFER)
+
 # Routing
 # Global routing keeps back a share of every layer for the detailed router.
 ROUTE_ADJUSTMENT := 0.25
@@ -81,10 +93,11 @@ FLOW_SETTINGS = $(TOOL_VERSIONS) $(THREADS) $(KIT_DIR) $(SLOW_LIBS) $(SYNTH_DONT
     $(CLOCK_WIRE_LAYER) $(CLOCK_BUFFERS) $(CLOCK_ROOT_BUFFER) $(CLOCK_MAX_SKEW) $(SETUP_MARGIN) $(HOLD_MARGIN) \
     $(ROUTE_ADJUSTMENT) $(ROUTE_SLACK_FLOOR) $(FILL_CELLS)
 
-# Stamp of the prerequisites' checksums and the settings
+# Stamp of the prerequisites' checksums and the settings. A stage with
+# settings of its own names them in STAGE_SETTINGS.
 define stamp
 	@mkdir -p $(@D)/logs
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(FLOW_SETTINGS)'; } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(FLOW_SETTINGS)'; $(if $(STAGE_SETTINGS),echo '$(STAGE_SETTINGS)';) } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
@@ -152,12 +165,13 @@ $(TILE)/placed.odb: $(TILE)/placed.sum
 
 $(TILE)/placed.def $(TILE)/placed.v: $(TILE)/placed.odb ;
 
+$(TILE)/clock.sum: private STAGE_SETTINGS = $(TILE_CLOCK_SETTINGS)
 $(TILE)/clock.sum: $(TILE)/placed.odb $(TILE_FUNC_SDC) flow/common.tcl flow/clock_tree.tcl FORCE
 	$(stamp)
 
 $(TILE)/clock.odb: $(TILE)/clock.sum
 	@echo "Clock tree of abe_tile"
-	@$(TILE_ENV) INPUT_DB=$(TILE)/placed.odb $(call layout,flow/clock_tree.tcl,$(TILE)/logs/clock.log)
+	@$(TILE_ENV) $(TILE_CLOCK_ENV) INPUT_DB=$(TILE)/placed.odb $(call layout,flow/clock_tree.tcl,$(TILE)/logs/clock.log)
 
 $(TILE)/routes.sum: $(TILE)/clock.odb $(TILE_FUNC_SDC) flow/common.tcl flow/global_route.tcl FORCE
 	$(stamp)
