@@ -16,6 +16,11 @@ if {![llength [info procs layout_step]]} {
     proc layout_step {point} {
     }
 }
+# Without the router's own layer range, such nets take the signal layers
+if {![llength [info procs layout_net_layers]]} {
+    proc layout_net_layers {nets layers} {
+    }
+}
 
 # Kit views at one corner, or at several for the steps that repair hold.
 # The Liberty files of a corner are named by the variable CORNER_LIBS, in

@@ -39,22 +39,27 @@ foreach tile $tiles {
     [$tile findITerm clk] disconnect
 }
 clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT_BUFFER) \
+    -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) \
     {*}[layout_options clock_tree]
 set top_root [lindex [get_pins -of_objects [get_nets clk] -filter "direction == input"] 0]
 
 # Tile branch
-# A repeated trunk from the clock pin along the spine to the middle of the
-# tile row, then a binary tree of three levels whose wires are equal for
-# every tile, since the tiles and their clock pins stand on one pitch.
+# A repeated trunk from the clock pin along the strip under the macros to
+# the east strip, up into the spine and along it to the middle of the tile
+# row, then a binary branch whose wires are equal for every tile, since the
+# tiles and their clock pins stand on one pitch. The trunk and branch nets
+# run on the top's upper layers with a wide rule. On M6 and M7 a stage of
+# about 170 um costs about 50 ps at SS, buffer and wire alike, so a step of
+# that length gives the least delay per um.
 proc clock_pin_location {tile} {
     lassign [[$tile findITerm clk] getAvgXY] found x y
     return [list [um $x] [um $y]]
 }
 
-proc branch_buffer {net tiles x y name} {
+proc branch_buffer {net tiles x y} {
     set pins [lmap tile $tiles {get_pins [$tile getName]/clk}]
-    set buffer [insert_buffer -buffer_cell $::env(CLOCK_ROOT_BUFFER) -net $net -load_pins $pins \
-        -location [list $x $y] -buffer_name $name -net_name $name]
+    insert_buffer -buffer_cell $::env(CLOCK_TRUNK_BUFFER) -net $net -load_pins $pins \
+        -location [list $x $y] -buffer_name tile_clock -net_name tile_clock
     return [get_full_name [get_nets -of_objects [lindex $pins 0]]]
 }
 
@@ -68,38 +73,40 @@ set middle [expr {($first_pin_x + $last_pin_x) / 2}]
 set port [[$block findBTerm clk] getBBox]
 set port_x [um [$port xMax]]
 set port_y [um [expr {([$port yMin] + [$port yMax]) / 2}]]
-set net [branch_buffer clk $tiles [expr {$port_x + 2.0}] $port_y tile_clock]
+set net [branch_buffer clk $tiles [expr {$port_x + 2.0}] $port_y]
 
 # From the west pin the trunk keeps to the strip under the macros as far as
-# the east strip, and only there rises into the spine. Run straight along
-# the spine's height, it crossed the input buffer, where the global routes
-# took it over the macros, and the tiles' clock arrived 300 ps later on the
-# routes than at placement.
+# the east strip, and only there rises into the spine, so that every
+# repeater stands in a row of its own beside the macros
 set turn_x [expr {$east_x + $east_strip / 2}]
 set x [expr {$port_x + 2.0}]
 set y $port_y
 foreach {next_x next_y} [list $turn_x $port_y $turn_x $trunk_y $middle $trunk_y] {
     set length [expr {abs($next_x - $x) + abs($next_y - $y)}]
-    set steps [expr {max(1, int(ceil($length / $::env(CLOCK_TRUNK_STEP))))}]
+    set steps [expr {int(round($length / $::env(CLOCK_TRUNK_STEP)))}]
     for {set k 1} {$k <= $steps} {incr k} {
         set net [branch_buffer $net $tiles [expr {$x + ($next_x - $x) * $k / $steps}] \
-            [expr {$y + ($next_y - $y) * $k / $steps}] tile_clock]
+            [expr {$y + ($next_y - $y) * $k / $steps}]]
     }
     set x $next_x
     set y $next_y
 }
+
+# Branch, down to groups of CLOCK_BRANCH_GROUP tiles, whose pins the last
+# buffer drives along the spine
 proc branch {net tiles y} {
     set half [expr {[llength $tiles] / 2}]
     foreach group [list [lrange $tiles 0 $half-1] [lrange $tiles $half end]] {
         lassign [clock_pin_location [lindex $group 0]] first
         lassign [clock_pin_location [lindex $group end]] last
-        set next [branch_buffer $net $group [expr {($first + $last) / 2}] $y tile_clock]
-        if {[llength $group] > 1} {
+        set next [branch_buffer $net $group [expr {($first + $last) / 2}] $y]
+        if {[llength $group] > $::env(CLOCK_BRANCH_GROUP)} {
             branch $next $group $y
         }
     }
 }
 branch $net $tiles $trunk_y
+trunk_rules
 
 # The top's tree waits for the tiles behind a chain of buffers at its root,
 # whose cell delays follow the corners as the tiles' own trees do
@@ -116,9 +123,10 @@ report_clock_latency
 
 # Repairs
 # The score and statistics inputs have no hold budget. It counts from a
-# register near the mean arrival, about 580 ps at SS, and the port paths
-# share none of the tree with their registers, so OCV takes 5% of it twice
-# and each input needs about 60 ps of delay at SS and 45 ps at FF.
+# register near the mean arrival, about 470 ps at SS on the extracted wires,
+# and the port paths share none of the tree with their registers, so OCV
+# takes 5% of it twice and each input needs about 45 ps of delay at SS and
+# 35 ps at FF.
 repair_design_with_scan_enable
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_hold

@@ -15,6 +15,8 @@ file mkdir $reports
 # fills M6 and M7 more closely than the lower layers, so less is kept back
 # there. With a quarter kept back on every layer the broadcast bits to tiles
 # 6 and 7 took detours through the spine and missed setup by 165 ps.
+# The trunk's layers and rule, which the router takes from the database
+trunk_rules
 set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) $::env(ROUTE_ADJUSTMENT)
 set_global_routing_layer_adjustment $::env(UPPER_LAYERS) $::env(UPPER_ROUTE_ADJUSTMENT)
 global_route -verbose -congestion_report_file $reports/congestion.rpt

@@ -34,6 +34,24 @@ proc repair_hold {} {
     bar_cells
 }
 
+# Wide rule and upper layers for the trunk and branch of the tiles' clock
+proc trunk_rules {} {
+    set block [ord::get_db_block]
+    if {[$block findNonDefaultRule clock_trunk] eq "NULL"} {
+        create_ndr -name clock_trunk -width $::env(CLOCK_TRUNK_WIDTH) -spacing $::env(CLOCK_TRUNK_SPACING)
+    }
+    set nets {}
+    foreach inst [$block getInsts] {
+        if {[string match tile_clock* [$inst getName]]} {
+            set net [[$inst findITerm Y] getNet]
+            assign_ndr -ndr clock_trunk -net [$net getName]
+            lappend nets [$net getName]
+        }
+    }
+    layout_net_layers $nets $::env(CLOCK_TRUNK_LAYERS)
+    puts "Trunk and branch: [llength $nets] nets on $::env(CLOCK_TRUNK_LAYERS) with the wide rule"
+}
+
 proc um {dbu} {
     return [ord::dbu_to_microns $dbu]
 }
