@@ -57,7 +57,8 @@ views: tile-views engine-views
 
 # Every level from the RTL to GDS, the sign-off command on each with its
 # figures recorded in runs/signoff.csv, then the hand-off views with their
-# load check and the project's own checks on the final layout. A failure
+# load check and the project's own checks on the final layout, and last the
+# clock insertion by segment, the hold cells and the clock power. A failure
 # here is the next work, not a landing bar.
 .PHONY: signoff
 signoff:
@@ -69,3 +70,4 @@ signoff:
 	$(MAKE) engine-check ENGINE_CHECK_DEF=$(ENGINE)/final/abe_engine.def \
 	ENGINE_CHECK_TILE_SUMMARY=$(TILE)/final/reports/summary.rpt ENGINE_CHECK_LOG=$(ENGINE)/logs/final_floorplan_check.log
 	$(MAKE) credit-netlist
+	$(MAKE) clock-report clock-power

@@ -31,7 +31,8 @@ CHECK_CORNERS := SS TT FF
 # Simulation models: the kit's cells from their Liberty, the project's clock
 # gate and macro models
 CHECK_CELLS := $(CHECKS)/cells.v
-CHECK_MODELS := $(CHECK_CELLS) tb/cells/ICGx1_ASAP7_75t_R.v tb/cells/ICGx4_ASAP7_75t_R.v sram/fakeram7_64x256.sv sram/fakeram_256x128.sv \
+CHECK_MODELS := $(CHECK_CELLS) tb/cells/ICGx1_ASAP7_75t_R.v tb/cells/ICGx4_ASAP7_75t_R.v tb/cells/ICGx8DC_ASAP7_75t_L.v \
+    sram/fakeram7_64x256.sv sram/fakeram_256x128.sv \
     sram/fakeram_256x64.sv sram/fakeram7_128x64.sv
 CHECK_RTL = $(shell python3 -c 'import json; print(*json.load(open("designs/abe_engine.json"))["files"])')
 
@@ -161,3 +162,63 @@ scan-shift-cases:
 	$(CASE_MAKE) scan-shift-tile CHECKS=$(CASES)/scan_chain_cut TILE_FINAL_NETLIST=$(CASES)/scan_chain_cut.v)
 	$(call expect_failure,scan_enable_tied,SCAN SHIFT FAIL,\
 	$(CASE_MAKE) scan-shift-tile CHECKS=$(CASES)/scan_enable_tied TILE_FINAL_NETLIST=$(CASES)/scan_enable_tied.v)
+
+# Clock insertion by segment, the routed clock wires and the hold cells of
+# the engine, one timing session a corner
+CLOCK_ENGINE_DEF ?= build/engine/final/abe_engine.def
+CLOCK_TILE_LEF ?= $(TILE_LEF)
+CLOCK_LEFS = $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(SRAM_LEFS) $(CLOCK_TILE_LEF)
+CLOCK_SDC ?= $(ENGINE_CHECK_SDC)
+CLOCK_SEGMENTS = $(CHECKS)/clock_segments.tcl
+CLOCK_REPORT_CORNERS := SS FF
+
+# Power of the clock networks and hold cells at TT, from the workload's
+# activity of the sign-off run
+TILE_FINAL_SPEF_TT ?= $(TILE_SPEF_TT)
+TILE_CHECK_SDC ?= constraints/abe_tile.func.sdc
+TILE_TYPICAL_LIB ?= $(TILE)/abe_tile_typical.lib
+ENGINE_ACTIVITY ?= build/signoff/abe_engine/activity/activity.tcl
+TILE_ACTIVITY ?= build/signoff/abe_tile/activity/activity.tcl
+
+.PHONY: clock-report clock-routes clock-power $(CLOCK_REPORT_CORNERS:%=clock-report-%)
+
+clock-report: $(CLOCK_REPORT_CORNERS:%=clock-report-%)
+
+$(CLOCK_REPORT_CORNERS:%=clock-report-%) clock-power: THREADS := 4
+
+clock-routes:
+	@mkdir -p $(CHECKS)
+	@python3 scripts/clock_routes.py --def $(CLOCK_ENGINE_DEF) --lef $(CLOCK_LEFS) --segments $(CLOCK_SEGMENTS) \
+	> $(CHECKS)/clock_routes.log 2>&1 || { cat $(CHECKS)/clock_routes.log; exit 1; }
+	@grep -v -E '^[a-z_]+[A-Za-z0-9_]* -?[0-9.]+$$' $(CHECKS)/clock_routes.log
+
+$(CLOCK_REPORT_CORNERS:%=clock-report-%): clock-report-%: clock-routes
+	@$(check_env) CORNER=$* LIBERTY="$(call check_libs,$*)" ENGINE_SPEF=$(ENGINE_SPEF_$*) TILE_SPEF=$(TILE_SPEF_$*) \
+	SDC=$(CLOCK_SDC) CLOCK_SEGMENTS=$(CLOCK_SEGMENTS) \
+	timeout $(CHECK_TIMEOUT) $(call layout,scripts/clock_tree_report.tcl,$(CHECKS)/clock_report_$*.log)
+	@sed -n '/^Clock insertion/,/^$$/p' $(CHECKS)/clock_report_$*.log
+	@grep -E '^(clock_$*_(top|tile)_mean|clock_$*_skew|stages_|hold_$*_)' $(CHECKS)/clock_report_$*.log
+
+clock-power: clock-routes
+	@$(check_env) LEVEL=engine LIBERTY="$(call check_libs,TT)" NETLIST=$(ENGINE_FINAL_NETLIST) TILE_LIB=$(TILE_TYPICAL_LIB) \
+	SPEF=$(ENGINE_SPEF_TT) SDC=$(CLOCK_SDC) ACTIVITY=$(ENGINE_ACTIVITY) CLOCK_SEGMENTS=$(CLOCK_SEGMENTS) \
+	timeout $(CHECK_TIMEOUT) $(call layout,scripts/clock_power.tcl,$(CHECKS)/clock_power_engine.log)
+	@$(check_env) LEVEL=tile LIBERTY="$(call check_libs,TT)" NETLIST=$(TILE_FINAL_NETLIST) \
+	SPEF=$(TILE_FINAL_SPEF_TT) SDC=$(TILE_CHECK_SDC) ACTIVITY=$(TILE_ACTIVITY) \
+	timeout $(CHECK_TIMEOUT) $(call layout,scripts/clock_power.tcl,$(CHECKS)/clock_power_tile.log)
+	@sed -n '/^Power at TT/,$$p' $(CHECKS)/clock_power_engine.log $(CHECKS)/clock_power_tile.log
+
+.PHONY: clock-report-cases
+
+clock-report-cases:
+	@mkdir -p $(CASES)
+	sed -f tests/cases/clock_routes_removed.sed $(CLOCK_ENGINE_DEF) > $(CASES)/clock_routes_removed.def
+	sed -f tests/cases/clock_port_open.sed $(CLOCK_ENGINE_DEF) > $(CASES)/clock_port_open.def
+	$(call expect_failure,clock_def_missing,clock routes: .*No such file,\
+	$(CASE_MAKE) clock-report-SS CHECKS=$(CASES)/clock_def_missing CLOCK_ENGINE_DEF=$(CASES)/missing.def)
+	$(call expect_failure,clock_routes_removed,clock routes: [a-z]+: [0-9]+ of [0-9]+ clock nets have no routes,\
+	$(CASE_MAKE) clock-report-SS CHECKS=$(CASES)/clock_routes_removed CLOCK_ENGINE_DEF=$(CASES)/clock_routes_removed.def)
+	$(call expect_failure,clock_port_open,clock routes: clock port clk drives nothing,\
+	$(CASE_MAKE) clock-report-SS CHECKS=$(CASES)/clock_port_open CLOCK_ENGINE_DEF=$(CASES)/clock_port_open.def)
+	$(call expect_failure,clock_activity_missing,ACTIVITY is missing,\
+	$(CASE_MAKE) clock-power CHECKS=$(CASES)/clock_activity_missing ENGINE_ACTIVITY=$(CASES)/missing.tcl)
