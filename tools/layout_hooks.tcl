@@ -9,6 +9,13 @@ proc layout_options {step} {
             # the mean arrival that the port budgets count from
             return [list -max_skew $::env(CLOCK_MAX_SKEW)]
         }
+        hold_repair {
+            # Pad only the ends that miss the hold margin. By default the
+            # repair also keeps slack in hand at ends that meet it, which at
+            # the engine put back most of the hold cells that the extracted
+            # wires did not need.
+            return {-hold_missed_only}
+        }
         quiet_warnings {
             # Once the clocks are propagated, the timer warns (STA-3792)
             # that the tile's timing model cannot tell which of its input
