@@ -47,8 +47,26 @@ proc route_changes {before round} {
     }
     puts "Nets routed again: $changed"
     global_route -end_incremental
-    detailed_route -output_drc $::env(STAGE_DIR)/reports/eco_${round}_drc.rpt \
-        -bottom_routing_layer $bottom -top_routing_layer $top
+    set report $::env(STAGE_DIR)/reports/eco_${round}_drc.rpt
+    detailed_route -output_drc $report -bottom_routing_layer $bottom -top_routing_layer $top
+
+    # Nets that the router left with a violation are routed once more from
+    # scratch
+    set stream [open $report]
+    set names [lsort -unique [regexp -all -inline {net:\S+} [read $stream]]]
+    close $stream
+    if {[llength $names]} {
+        puts "Nets with violations, routed again: [join $names]"
+        global_route -start_incremental
+        foreach name $names {
+            set net [$block findNet [string range $name 4 end]]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+        detailed_route -output_drc $report -bottom_routing_layer $bottom -top_routing_layer $top
+    }
 }
 
 remove_fillers
@@ -77,6 +95,14 @@ detailed_placement
 route_changes $before chain
 set gap [chain_gap -extracted]
 
+# Hold cells that the extracted wires no longer need, taken out before the
+# repairs, which put back what a path still needs
+global_route -start_incremental
+set before [net_pins]
+remove_spare_hold_cells
+route_changes $before hold_removal
+read_extracted_parasitics
+
 # Slew and timing on the extracted wires. Some long nets came out over the
 # slew limit there, while their global routes met it.
 global_route -start_incremental
@@ -92,9 +118,14 @@ repair_hold
 # Hold padding at an end that a long path shares costs that path its setup
 # (51 ps at one end of the input buffer), and a last setup pass wins it back
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+# Hold repair can size a port buffer down to a delay cell, which left one
+# long wire from its pin 8 ps over the slew limit at SS, so slew is
+# repaired last
+repair_design_with_scan_enable
 detailed_placement
 global_connect
 route_changes $before timing
+
 
 filler_placement $::env(FILL_CELLS)
 global_connect

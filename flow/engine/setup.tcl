@@ -29,7 +29,7 @@ foreach corner $corners {
 proc repair_hold {} {
     set_dont_use [get_lib_cells */BUF*]
     unset_dont_use $::env(LAYOUT_HOLD_CELLS)
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40 {*}[layout_options hold_repair]
     unset_dont_use [get_lib_cells */BUF*]
     bar_cells
 }
@@ -50,6 +50,61 @@ proc trunk_rules {} {
     }
     layout_net_layers $nets $::env(CLOCK_TRUNK_LAYERS)
     puts "Trunk and branch: [llength $nets] nets on $::env(CLOCK_TRUNK_LAYERS) with the wide rule"
+}
+
+# Hold cells that the parasitics in hand no longer need: each is taken out
+# where the path through it keeps the hold margin and HOLD_REMOVAL_GUARD
+# more at every corner without the cell's delay. The earlier stages repaired
+# hold on estimates whose clock came later than the extracted one, so some
+# paths carry far more delay than they need.
+proc remove_spare_hold_cells {} {
+    global corners
+    set block [ord::get_db_block]
+    set names [lsort -dictionary [lmap inst [$block getInsts] {
+        expr {[string match hold* [$inst getName]] ? [$inst getName] : [continue]}
+    }]]
+    set removed 0
+    foreach name $names {
+        set inst [$block findInst $name]
+        set input_net [[$inst findITerm A] getNet]
+        set output_net [[$inst findITerm Y] getNet]
+        if {[llength [$output_net getBTerms]]} {
+            continue
+        }
+        set spare 1
+        foreach corner $corners {
+            with_output_to_variable paths {
+                report_checks -through [get_pins $name/Y] -path_delay min -corner $corner -format end -digits 3
+            }
+            with_output_to_variable arcs {
+                report_dcalc -from [get_pins $name/A] -to [get_pins $name/Y] -corner $corner -min -digits 3
+            }
+            set delays [lmap {-> delay} [regexp -all -inline {Delay = (-?[0-9.]+)} $arcs] {set delay}]
+            if {![regexp {(-?[0-9.]+) \((?:MET|VIOLATED)\)} $paths -> slack] || ![llength $delays]} {
+                set spare 0
+                break
+            }
+            # Late derate on the cell's delay, since it leaves an early path
+            set delay [expr {1.05 * [tcl::mathfunc::max {*}$delays]}]
+            if {$slack - $delay < $::env(HOLD_MARGIN) + $::env(HOLD_REMOVAL_GUARD)} {
+                set spare 0
+                break
+            }
+        }
+        if {!$spare} {
+            continue
+        }
+        foreach pin [$output_net getITerms] {
+            if {[$pin getInst] ne $inst} {
+                $pin disconnect
+                $pin connect $input_net
+            }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output_net
+        incr removed
+    }
+    puts "Hold cells taken out: $removed of [llength $names]"
 }
 
 proc um {dbu} {
