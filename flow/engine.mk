@@ -35,10 +35,12 @@ ENGINE_HOLD_REMOVAL_GUARD := 5
 # The kit's delay cells, which the tile's bar on fractional drives keeps
 # out, serve the engine's hold repair at the ports
 ENGINE_HOLD_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
-# The tiles' trunk is repeated every 170 um on M6 and M7 under a rule of
-# double width and spacing, the step that gives the least delay per um
-# there, and its branch ends on buffers that each drive four tile clock
-# pins. The top's tree waits for the tiles behind a chain of buffers.
+# The tiles' trunk is repeated every 100 um on M6 and M7 under a rule of
+# double width and spacing, and its branch ends on buffers that each drive
+# four tile clock pins. Stages of about 170 um give the least delay per um
+# by the flow's parasitics, but sign-off's read them up to 22 ps slower at
+# FF, which hold into the tiles could not bear. The top's tree waits for the
+# tiles behind a chain of buffers.
 ENGINE_CLOCK_TRUNK_STEP := 100
 ENGINE_CLOCK_TRUNK_BUFFER := BUFx12f_ASAP7_75t_L
 ENGINE_CLOCK_BRANCH_GROUP := 4

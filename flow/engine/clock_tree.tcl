@@ -48,9 +48,8 @@ set top_root [lindex [get_pins -of_objects [get_nets clk] -filter "direction == 
 # the east strip, up into the spine and along it to the middle of the tile
 # row, then a binary branch whose wires are equal for every tile, since the
 # tiles and their clock pins stand on one pitch. The trunk and branch nets
-# run on the top's upper layers with a wide rule. On M6 and M7 a stage of
-# about 170 um costs about 50 ps at SS, buffer and wire alike, so a step of
-# that length gives the least delay per um.
+# run on the top's upper layers with a wide rule, and a stage of 100 um
+# costs about 40 ps at SS.
 proc clock_pin_location {tile} {
     lassign [[$tile findITerm clk] getAvgXY] found x y
     return [list [um $x] [um $y]]
