@@ -36,16 +36,18 @@ ENGINE_HOLD_REMOVAL_GUARD := 5
 # out, serve the engine's hold repair at the ports
 ENGINE_HOLD_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 # The tiles' trunk is repeated every 100 um on M6 and M7 under a rule of
-# double width and spacing, and its branch ends on buffers that each drive
+# double spacing, and its branch ends on buffers that each drive
 # four tile clock pins. Stages of about 170 um give the least delay per um
 # by the flow's parasitics, but sign-off's read them up to 22 ps slower at
 # FF, which hold into the tiles could not bear. The top's tree waits for the
-# tiles behind a chain of buffers.
+# tiles behind a chain of buffers. The layers' tables of widths have no
+# double width, and the router wrote wires of such a rule at the least width
+# without the rule's spacing, so the rule keeps the width.
 ENGINE_CLOCK_TRUNK_STEP := 100
 ENGINE_CLOCK_TRUNK_BUFFER := BUFx12f_ASAP7_75t_L
 ENGINE_CLOCK_BRANCH_GROUP := 4
 ENGINE_CLOCK_TRUNK_LAYERS := M6-M7
-ENGINE_CLOCK_TRUNK_WIDTH := M6:M7 *2
+ENGINE_CLOCK_TRUNK_WIDTH := M6:M7 *1
 ENGINE_CLOCK_TRUNK_SPACING := M6:M7 *2
 ENGINE_CLOCK_CHAIN_BUFFER := BUFx4_ASAP7_75t_L
 # Routing

@@ -48,7 +48,7 @@ set top_root [lindex [get_pins -of_objects [get_nets clk] -filter "direction == 
 # the east strip, up into the spine and along it to the middle of the tile
 # row, then a binary branch whose wires are equal for every tile, since the
 # tiles and their clock pins stand on one pitch. The trunk and branch nets
-# run on the top's upper layers with a wide rule, and a stage of 100 um
+# run on the top's upper layers with double spacing, and a stage of 100 um
 # costs about 40 ps at SS.
 proc clock_pin_location {tile} {
     lassign [[$tile findITerm clk] getAvgXY] found x y

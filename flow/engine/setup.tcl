@@ -34,7 +34,7 @@ proc repair_hold {} {
     bar_cells
 }
 
-# Wide rule and upper layers for the trunk and branch of the tiles' clock
+# Spacing rule and upper layers for the trunk and branch of the tiles' clock
 proc trunk_rules {} {
     set block [ord::get_db_block]
     if {[$block findNonDefaultRule clock_trunk] eq "NULL"} {
@@ -49,7 +49,7 @@ proc trunk_rules {} {
         }
     }
     layout_net_layers $nets $::env(CLOCK_TRUNK_LAYERS)
-    puts "Trunk and branch: [llength $nets] nets on $::env(CLOCK_TRUNK_LAYERS) with the wide rule"
+    puts "Trunk and branch: [llength $nets] nets on $::env(CLOCK_TRUNK_LAYERS) with the rule clock_trunk"
 }
 
 # Hold cells that the parasitics in hand no longer need: each is taken out
