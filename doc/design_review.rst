@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by working concrete cases through
 it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, clock and power plans, and the design's own hazards.
-A second review later worked seven more cases, and a third reviewed the
-lower outline before it was laid out in full. Each row gives the failing case,
+A second review later worked seven more cases, a third reviewed the
+lower outline before it was laid out in full, and a fourth the shorter
+clock tree of release 1.1. Each row gives the failing case,
 its severity, the fix or the reason for none, and the test or run that covers
 it. Bench runs are named as in ``designs/abe_engine.json``.
 
@@ -283,6 +284,84 @@ tracks), the tile's shorter internal wires, the wire to tile 7 (at most
      - Left open. The engine's sign-off reads the layout flat and passes
        its rule and connection checks.
      - listed in the README's open items.
+
+Shorter clock tree
+------------------
+
+The clock change of release 1.1 (the trunk's step, layers and rule, the
+two-level branch, the top's tree of fast buffers in small clusters, the
+tile's stronger gates) was reviewed against the specification and the
+change alone, on the layout of trial 5 in the clock recovery record. These
+held: the trunk's delay to the tile pins (308 to 317 ps at SS, 209 to 217
+ps at FF), skew across the hierarchy (45.6, 38.0 and 41.2 ps at SS, TT and
+FF), setup at every port (+81 ps worst at SS), the port registers within
+47 ps of the mean against the 55.5 ps limit, the SRAMs' inputs (hold +38 ps
+at FF, setup +152 ps at SS), the tile alone (setup +28.8 ps, hold +10.1 ps
+at FF, clock pin slew 42 ps at SS), the clock slew at TT (at most 47.6 ps
+against 60), flat timing to tile 7 (+159 ps at SS) and the layers. The rows
+below are the faults it showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The trunk's rule of double width and spacing was not built. The
+       router wrote all 1,002 um of it at the least width (TAPER), without
+       the rule's spacing, because M6 and M7 have no double width in their
+       tables, and the extracted trunk read 13.4 ohm/um with 37 to 57% of
+       its capacitance to neighbours.
+     - medium
+     - The rule keeps double spacing at the least width. The router then
+       writes 23 um of pin stubs as taper.
+     - clock-trial-7 and run release-2 (routed log, ``make clock-report``).
+   * - K2
+     - The 170 um step was justified for the wide wire. On the wire as
+       built, the three stages took 65 to 73 ps at SS with 80 to 106 ps of
+       slew at the next input, and the least delay per um lay near 100 um.
+       Sign-off's parasitics also read them 8 to 22 ps slower at FF.
+     - low
+     - The trunk is repeated every 100 um, and the plan's budget uses the
+       wire as built.
+     - clock-trial-6, run release-2.
+   * - K3
+     - The figures quoted for the change came from a layout whose hold
+       removal was not yet committed.
+     - medium
+     - Every figure of the release comes from run release-2, a clean
+       checkout of one commit.
+     - run release-2.
+   * - K4
+     - Timed as sign-off does, one corner a session, the worst score input
+       kept +3.6 ps of hold at FF where the flow read +10.1 ps, because the
+       flow picks one reference register for both corners and the port
+       registers' clock stands 40 ps after the FF reference.
+     - low
+     - Left as it is: sign-off passes, and the flow's margin is unchanged.
+       The difference is listed in the README's open items.
+     - run release-2 (sign-off hold at FF).
+   * - K5
+     - The chain balances the top's mean against the tile pins' arrival
+       plus the view's latest register, not its mean, so the tiles' flip-
+       flops sit about 7 ps early at SS. Balanced at SS only, the tiles are
+       19.7 ps late at FF, since the chain's cells scale by 0.55 from SS to
+       FF and the wire-dominated trunk by 0.68.
+     - low
+     - Left as it is: skew stays within 46 ps at every corner. Listed in the
+       README's open items.
+     - ``make clock-skew`` in run release-2.
+   * - K6
+     - The plan still described the three-level branch and 190 ps inside
+       the tile.
+     - low
+     - The plan's clocking section now describes the tree and derives its
+       insertion budget.
+     - none needed.
 
 Found in verification
 ---------------------

@@ -1,3 +1,125 @@
+Pediment-ABE release 1.1
+========================
+
+Release 1.1 hands over the same engine and tile with a shorter clock tree.
+It changes no function, port, pin position or outline, so the chip can take
+its views in place of release 1.0's unchanged. The design is the RTL of
+commit cfca897 (unchanged since release 1.0), laid out by the flow of
+commit c912539.
+
+Sign-off
+--------
+
+Run release-2 took a clean checkout of commit c912539 with ``build/``
+empty through ``make signoff`` in 23 minutes at the flow's fixed
+thread counts (8 threads for the tile's stages and the sign-off command's
+own, 4 for each engine stage and own check) on a machine of 15 cores. It
+gave SIGNOFF PASS at ``abe_tile`` and at ``abe_engine``, recorded their
+figures in ``runs/signoff.csv``, built and loaded the hand-off views, and
+passed every own check. Two whole runs came before it: release-2-attempt
+at aadbec5 failed the engine's slew check by 12 ps, and release-2-trial at
+b282757 passed, on a trunk rule that the router had not built (design
+review row K1). The clock recovery record in ``runs/`` gives every trial.
+
+What changed and why
+--------------------
+
+In release 1.0 the core clock reached the top's registers 624 ps after the
+pin at SS, and hold repair added 6,200 delay cells, because OCV takes 5% of
+that insertion on both sides of every port path and the repair kept slack
+in hand beyond its margin. Release 1.1 shortens the insertion and repairs
+hold only where the margin is missed:
+
+- The tiles' trunk is repeated every 100 um by BUFx12f on M6 and M7 with
+  double spacing, where it had 80 um steps of BUFx12, and the branch has two
+  levels whose last buffers each drive four tile pins.
+- The top's tree is built of BUFx4 to BUFx16f in clusters of 30 sinks
+  within 40 um, with clock wires estimated on M6.
+- The tile's gates are ICGx8DC and its tree BUFx8 to BUFx16f, which cut its
+  insertion from 190 to 142 ps at SS in its timing view. The tile's
+  abstract now keeps every pin shape inside the outline.
+- Hold repair pads only the ends that miss the 10 ps margin, and the ECO
+  stage takes out, on the extracted wires, the hold cells that the earlier
+  estimates put in and the wires no longer need. Slew is repaired last.
+
+The margins, uncertainty, OCV, port budgets and the global-route floor are
+those of release 1.0.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (release-1)
+     - Release 1.1 (release-2)
+   * - Hold cells at the top
+     - 6,200
+     - 1,973
+   * - Top cell area
+     - 5,056.3 um2
+     - 4,764.4 um2
+   * - Top placed cells
+     - 37,993
+     - 34,276
+   * - Engine power, estimate, workload activity
+     - 169.4 mW
+     - 169.2 mW
+   * - Clock network power at TT (top; one tile), own check
+     - 7.88 mW; 1.42 mW
+     - 8.08 mW; 1.41 mW
+   * - Mean core-clock arrival at SS, top registers
+     - 624 ps
+     - 437.8 ps (plan's budget 450 ps)
+   * - Mean core-clock arrival at FF
+     - 379.5 ps
+     - 269.2 ps
+   * - Skew across the hierarchy, SS / TT / FF
+     - 42.5 / 29.6 / 25.8 ps
+     - 46.2 / 33.6 / 30.8 ps
+   * - Sign-off, both levels
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - Setup, tile / engine (SS)
+     - +33.4 / +65.6 ps
+     - +36.4 / +56.3 ps
+   * - Hold, tile / engine (FF)
+     - +10.6 / +11.3 ps
+     - +9.8 / +6.6 ps
+   * - Flat timing, stall and broadcast to every tile register
+     - met, +183.2 ps setup, hold +59.1 ps at FF
+     - met, +149.3 ps setup, hold +55.7 ps at FF
+   * - Credit-withdrawal run on the final netlists
+     - pass
+     - pass, seeds 2 and 3, digests equal to the RTL's
+
+Release 1.0 stays buildable: a checkout of commit cfca897 builds release
+1.0's layout, and nothing of release 1.1 changes what it builds.
+
+Open items
+----------
+
+No check is pending, and ``signoff/pending`` is empty. These stay open:
+
+- Hold at FF in the engine passes sign-off by 6.6 ps, below the flow's
+  10 ps margin. The flow times both corners in one session with one
+  reference register for the port budgets, and balances the chain at SS
+  only, on the tile's latest register (design review rows K4 and K5).
+- The top's clock network takes 0.2 mW more than in release 1.0.
+- The SRAMs have typical timing views only, so every figure that touches
+  them (macro timing, power, drop) is an estimate, and the chip must check
+  them again with the real memories.
+- The top supports ``LANES`` = 2 only.
+- No typical timing view of the engine is written, and no SDC times the
+  capture mode.
+- The credit run's staging figures come from the RTL only, since the
+  netlists keep no probe point.
+- The tile bench and the unit benches draw from one random generator, so
+  their seeds do not replay across simulators. The testbench is locked for
+  this release.
+
+
 Pediment-ABE release 1.0
 ========================
 

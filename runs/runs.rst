@@ -183,3 +183,123 @@ Figures that rest on the macros' typical-only timing are estimates.
      - tile 12,356, engine 37,993 placed
      - tile 1,702.3; engine 5,056.3 of cells, 70.8% with macros and tiles
      - release.rst, engine_lower_outline.rst
+   * - 2026-12-24 clock-trial-1
+     - 7b87d90 (its engine settings)
+     - abe_engine
+     - ECO stage: trunk every 170 um on M6 and M7, two-level branch, top tree of fast buffers
+     - +46.5
+     - 0
+     - +12.5 (FF)
+     - 0
+     - 0
+     - 4,213 hold cells
+     - not measured
+     - clock_recovery.rst
+   * - 2026-12-24 clock-trial-2
+     - uncommitted, dropped
+     - abe_engine
+     - ECO stage: early clock for the score inputs
+     - +54.9
+     - 0
+     - +13.1 (FF)
+     - 0
+     - 0
+     - 4,868 hold cells
+     - not measured
+     - clock_recovery.rst
+   * - 2026-12-24 clock-trial-3
+     - 7b87d90
+     - abe_engine
+     - ECO stage: tile tree rebuilt, no early clock
+     - +52.0
+     - 0
+     - +13.0 (FF)
+     - 0
+     - 0
+     - 4,379 hold cells
+     - not measured
+     - clock_recovery.rst
+   * - 2026-12-24 clock-trial-4
+     - uncommitted
+     - abe_engine
+     - ECO stage: spare hold cells taken out on the extracted wires
+     - +52.2
+     - 0
+     - +13.0 (FF)
+     - 0
+     - 0
+     - 3,610 hold cells
+     - not measured
+     - clock_recovery.rst
+   * - 2026-12-24 clock-trial-5
+     - uncommitted
+     - abe_engine
+     - ECO stage: hold repair pads only ends that miss the margin; sign-off timing run on it failed hold by 3.5 ps at FF
+     - +34.0
+     - 0
+     - +10.1 (FF); sign-off -3.5
+     - 0
+     - 0
+     - 1,759 hold cells
+     - not measured
+     - clock_recovery.rst
+   * - 2026-12-24 clock-trial-6
+     - 90e878c
+     - abe_engine
+     - ECO stage: trunk every 100 um; sign-off timing run passed
+     - +43.9; sign-off +53.1
+     - 0
+     - +10.1 (FF); sign-off +5.7
+     - 0
+     - 0
+     - 2,140 hold cells
+     - not measured
+     - clock_recovery.rst
+   * - 2026-12-24 release-2-attempt
+     - aadbec5
+     - both
+     - ``make signoff`` from a clean checkout: tile SIGNOFF PASS, engine SIGNOFF FAIL on slew (0.332 ns at a port buffer against 0.32)
+     - tile +36.4, engine +59.8
+     - 0
+     - tile +9.8, engine +1.8 (FF)
+     - 0
+     - 0
+     - engine 36,821 placed
+     - engine 4,899.9 of cells
+     - clock_recovery.rst
+   * - 2026-12-24 release-2-trial
+     - b282757
+     - both
+     - ``make signoff`` from a clean checkout in 19 minutes: SIGNOFF PASS at both levels, every own check passed
+     - tile +36.4, engine +53.1
+     - 0
+     - tile +9.8, engine +5.7 (FF)
+     - 0
+     - 0
+     - tile 12,191, engine 34,516 placed
+     - tile 1,691.6; engine 4,773.9 of cells
+     - clock_recovery.rst
+   * - 2026-12-24 clock-trial-7
+     - c912539
+     - abe_engine
+     - ECO stage: the trunk rule at double spacing and the least width
+     - +49.4
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 1,973 hold cells
+     - not measured
+     - clock_recovery.rst
+   * - 2026-12-24 release-2
+     - c912539
+     - both
+     - ``make signoff`` from a clean checkout in 23 minutes: SIGNOFF PASS at abe_tile and abe_engine, views loaded, every own check passed
+     - tile +36.4, engine +56.3
+     - 0
+     - tile +9.8, engine +6.6 (FF)
+     - 0
+     - 0
+     - tile 12,191, engine 34,276 placed; 1,973 hold cells
+     - tile 1,691.6; engine 4,764.4 of cells
+     - release.rst, clock_recovery.rst

@@ -18,31 +18,36 @@ eight placements of one tile (`abe_tile`, two lanes) and a top level
 
 ## Status
 
-Release 1.0. Both levels are signed off in one run: `make signoff` from a
-clean checkout of commit cfca897 with `build/` empty (run release-1) gave
+Release 1.1. Both levels are signed off in one run: `make signoff` from a
+clean checkout of commit c912539 with `build/` empty (run release-2) gave
 SIGNOFF PASS at `abe_tile` and at `abe_engine`, and the project's own checks
-passed on that layout. `signoff/pending` is empty. Figures that rest on the
-SRAMs' typical-only views (power, drop, macro timing) are estimates.
-`doc/release.rst` lists the release, its views and what stays open, and
+passed on that layout. Release 1.1 shortens the clock tree of release 1.0
+(run release-1, commit cfca897) and cuts hold repair from 6,200 to 1,973
+cells, with no change of function, ports, pins or outline
+(`runs/clock_recovery.rst`). `signoff/pending` is empty. Figures that rest
+on the SRAMs' typical-only views (power, drop, macro timing) are estimates.
+`doc/release.rst` lists both releases, their views and what stays open, and
 `runs/runs.rst` gives the commit of every run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.111 ns | tile +33.4 ps; engine +65.6 ps | release-1 |
-| Hold at SS and FF | no negative slack | tile +10.6 (FF) ps; engine +11.3 (FF) ps | release-1 |
-| Flat timing, top stall and broadcast registers to every tile register | met at SS with OCV | +183.2 ps setup worst (tile 6); hold +145.5 ps at SS, +59.1 ps at FF | own check, release-1 |
-| Clock skew across the hierarchy | 100 ps | 42.5 ps SS, 29.6 TT, 25.8 FF over 16,118 flip-flops | own check, release-1 |
+| Core clock, setup at SS with 5% OCV | 1.111 ns | tile +36.4 ps; engine +56.3 ps | release-2 |
+| Hold at SS and FF | no negative slack | tile +9.8 (FF) ps; engine +6.6 (FF) ps | release-2 |
+| Flat timing, top stall and broadcast registers to every tile register | met at SS with OCV | +149.3 ps setup worst (tile 7); hold +168.5 ps at SS, +55.7 ps at FF | own check, release-2 |
+| Clock skew across the hierarchy | 100 ps | 46.2 ps SS, 33.6 TT, 30.8 FF over 16,118 flip-flops | own check, release-2 |
+| Mean core-clock arrival, top registers | 450 ps budgeted in the plan | 437.8 ps SS, 269.2 ps FF (624 and 380 in release 1.0) | release-2 |
+| Hold cells at the top | at most 3,000 in release 1.1 | 1,973 (6,200 in release 1.0) | own check, release-2 |
 | Throughput, `ds_per_kcycle_over_lanes` | at least 8000 | 8000 | engine bench, workload run |
 | Latency, beat in to dS out | at most 24 cycles | 19 cycles (10 + 9 lane stages), 20 after a yielded read | engine bench |
-| Tile utilization | 60% | 64.4% routed, taps included | release-1 |
-| Channels between tiles | at most 10 um | 5 um | release-1 |
-| Outline | about 6:1 | 631.4 x 105.3 um, 6.0:1, 66,483 um2 (at most 66,900) | release-1 |
-| Tile outline | at most 2,750 um2 | 33.7 x 79.9 um, 2,693 um2 | release-1 |
-| SLVT share | at most 35% | 0% (no SLVT cell is used) | own check, release-1 |
-| Static IR drop | 1% tile, 2% engine | tile 0.08%; engine 0.66% (estimate) | release-1 |
-| Power | | engine 169.4 mW (estimate) | release-1 |
-| Tile cells | 24,000 planned | 11,237 synthesized, 12,356 placed | release-1 |
-| Top cells | 16,000 planned | 22,428 synthesized, 37,993 placed | release-1 |
+| Tile utilization | 60%, held to 5 points by the floorplan check | 62.5% at placement, 64.0% routed with taps, met | release-2 |
+| Channels between tiles | at most 10 um | 5 um | release-2 |
+| Outline | about 6:1 | 631.4 x 105.3 um, 6.0:1, 66,483 um2 (at most 66,900) | release-2 |
+| Tile outline | at most 2,750 um2 | 33.7 x 79.9 um, 2,693 um2 | release-2 |
+| SLVT share | at most 35% | 0% (no SLVT cell is used) | own check, release-2 |
+| Static IR drop | 1% tile, 2% engine | tile 0.11%; engine 0.66% (estimate) | release-2 |
+| Power | below release 1.0's 169.4 mW | engine 169.2 mW (estimate) | release-2 |
+| Tile cells | 24,000 planned | 11,237 synthesized, 12,191 placed | release-2 |
+| Top cells | 16,000 planned | 22,428 synthesized, 34,276 placed, 4,764.4 um2 (5,056.3 in release 1.0) | release-2 |
 
 The two results beside closure:
 
@@ -50,11 +55,11 @@ The two results beside closure:
   credit run withdraws credit at random cycles (388 and 461 withdrawals,
   66 and 96 stall episodes for seeds 2 and 3) and gets bit-exact dS with no
   beat lost or repeated, on the RTL and on the final netlists of both levels
-  of run release-1. Two planted faults, a beat dropped and a beat repeated at a
+  of run release-2. Two planted faults, a beat dropped and a beat repeated at a
   stall, make it fail.
 - Flat timing (`runs/flat_timing.rst`): from the stall and broadcast
-  registers to the 1,552 tile registers they reach, setup at SS +183.2
-  ps worst, hold +145.5 ps at SS and +59.1 ps at FF.
+  registers to the 1,552 tile registers they reach, setup at SS +149.3
+  ps worst, hold +168.5 ps at SS and +55.7 ps at FF (run release-2).
 
 ## Building and testing
 
@@ -74,7 +79,10 @@ command on each with its figures recorded in `runs/signoff.csv`, builds and
 loads the hand-off views, and runs the project's own checks on the final
 layout (flat timing, skew across the hierarchy, SLVT share, four-state, scan
 shift, tile utilization and channels, and the credit run on the final
-netlists). It takes about 20 minutes. `make views` builds the
+netlists), and ends with the clock insertion by segment, the hold cells
+and the clock networks' power. Run release-2 took 23 minutes on a machine
+of 15 cores, with the thread counts that the flow fixes (8 for the tile's
+stages, 4 for each engine stage and own check). `make views` builds the
 hand-off views of both levels alone; `doc/integration.rst` lists them.
 
 ## What the project needs
@@ -103,11 +111,17 @@ hand-off views of both levels alone; `doc/integration.rst` lists them.
 
 ## Open items
 
-- Hold repair adds 6,200 delay cells to the engine, four to six on
-  most score inputs, because the core clock enters at the west end and its
-  mean arrival is about 780 ps on the routes (`runs/engine_lower_outline.rst`).
+- Hold at FF in the engine passes sign-off by 6.6 ps, below the flow's own
+  10 ps margin: the flow times both corners with one reference register for
+  the port budgets and balances the clock chain at SS only
+  (`doc/design_review.rst`, rows K4 and K5).
+- The top's clock network takes 0.2 mW more than in release 1.0.
 - The top supports `LANES` = 2 only; the tile supports 1 and 2.
-- The tile's M5 supply pins run 9 to 23 nm past its outline in its abstract.
 - No typical timing view of the engine is written.
 - The staging figures of the credit run (stall episodes, occupancy) are
   measured on the RTL only; the netlists keep no probe point.
+- The tile bench and the unit benches still draw from one random generator,
+  so their seeds do not replay across simulators. The testbench is locked
+  for this release, so this stays a known weakness.
+- The picture above is of run release-1; the floorplan it shows is
+  unchanged in release 1.1.
