@@ -40,41 +40,51 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set apb [at_mean_arrival apb_clk]
 
+# The layout flow times both corners in one session, and names for the hold
+# budgets the register nearest the fast corner's mean, as sign-off finds it
+# with that corner alone
+set core_early $core
+set apb_early $apb
+if {[llength [info procs early_reference]]} {
+    set core_early [early_reference clk $core]
+    set apb_early [early_reference apb_clk $apb]
+}
+
 # Matrix-core links
 set mc_in [get_ports {mc_in_valid mc_in_data[*] mc_in_tag[*] mc_in_head[*] mc_in_last mc_in_sink mc_in_release mc_out_credit}]
 set mc_out [get_ports {mc_in_ready mc_out_valid mc_out_data[*] mc_out_last core_ready}]
 set_input_delay {*}$core -max 445 $mc_in
-set_input_delay {*}$core -min 0 $mc_in
+set_input_delay {*}$core_early -min 0 $mc_in
 set_output_delay {*}$core -max 445 $mc_out
-set_output_delay {*}$core -min 0 $mc_out
+set_output_delay {*}$core_early -min 0 $mc_out
 
 # Row-statistics link
 set rs_in [get_ports {rs_valid rs_data[*] rs_tag[*]}]
 set_input_delay {*}$core -max 555 $rs_in
-set_input_delay {*}$core -min 0 $rs_in
+set_input_delay {*}$core_early -min 0 $rs_in
 set_output_delay {*}$core -max 555 [get_ports rs_ready]
-set_output_delay {*}$core -min 0 [get_ports rs_ready]
+set_output_delay {*}$core_early -min 0 [get_ports rs_ready]
 
 # APB
 set apb_in [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set apb_out [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_input_delay {*}$apb -max 5000 $apb_in
-set_input_delay {*}$apb -min 0 $apb_in
+set_input_delay {*}$apb_early -min 0 $apb_in
 set_output_delay {*}$apb -max 5000 $apb_out
-set_output_delay {*}$apb -min 0 $apb_out
+set_output_delay {*}$apb_early -min 0 $apb_out
 
 # Scan links, chains 0 to 3 in clk and chain 4 in apb_clk
 # The core chains take the matrix-core budget of the other core-clock ports.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_input_delay {*}$core -max 445 $core_scan_in
-set_input_delay {*}$core -min 0 $core_scan_in
+set_input_delay {*}$core_early -min 0 $core_scan_in
 set_output_delay {*}$core -max 445 $core_scan_out
-set_output_delay {*}$core -min 0 $core_scan_out
+set_output_delay {*}$core_early -min 0 $core_scan_out
 set_input_delay {*}$apb -max [expr {0.5 * $apb_period}] [get_ports scan_in[4]]
-set_input_delay {*}$apb -min 0 [get_ports scan_in[4]]
+set_input_delay {*}$apb_early -min 0 [get_ports scan_in[4]]
 set_output_delay {*}$apb -max [expr {0.5 * $apb_period}] [get_ports scan_out[4]]
-set_output_delay {*}$apb -min 0 [get_ports scan_out[4]]
+set_output_delay {*}$apb_early -min 0 [get_ports scan_out[4]]
 
 # Resets
 # Each reset is asserted asynchronously into its own two-flop synchronizer,

@@ -96,6 +96,43 @@ proc load_wire_model {} {
     set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
 }
 
+# Hold budgets of the ports
+# The SDC counts port budgets from the register nearest the mean clock
+# arrival, and with both corners loaded one register serves both. At FF it
+# sat a few picoseconds off that corner's mean, so the flow read hold at the
+# ports better than sign-off, which loads one corner at a time. The SDC
+# takes this register, nearest the fast corner's mean, for its -min delays.
+proc early_reference {clock fallback} {
+    set scenes [lmap scene [sta::scenes] {$scene name}]
+    if {"fast" ni $scenes || ![info exists ::clock_tree_built] || !$::clock_tree_built} {
+        return $fallback
+    }
+    set head "([get_name [get_clocks $clock]] ^) r "
+    set latencies {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set cell [$pin instance]
+        if {[get_property $cell is_macro]} {
+            continue
+        }
+        if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] {sta::is_clock $out}]} {
+            continue
+        }
+        with_output_to_variable text {report_arrival -scene fast -digits 6 $pin}
+        set at [string first $head $text]
+        if {$at >= 0 && [scan [string range $text $at+[string length $head] end] %f:%f early late] == 2} {
+            lappend latencies [list $pin [expr {($early + $late) / 2}]]
+        }
+    }
+    if {![llength $latencies]} {
+        error "no register of $clock has an arrival at the fast corner"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $latencies {lindex $entry 1}]] / [llength $latencies]}]
+    set nearest [lindex [lsort -real -index 1 [lmap entry $latencies {
+        list [lindex $entry 0] [expr {abs([lindex $entry 1] - $mean)}]
+    }]] 0 0]
+    return [list -clock $clock -reference_pin $nearest]
+}
+
 # Taps, fillers and decaps
 proc is_physical {master_name} {
     foreach pattern $::env(PHYSICAL_CELLS) {

@@ -88,7 +88,8 @@ ENGINE_SETTINGS = $(FLOW_SETTINGS) $(SRAM_MASTERS) $(ENGINE_SYNTH_DONT_USE) $(EN
     $(ENGINE_CLOCK_CHAIN_BUFFER) $(ENGINE_CLOCK_TRUNK_BUFFER) $(ENGINE_CLOCK_BRANCH_GROUP) $(ENGINE_CLOCK_TRUNK_LAYERS) \
     $(ENGINE_CLOCK_TRUNK_WIDTH) $(ENGINE_CLOCK_TRUNK_SPACING) $(ENGINE_CLOCK_WIRE_LAYER) $(ENGINE_CLOCK_BUFFERS) $(ENGINE_CLOCK_ROOT_BUFFER) \
     $(ENGINE_CLOCK_CLUSTER_SIZE) $(ENGINE_CLOCK_CLUSTER_DIAMETER) \
-    $(ENGINE_ROUTE_ADJUSTMENT) $(ENGINE_UPPER_LAYERS) $(ENGINE_UPPER_ROUTE_ADJUSTMENT)
+    $(ENGINE_ROUTE_ADJUSTMENT) $(ENGINE_UPPER_LAYERS) $(ENGINE_UPPER_ROUTE_ADJUSTMENT) \
+    $(SPARE_SETTINGS) $(ENGINE_SPARE_PITCH) $(ENGINE_SPARE_FLOPS) $(ENGINE_SPARE_FOCUS)
 
 define engine_stamp
 	@mkdir -p $(@D)/logs
@@ -133,7 +134,23 @@ $(eval $(call engine_stage,tiles,$(ENGINE)/macros.odb,flow/engine/tiles.tcl,flow
 $(eval $(call engine_stage,pins,$(ENGINE)/tiles.odb,flow/engine/pins.tcl,flow/engine/outline.tcl,Pin placement))
 $(eval $(call engine_stage,grid,$(ENGINE)/pins.odb,flow/engine/power_grid.tcl,flow/engine/outline.tcl,Power grid))
 $(eval $(call engine_stage,global,$(ENGINE)/grid.odb,flow/engine/global_place.tcl,$(ENGINE_FUNC_SDC),Global placement))
-$(eval $(call engine_stage,stitched,$(ENGINE)/global.odb,flow/engine/scan_stitch.tcl,,Scan chains))
+# Spare cells: groups about every 50 um over the logic, and more beside the
+# logic that a late change most likely touches, those of the APB slave with
+# flip-flops of its own clock. The APB slave and the sink, which hold the
+# crossings, also get plain flip-flops for a synchronizer.
+ENGINE_SPARE_PITCH := 40
+ENGINE_SPARE_FLOPS := 2
+ENGINE_SPARE_FOCUS := apb {^apb\.} apb_clk 2 2 \
+    credit {^staging\.(credit|read_pointer|read_enable_q|read_pair_q|queue_reserved)} clk 1 0 \
+    staging {^staging\.(occupancy|stall|throttle|write_pointer|shadow|presented|collect_valid)} clk 2 0 \
+    sink {^sink\.(operation|acknowledge|pending_valid|armed|slot|stage_valid|merge_valid|request_sync)} clk 2 2 \
+    buffer {^input_buffer\.(front_|held_count|stored_count|ready_q|port_valid|link_|next_first|written_q|row_(count|front|write))} clk 4 0 \
+    reads {^input_buffer\.read_(valid|enable_q|first|last|sink|yield_q|bank_q)} clk 2 0 \
+    broadcast {^broadcast\.bc_(valid|last)} clk 1 0
+ENGINE_SPARE_ENV = SPARE_PITCH=$(ENGINE_SPARE_PITCH) SPARE_FLOPS=$(ENGINE_SPARE_FLOPS) SPARE_FOCUS='$(ENGINE_SPARE_FOCUS)' SPARE_CLOCK=clk $(SPARE_ENV)
+
+$(eval $(call engine_stage,spares,$(ENGINE)/global.odb,flow/spares.tcl,,Spare cells,$(ENGINE_SPARE_ENV)))
+$(eval $(call engine_stage,stitched,$(ENGINE)/spares.odb,flow/engine/scan_stitch.tcl,,Scan chains))
 $(eval $(call engine_stage,placed,$(ENGINE)/stitched.odb,flow/engine/detail_place.tcl,$(ENGINE_FUNC_SDC),Detailed placement))
 
 # SRAM views for the tree builder, with the lead as the clock pin's
@@ -151,10 +168,17 @@ $(eval $(call engine_stage,routed,$(ENGINE)/routes.odb,flow/engine/detail_route.
 
 $(eval $(call engine_stage,eco,$(ENGINE)/routed.odb,flow/engine/eco.tcl,$(ENGINE_TREE_INPUTS),Clock balance and hold ECO,$(ENGINE_REPAIR_ENV)))
 
-$(ENGINE)/final/abe_engine.def $(ENGINE)/final/abe_engine.odb $(ENGINE)/final/abe_engine.v: $(ENGINE)/eco.odb ;
+# The base's layout, whose base layers a metal-only change keeps
+$(ENGINE)/base/abe_engine.def $(ENGINE)/base/abe_engine.odb $(ENGINE)/base/abe_engine.v: $(ENGINE)/eco.odb ;
+
+# The layout of the release is the base until a change is made
+ENGINE_RELEASE_LAYOUT := $(ENGINE)/base
+$(ENGINE)/final/abe_engine.%: $(ENGINE_RELEASE_LAYOUT)/abe_engine.%
+	@mkdir -p $(@D)
+	@cp $< $@
 
 # Timing of the routed engine at SS and FF
-$(ENGINE)/final_timing.sum: $(ENGINE)/eco.odb $(ENGINE_FUNC_SDC) $(ENGINE_SCRIPTS) $(ENGINE_TREE_INPUTS) \
+$(ENGINE)/final_timing.sum: $(ENGINE)/final/abe_engine.odb $(ENGINE_FUNC_SDC) $(ENGINE_SCRIPTS) $(ENGINE_TREE_INPUTS) \
     flow/engine/final_timing.tcl FORCE
 	$(engine_stamp)
 
@@ -199,14 +223,14 @@ $(ENGINE)/abe_engine_floorplan.png: $(ENGINE)/final/abe_engine.def flow/engine/p
 # Hand-off views
 ENGINE_VIEWS_SDC := constraints/abe_engine.views.sdc
 
-$(ENGINE)/abstract.sum: $(ENGINE)/eco.odb $(ENGINE_SCRIPTS) flow/abstract.tcl FORCE
+$(ENGINE)/abstract.sum: $(ENGINE)/final/abe_engine.odb $(ENGINE_SCRIPTS) flow/abstract.tcl FORCE
 	$(engine_stamp)
 
 $(ENGINE)/abe_engine.lef: $(ENGINE)/abstract.sum
 	@echo "Abstract of abe_engine"
 	@$(ENGINE_ENV) INPUT_DB=$(ENGINE)/final/abe_engine.odb LEF=$@ $(call layout,flow/abstract.tcl,$(ENGINE)/logs/abstract.log)
 
-$(ENGINE)/views_%.sum: $(ENGINE)/eco.odb $(ENGINE_VIEWS_SDC) $(ENGINE_FUNC_SDC) $(ENGINE_SCRIPTS) $(TILE_FAST_LIB) \
+$(ENGINE)/views_%.sum: $(ENGINE)/final/abe_engine.odb $(ENGINE_VIEWS_SDC) $(ENGINE_FUNC_SDC) $(ENGINE_SCRIPTS) $(TILE_FAST_LIB) \
     flow/engine/views.tcl FORCE
 	$(engine_stamp)
 

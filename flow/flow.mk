@@ -55,6 +55,21 @@ PLACE_REPAIR_TIMING := 1
 SCAN_COLUMNS := 6
 export PLACE_DENSITY PLACE_REPAIR_TIMING SCAN_COLUMNS
 
+# Spare cells
+# Each group holds a tie cell, thirteen gates and flip-flops. A group is
+# placed only where a square of the grid holds this many logic cells, and
+# this far from any macro.
+SPARE_GATES := INVx2_ASAP7_75t_L 2 BUFx2_ASAP7_75t_L 2 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 \
+    AND2x2_ASAP7_75t_L 1 OR2x2_ASAP7_75t_L 1 AOI21x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1 XOR2x1_ASAP7_75t_L 1
+SPARE_FLOP := SDFHx1_ASAP7_75t_L
+SPARE_SYNC_FLOP := DFFHQNx1_ASAP7_75t_L
+SPARE_TIE := TIELOx1_ASAP7_75t_L
+SPARE_MIN_CELLS := 100
+SPARE_HALO := 2.0
+SPARE_SETTINGS = $(SPARE_GATES) $(SPARE_FLOP) $(SPARE_SYNC_FLOP) $(SPARE_TIE) $(SPARE_MIN_CELLS) $(SPARE_HALO)
+SPARE_ENV = SPARE_GATES="$(SPARE_GATES)" SPARE_FLOP=$(SPARE_FLOP) SPARE_SYNC_FLOP=$(SPARE_SYNC_FLOP) \
+    SPARE_TIE=$(SPARE_TIE) SPARE_MIN_CELLS=$(SPARE_MIN_CELLS) SPARE_HALO=$(SPARE_HALO)
+
 # Clock tree and repair, times in ps
 # The tree is built from LVT buffers. Hold keeps a margin inside the tile
 # for flat timing of the engine, which reads it a few picoseconds worse.
@@ -149,12 +164,28 @@ $(TILE)/global.odb: $(TILE)/global.sum
 	@echo "Global placement of abe_tile"
 	@$(TILE_ENV) INPUT_DB=$(TILE)/grid.odb $(call layout,flow/global_place.tcl,$(TILE)/logs/global.log)
 
-$(TILE)/stitched.sum: $(TILE)/global.odb flow/common.tcl flow/scan_stitch.tcl FORCE
+# Spare cells: six groups over the lanes, one in each 17 x 27 um square, and
+# two beside the control and stall registers, each with one flip-flop
+TILE_SPARE_PITCH := 17 27
+TILE_SPARE_FLOPS := 1
+TILE_SPARE_FOCUS := control {^(stall_q|reset_q|port_valid_q|stage_valid_q|phase_q|res_valid|stage_column_q)} clk 2 0
+TILE_SPARE_SETTINGS = $(SPARE_SETTINGS) $(TILE_SPARE_PITCH) $(TILE_SPARE_FOCUS) $(TILE_SPARE_FLOPS)
+
+$(TILE)/spares.sum: private STAGE_SETTINGS = $(TILE_SPARE_SETTINGS)
+$(TILE)/spares.sum: $(TILE)/global.odb flow/common.tcl flow/spares.tcl FORCE
+	$(stamp)
+
+$(TILE)/spares.odb: $(TILE)/spares.sum
+	@echo "Spare cells of abe_tile"
+	@$(TILE_ENV) $(SPARE_ENV) SPARE_FLOPS=$(TILE_SPARE_FLOPS) SPARE_PITCH="$(TILE_SPARE_PITCH)" SPARE_FOCUS='$(TILE_SPARE_FOCUS)' SPARE_CLOCK=clk \
+	INPUT_DB=$(TILE)/global.odb $(call layout,flow/spares.tcl,$(TILE)/logs/spares.log)
+
+$(TILE)/stitched.sum: $(TILE)/spares.odb flow/common.tcl flow/scan_stitch.tcl FORCE
 	$(stamp)
 
 $(TILE)/stitched.odb: $(TILE)/stitched.sum
 	@echo "Scan chains of abe_tile"
-	@$(TILE_ENV) INPUT_DB=$(TILE)/global.odb $(call layout,flow/scan_stitch.tcl,$(TILE)/logs/stitched.log)
+	@$(TILE_ENV) INPUT_DB=$(TILE)/spares.odb $(call layout,flow/scan_stitch.tcl,$(TILE)/logs/stitched.log)
 
 $(TILE)/placed.sum: $(TILE)/stitched.odb $(TILE_FUNC_SDC) flow/common.tcl flow/detail_place.tcl FORCE
 	$(stamp)

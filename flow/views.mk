@@ -27,7 +27,7 @@ $(1)/$(2)_$(3).sdc: $(1)/sdc_$(3).sum
 endef
 
 $(foreach mode,$(TILE_MODES),$(eval $(call mode_sdc,$(TILE),abe_tile,$(mode),$(TILE)/routed.odb,stamp,TILE_ENV,)))
-$(foreach mode,$(ENGINE_MODES),$(eval $(call mode_sdc,$(ENGINE),abe_engine,$(mode),$(ENGINE)/eco.odb,engine_stamp,ENGINE_ENV,$(ENGINE_SCRIPTS))))
+$(foreach mode,$(ENGINE_MODES),$(eval $(call mode_sdc,$(ENGINE),abe_engine,$(mode),$(ENGINE)/final/abe_engine.odb,engine_stamp,ENGINE_ENV,$(ENGINE_SCRIPTS))))
 
 TILE_MODE_SDCS := $(TILE_MODES:%=$(TILE)/abe_tile_%.sdc)
 ENGINE_MODE_SDCS := $(ENGINE_MODES:%=$(ENGINE)/abe_engine_%.sdc)

@@ -122,6 +122,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 # long wire from its pin 8 ps over the slew limit at SS, so slew is
 # repaired last
 repair_design_with_scan_enable
+buffer_bare_ports
 detailed_placement
 global_connect
 route_changes $before timing
@@ -139,9 +140,9 @@ foreach corner $corners {
 }
 save_stage eco
 
-# Final layout and netlist
-set final $::env(STAGE_DIR)/final
-file mkdir $final
-write_db $final/$::env(DESIGN).odb
-write_def $final/$::env(DESIGN).def
-write_verilog -remove_cells $::env(PHYSICAL_CELLS) $final/$::env(DESIGN).v
+# The base's layout and netlist
+set base $::env(STAGE_DIR)/base
+file mkdir $base
+write_db $base/$::env(DESIGN).odb
+write_def $base/$::env(DESIGN).def
+write_verilog -remove_cells $::env(PHYSICAL_CELLS) $base/$::env(DESIGN).v

@@ -68,7 +68,8 @@ proc remove_spare_hold_cells {} {
         set inst [$block findInst $name]
         set input_net [[$inst findITerm A] getNet]
         set output_net [[$inst findITerm Y] getNet]
-        if {[llength [$output_net getBTerms]]} {
+        # A cell at a port stays, since it may be the port's only buffer
+        if {[llength [$output_net getBTerms]] || [llength [$input_net getBTerms]]} {
             continue
         }
         set spare 1
@@ -105,6 +106,35 @@ proc remove_spare_hold_cells {} {
         incr removed
     }
     puts "Hold cells taken out: $removed of [llength $names]"
+}
+
+# Input ports whose net reaches logic directly get a buffer for that logic.
+# Port buffers go in at placement, but setup repair can hang a gate on the
+# port's net again, which sign-off's port check fails.
+proc buffer_bare_ports {} {
+    set block [ord::get_db_block]
+    set added 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set loads {}
+        foreach pin [$net getITerms] {
+            set master [[$pin getInst] getMaster]
+            if {[$pin isInputSignal] && ![$master isBlock] && ![regexp {^(BUF|INV|HB)} [$master getName]]} {
+                lappend loads {*}[get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+            }
+        }
+        if {![llength $loads]} {
+            continue
+        }
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] -load_pins $loads \
+            -location [list [um [$box xCenter]] [um [$box yCenter]]] -buffer_name port_buffer -net_name port_buffer
+        incr added
+    }
+    puts "Port buffers added: $added"
 }
 
 proc um {dbu} {
