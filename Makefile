@@ -13,12 +13,14 @@ export PYTHON_EXE
 include tools/tools.mk
 include flow/flow.mk
 include flow/engine.mk
+include flow/eco.mk
 include scripts/checks.mk
 include flow/views.mk
 include tb/unit/unit.mk
 include tools/unit-sim.mk
 include tools/bench-sim.mk
 include tb/bench.mk
+include tests/eco_patch.mk
 
 SIGNOFF_OUT := build/signoff
 
@@ -40,7 +42,12 @@ function-tile:
 function-engine:
 	signoff run signoff/abe_engine.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-abe_engine-function
 
-function-ci: function-tile function-engine
+# The change's RTL and testbench, the base's with the patches in eco/
+.PHONY: function-eco
+function-eco: $(CHANGE)/source/patched
+	signoff run signoff/abe_engine_eco.toml --only design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-abe_engine_eco-function
+
+function-ci: function-tile function-engine function-eco
 
 # Constraints of the engine on its synthesized netlist
 .PHONY: engine-early-synth
@@ -55,14 +62,16 @@ ci: lock model-test function-ci credit tile-ci engine-early-synth engine-check
 .PHONY: views
 views: tile-views engine-views
 
-# Every level from the RTL to GDS, the sign-off command on each with its
-# figures recorded in runs/signoff.csv, then the hand-off views with their
-# load check and the project's own checks on the final layout, and last the
-# clock insertion by segment, the hold cells and the clock power. A failure
-# here is the next work, not a landing bar.
+# Every level from the RTL to GDS, the engine's base and then its metal-only
+# change, the sign-off command on each with its figures recorded in
+# runs/signoff.csv, then the hand-off views with their load check and the
+# project's own checks on the final layout, the clock insertion by segment,
+# the hold cells and the clock power, and last the patch script's bad
+# inputs. A failure here is the next work, not a landing bar.
 .PHONY: signoff
 signoff:
 	$(MAKE) tile-signoff SIGNOFF_RECORD=--record
+	$(MAKE) engine-base-signoff SIGNOFF_RECORD=--record
 	$(MAKE) engine-signoff SIGNOFF_RECORD=--record
 	$(MAKE) views
 	$(MAKE) checks
@@ -71,3 +80,4 @@ signoff:
 	ENGINE_CHECK_TILE_SUMMARY=$(TILE)/final/reports/summary.rpt ENGINE_CHECK_LOG=$(ENGINE)/logs/final_floorplan_check.log
 	$(MAKE) credit-netlist
 	$(MAKE) clock-report clock-power
+	$(MAKE) eco-patch-cases

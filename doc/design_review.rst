@@ -5,8 +5,9 @@ The plan was reviewed before design work by working concrete cases through
 it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, clock and power plans, and the design's own hazards.
 A second review later worked seven more cases, a third reviewed the
-lower outline before it was laid out in full, and a fourth the shorter
-clock tree of release 1.1. Each row gives the failing case,
+lower outline before it was laid out in full, a fourth the shorter
+clock tree of release 1.1, and a fifth the spare cells and the metal-only
+change of release 1.2. Each row gives the failing case,
 its severity, the fix or the reason for none, and the test or run that covers
 it. Bench runs are named as in ``designs/abe_engine.json``.
 
@@ -342,9 +343,12 @@ below are the faults it showed.
        flow picks one reference register for both corners and the port
        registers' clock stands 40 ps after the FF reference.
      - low
-     - Left as it is: sign-off passes, and the flow's margin is unchanged.
-       The difference is listed in the README's open items.
-     - run release-2 (sign-off hold at FF).
+     - Release 1.2: the flow names the register nearest the fast corner's
+       mean for the ports' hold budgets, as sign-off does with that corner
+       alone. The flow and a one-corner session now agree on the same
+       parasitics. The score inputs still read 3 to 6.5 ps better on the
+       flow's extraction than on sign-off's, which is listed open.
+     - run base-1 (APB inputs within 0.1 ps, score inputs within 6.5 ps).
    * - K5
      - The chain balances the top's mean against the tile pins' arrival
        plus the view's latest register, not its mean, so the tiles' flip-
@@ -362,6 +366,98 @@ below are the faults it showed.
      - The plan's clocking section now describes the tree and derives its
        insertion budget.
      - none needed.
+
+Spare cells and the metal-only change
+-------------------------------------
+
+The plan's section on spare cells and metal-only changes, and the flow that
+inserts them, were reviewed before the base was laid out, against the
+credit-overflow change of release 1.2. The reviewer mapped the change onto
+the nearest spares of a trial base and routed it, and worked hold at FF on
+the rewired paths, the tile's utilization, the crossing of the new bit and
+scan shift with a spare flip-flop in use. These held: the change fits the
+mix, hold on every rewired path keeps 40 ps or more at FF, the tile routed
+at 64.4% within the floorplan check's 5 points, the synchronizer built from
+the plain spare flip-flops passes the crossings check, and shift keeps its
+chains. The rows below are the faults it showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The plan did not say what the patched register is called. The spare
+       keeps its instance name, so the crossing entry that names
+       ``staging.credit_overflow`` matched nothing, and renaming the spare
+       failed the ``[frozen]`` clock tree.
+     - high
+     - The net that a new register drives takes the register's name, or the
+       name with ``_n`` where it carries the inverted value. The plan's
+       round states the rule.
+     - run release-3 (crossings and frozen at the change).
+   * - E2
+     - Half of the top's groups landed partly on SRAM macros, ten wholly,
+       at the centroid of a square's logic. Legalization then spread
+       groups over up to 38 um.
+     - medium
+     - A group moves to the nearest place clear of every macro by 2 um and
+       is laid in two rows. Its cells then span 5.2 um at the median and
+       14.1 um at most.
+     - run base-1 (spares stage and final DEF).
+   * - E3
+     - The groups beside the staging were the centroids of halves of 341
+       registers spread over the east strip, and the credit count stood
+       34 um from them.
+     - medium
+     - Each likely change has its own narrow pattern and groups: the credit
+       count, the rest of the staging's control, the input buffer's writes
+       and reads. The spares stage reports each block's distance to its
+       groups, and the plan tables it.
+     - run base-1 (spares stage log).
+   * - E4
+     - The distance budget counted the spare's own drive only. A tap loads
+       a base driver that a metal-only change cannot resize, and a
+       connection of about 80 um from an x1 output passed the 320 ps slew
+       limit. The plan's three-gate sum was also wrong.
+     - medium
+     - The plan budgets the tap's load and the slew, and the change stage
+       puts spare buffers on every new connection longer than 60 um. The
+       crossing's 290 um takes four.
+     - run release-3 (change log, sign-off electrical).
+   * - E5
+     - The plan sized the spares on about ten gates for this change. Mapped,
+       it took 17 gates, 6 repeaters and 3 flip-flops from 8 groups, and a
+       group held one buffer.
+     - low
+     - Groups hold two buffers. The patch script weighs the types that a
+       group holds once as dearer, and puts a cone's gates near the point
+       its result feeds, so the change took 25 gates from six groups, four
+       for the count and two at the APB slave, and four repeaters.
+     - run release-3 (patch report).
+   * - E6
+     - The 50 um pitch did not divide the 103 um core, which left a 3 um
+       strip of squares at the top edge with five groups.
+     - low
+     - The squares divide the core evenly near the pitch asked for.
+     - run base-1.
+   * - E7
+     - Repair swapped the spare flip-flops to RVT and sized some up, while
+       the plan said every spare is LVT x1.
+     - low
+     - The plan states it. The spare table lists the masters as built.
+     - run base-1 (82 scan spares, 7 of them x2 to x4).
+   * - E8
+     - The plan gave the top's chain growth as the top's spares alone; the
+       chains also pass through eight tiles whose chains grew by 2 each.
+     - low
+     - The plan gives both, and the integration notes list the chains of
+       the base.
+     - ``make scan-shift`` in run base-1.
 
 Found in verification
 ---------------------

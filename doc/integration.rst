@@ -245,6 +245,9 @@ domain. Both clocks must run throughout.
 4. Once ``core_ready`` is high, the matrix core grants its receive depth as
    credit pulses, one credit for each cycle in which ``mc_out_credit`` is
    high, and never more than 1,023 outstanding. A pulse at edge m+4 counts.
+   The count saturates at 1,023. A pulse that would take it past is dropped
+   and sets ``STATUS`` bit 1 (``CREDIT_OVERFLOW``), which only a core reset
+   clears, so software can tell that the link was over-granted.
 5. The row-statistics buffer sends L and D for the rows in the order of their
    first use, and the matrix core sends score beats from the start of a row.
 
@@ -260,8 +263,8 @@ description, section Resets, gives every rule.
 Scan and test modes
 -------------------
 
-Every core flip-flop except the reset synchronizers is a scan flip-flop.
-There are five chains. Chain k of 0 to 3 runs in ``clk`` from ``scan_in[k]``
+Every core flip-flop except the synchronizers is a scan flip-flop, the spare
+scan flip-flops included. There are five chains. Chain k of 0 to 3 runs in ``clk`` from ``scan_in[k]``
 through chain k of tiles 0 to 7 first, and then west through a quarter of
 the top's core flip-flops, ending on a flip-flop beside ``scan_out[k]``.
 Chain 4 holds the APB domain in ``apb_clk``. No chain mixes the two clocks,
@@ -272,11 +275,10 @@ its parity is given with its length.
 +-------+-------------+--------------------------------------+------------------+------------------+
 | Chain | Clock       | Order                                | Flip-flops       | Output parity    |
 +=======+=============+======================================+==================+==================+
-| 0 to 3| ``clk``     | tiles 0 to 7, then a quarter of the  | 4,025, 4,033,    | inverting,       |
-|       |             | top's core flip-flops, east to west  | 4,024, 4,032     | inverting, not,  |
-|       |             |                                      |                  | not              |
+| 0 to 3| ``clk``     | tiles 0 to 7, then a quarter of the  | 4,060, 4,068,    | not inverting    |
+|       |             | top's core flip-flops, east to west  | 4,060, 4,068     |                  |
 +-------+-------------+--------------------------------------+------------------+------------------+
-| 4     | ``apb_clk`` | the APB domain                       | 80               | not inverting    |
+| 4     | ``apb_clk`` | the APB domain                       | 84               | not inverting    |
 +-------+-------------+--------------------------------------+------------------+------------------+
 
 +-----------+--------------+---------------+----------------------------------------------------+
@@ -295,6 +297,77 @@ has no mode of its own. Its data paths are the functional ones, which func
 times at 1.111 ns, and its reset bypass is the one that shift times. The scan
 shift through every chain is simulated on the final netlists by
 ``make scan-shift``.
+
+Metal-only changes
+------------------
+
+Both levels hold spare cells in their base layers, so that a change of
+function can be made in the metal layers alone, with the outline, ports,
+pins and clock tree of the release. The plan's section on spare cells and
+metal-only changes gives the mix and where the groups stand. At the top
+there are 41 groups: 27 on a grid over the logic and 14 beside the APB
+slave, the credit count, the staging's control, the sink's control, the
+input buffer's control and the broadcast register. Each tile has 8. A
+group's instances are named ``spare_<block>_<number>_<cell>_<index>``,
+with a tie cell ``..._tie`` on the net ``..._low``, and
+``make engine-spare-picture`` marks the top's groups on the floorplan.
+
+Release 1.2 made the credit-overflow change on the top's spares. These
+remain:
+
++------------+-----------------------+-------------------+
+| Cell       | Top, left of 41 each  | Each tile, left   |
+|            | group's mix           | of 8 groups       |
++============+=======================+===================+
+| INVx2      | 81 of 82              | 16                |
++------------+-----------------------+-------------------+
+| BUFx2      | 78 of 82              | 16                |
++------------+-----------------------+-------------------+
+| NAND2x1    | 76 of 82              | 16                |
++------------+-----------------------+-------------------+
+| NOR2x1     | 72 of 82              | 16                |
++------------+-----------------------+-------------------+
+| AND2x2     | 41 of 41              | 8                 |
++------------+-----------------------+-------------------+
+| OR2x2      | 37 of 41              | 8                 |
++------------+-----------------------+-------------------+
+| AOI21x1    | 39 of 41              | 8                 |
++------------+-----------------------+-------------------+
+| OAI21x1    | 39 of 41              | 8                 |
++------------+-----------------------+-------------------+
+| XOR2x1     | 41 of 41              | 8                 |
++------------+-----------------------+-------------------+
+| SDFHx1     | 81 of 82 (4 in        | 8                 |
+|            | ``apb_clk``)          |                   |
++------------+-----------------------+-------------------+
+| DFFHQNx1   | 6 of 8 (2 in          | none              |
+|            | ``apb_clk``)          |                   |
++------------+-----------------------+-------------------+
+
+A further change goes as the first did:
+
+1. Write the RTL and testbench change as a patch in ``eco/``. The base's
+   RTL and testbench in ``rtl/`` and ``tb/`` stay as they are, so that make
+   rebuilds the base's database; make applies the patches to a copy under
+   ``build/eco``, and ``designs/abe_engine_eco.json`` lists that copy.
+2. ``make change`` synthesizes the changed RTL as the base was, lists the
+   spares that are still free in the base's routed database, computes the
+   patch with ``scripts/eco_patch.py`` and has the router make it. The
+   script refuses a change that the free spares cannot serve, a new clock
+   or clock gate, or an asynchronous reset, and checks its patch by
+   simulation before it writes anything. Its report,
+   ``build/eco/patch.rpt``, lists the changed points, the gates and spares
+   used and every new connection. A second change on top of the first
+   would start from the first change's database, with its own spare table.
+3. ``make engine-signoff`` signs the change off with
+   ``signoff/abe_engine_eco.toml``: the base's limits, a ``[frozen]``
+   section against the base's DEF that keeps the ports, base layers, clock
+   tree, pins, pin order and outline, and goals of no added, removed,
+   resized or moved cell. Equivalence is proved against the changed RTL's
+   netlist.
+4. The chip keeps the cells and fill of the base, with everything below
+   M2, and takes the routing layers M2 to M7 and their vias from the
+   change.
 
 Estimates
 ---------

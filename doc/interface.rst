@@ -140,9 +140,41 @@ it holds a credit, and each beat spends one. Each cycle in which
 one credit. The credit count is zero after reset, and the matrix core grants
 its receive depth as credit pulses once ``core_ready`` is high. Pulses while
 ``core_ready`` is low are ignored. At any edge, the number of beats sent so
-far never exceeds the number of credits returned before that edge. The
-count holds up to 1023 credits, and the matrix core never has more
-outstanding. A pulse and a beat in the same cycle are both counted.
+far never exceeds the number of credits counted before that edge.
+
+The count changes only at rising edges of ``clk``:
+
+* A pulse that is high at edge p is counted at edge p+1.
+* A beat sent in cycle v (``mc_out_valid`` high in that cycle) spends its
+  credit at edge v-2. A beat that directly follows another beat
+  (``mc_out_valid`` high in cycle v-1 as well) may have been read as a pair
+  with it, and then spent its credit at edge v-3.
+* A pulse and a beat counted at the same edge are both counted.
+
+So a pulse high at edge v-3 and a beat sent in cycle v, with
+``mc_out_valid`` low in cycle v-1, are counted together at edge v-2. For
+example, a beat taken on ``mc_in`` at edge 0 by an idle engine, with its
+row's L and D already in the store and a credit held, is sent in cycle 19
+(the latency of the specification's pipeline table), and a pulse high at
+edge 16 is counted at the same edge as that beat.
+
+The count holds at most 1023 credits, and the matrix core must never have
+more outstanding. If it grants more, the engine drops every pulse that would
+take the count past 1023, that is a pulse counted at an edge at which the
+count is 1023 and no beat is counted. The count stays at 1023 and
+``STATUS`` bit 1 (``CREDIT_OVERFLOW``) is set. A pulse and a beat counted
+together at 1023 leave the count at 1023 (1022 for a pair) and are no
+overflow. A dropped credit is lost, so the engine then holds fewer credits
+than the matrix core has granted, and software can tell from bit 1 that the
+link was over-granted.
+
+Bit 1 is set at the edge at which the pulse is dropped, which is edge p+1
+for a pulse high at edge p, and stays set until the core domain is next
+reset. It reaches ``STATUS`` through a two-flop synchronizer in ``apb_clk``.
+A ``STATUS`` read whose setup phase ends at the fourth ``apb_clk`` edge after
+that ``clk`` edge, or later, returns bit 1 set. A read whose setup phase ends
+at the first or second ``apb_clk`` edge after it still returns 0, and a read
+ending at the third edge can return either value.
 
 ``mc_out_data`` and ``mc_out_last`` are 0 after reset and keep their values
 while ``mc_out_valid`` is low.
@@ -204,8 +236,14 @@ Addresses are byte addresses. Accesses are 32 bits wide.
 | Address          | Name             | Type | Contents                                |
 +==================+==================+======+=========================================+
 | 0x000            | ``STATUS``       | RO   | bit 0: the core domain is out of reset  |
-|                  |                  |      | (``core_ready`` seen in apb_clk); other |
-|                  |                  |      | bits 0                                  |
+|                  |                  |      | (``core_ready`` seen in apb_clk)        |
+|                  |                  |      |                                         |
+|                  |                  |      | bit 1, ``CREDIT_OVERFLOW``: a credit    |
+|                  |                  |      | pulse was dropped at a full count since |
+|                  |                  |      | the last core reset (sticky, seen in    |
+|                  |                  |      | apb_clk)                                |
+|                  |                  |      |                                         |
+|                  |                  |      | other bits 0                            |
 +------------------+------------------+------+-----------------------------------------+
 | 0x400 + 8h       | ``SINK_LOGIT``   | RW   | s of head h, FP32, h = 0 to 127         |
 +------------------+------------------+------+-----------------------------------------+
@@ -265,8 +303,9 @@ Resource conflicts
 | Sink update and APB access on        | The sink unit goes first, APB takes a free cycle.  |
 | different heads                      | The order between them is free.                    |
 +--------------------------------------+----------------------------------------------------+
-| Credit pulse and a sent beat in one  | Both are counted.                                  |
-| cycle                                |                                                    |
+| Credit pulse and a sent beat counted | Both are counted. At a count of 1023 the count     |
+| at one edge                          | stays at 1023 (1022 for a pair) and ``STATUS`` bit |
+|                                      | 1 is not set.                                      |
 +--------------------------------------+----------------------------------------------------+
 
 Resets
@@ -301,6 +340,9 @@ A core reset alone (``rst_n``):
   collection register and the dS staging. All row-statistics valid bits
   clear. The credit count becomes zero. Sink updates not yet written are
   dropped.
+* ``STATUS`` bit 1 clears one ``clk`` edge after ``core_ready`` falls. A
+  ``STATUS`` read close to the start of the reset can therefore return bit 0
+  clear and bit 1 still set.
 * The macros keep their contents. A sink update whose write was issued
   before the reset edge is in the store, later ones are not.
 * APB accesses to the sink store complete with ``apb_pslverr`` while
@@ -320,6 +362,8 @@ An APB reset alone (``apb_rst_n``):
 
 * ``apb_pready`` and ``apb_pslverr`` are low during the reset and the APB
   slave takes no access.
+* ``STATUS`` bit 1 is held in the core domain and keeps its value. The first
+  ``STATUS`` read after the reset returns it.
 * The core domain goes on undisturbed. An access whose request had already
   reached the core domain completes there. A write that was in progress may
   or may not have taken effect.

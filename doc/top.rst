@@ -275,6 +275,17 @@ reset. The credit counter (10 bits) starts at zero. A pulse on
 falls by one or two beats at each issue. ``mc_out_valid`` is the output
 register's valid bit gated with ``core_ready``.
 
+The counter saturates at 1023. The registered pulse is dropped
+(``credit_drop``) when the count is 1023 and no beat is issued in that cycle,
+and the counter's adder takes ``credit_accept``, the registered pulse with
+the drop masked out, where it took the registered pulse before. A pulse and
+an issue in one cycle still leave 1023 as it was, or 1022 for a pair. The
+drop sets the sticky register ``credit_overflow``, which only the core
+domain's reset clears and which the APB slave reads as ``STATUS`` bit 1. We
+keep the change at the adder's input, beside the new register and its
+synchronizer in the APB slave, so that it can be made in the netlist of
+release 1.1 as a metal-only ECO from spare gates.
+
 Sink unit
 ~~~~~~~~~
 
@@ -352,9 +363,10 @@ APB slave and crossing
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The slave decodes in the setup phase. A read of ``STATUS`` (bit 0 is
-``core_ready`` through a two-flop synchronizer), an access to any other
-address outside the sink store, and a store access while that synchronized bit
-is low complete in the next cycle, the errors with ``apb_pslverr``. A store
+``core_ready`` and bit 1 the staging's ``credit_overflow``, each through a
+two-flop synchronizer of its own), an access to any other address outside
+the sink store, and a store access while the synchronized ``core_ready`` is
+low complete in the next cycle, the errors with ``apb_pslverr``. A store
 access raises the request, with the head, field, direction and write data held
 in registers until the request falls. The core side takes the request through
 a two-flop synchronizer, performs the access in its next slot 3, raises the
@@ -414,9 +426,10 @@ the only flops of the top with an asynchronous reset.
 |                  | ``mc_out_valid`` low, sink-store writes blocked       |
 +------------------+-------------------------------------------------------+
 | k+2              | every control register cleared, so the buffers are    |
-|                  | empty, the valid bits clear, the credits zero, the    |
-|                  | sink updates dropped, and the APB handshake idle and  |
-|                  | waiting to see the request low                        |
+|                  | empty, the valid bits clear, the credits and          |
+|                  | ``credit_overflow`` zero, the sink updates dropped,   |
+|                  | and the APB handshake idle and waiting to see the     |
+|                  | request low                                           |
 +------------------+-------------------------------------------------------+
 | k+3              | the tiles' own reset registers act                    |
 +------------------+-------------------------------------------------------+
@@ -424,7 +437,9 @@ the only flops of the top with an asynchronous reset.
 When ``rst_n`` rises before edge m, ``core_ready`` rises at edge m+3, and the
 logic runs from edge m+4. A credit pulse at that edge counts. The APB domain
 follows the same sequence in ``apb_clk``. Its outputs fall at the second edge
-and its registers clear at the third.
+and its registers clear at the third. ``credit_overflow`` and the
+synchronizers have no APB reset, so an APB reset alone leaves ``STATUS`` bit
+1 as it was.
 
 Clock gates, scan and memories
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

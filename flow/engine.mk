@@ -171,8 +171,8 @@ $(eval $(call engine_stage,eco,$(ENGINE)/routed.odb,flow/engine/eco.tcl,$(ENGINE
 # The base's layout, whose base layers a metal-only change keeps
 $(ENGINE)/base/abe_engine.def $(ENGINE)/base/abe_engine.odb $(ENGINE)/base/abe_engine.v: $(ENGINE)/eco.odb ;
 
-# The layout of the release is the base until a change is made
-ENGINE_RELEASE_LAYOUT := $(ENGINE)/base
+# The layout of the release is the base's after its metal-only change
+ENGINE_RELEASE_LAYOUT := build/eco/final
 $(ENGINE)/final/abe_engine.%: $(ENGINE_RELEASE_LAYOUT)/abe_engine.%
 	@mkdir -p $(@D)
 	@cp $< $@
@@ -248,10 +248,10 @@ $(ENGINE)/abe_engine.v: $(ENGINE)/final/abe_engine.v
 ENGINE_HANDOFF := $(addprefix $(ENGINE)/,abe_engine.lef abe_engine_slow.lib abe_engine_fast.lib abe_engine_slow.spef \
     abe_engine_fast.spef abe_engine.v abe_engine.png final/abe_engine.gds)
 
-# Whole sign-off of the routed engine, which takes a long time
-.PHONY: engine-signoff
+# Whole sign-off of the routed base, which takes a long time
+.PHONY: engine-base-signoff
 # The configuration also reads the tile's views at every corner, typical too
-engine-signoff: $(ENGINE)/synth/abe_engine.v $(ENGINE)/final/abe_engine.def $(ENGINE_GDS) $(ENGINE_HANDOFF) $(TILE_HANDOFF)
+engine-base-signoff: $(ENGINE)/synth/abe_engine.v $(ENGINE)/base/abe_engine.def $(ENGINE)/base/abe_engine.gds $(TILE_HANDOFF)
 	signoff run signoff/abe_engine.toml $(SIGNOFF_RECORD)
 
 $(ENGINE)/grid.def: $(ENGINE)/grid.odb ;

@@ -195,3 +195,28 @@ def pack_beat(results):
     for column, value in enumerate(results):
         word |= value << (16 * column)
     return word
+
+
+# credit link and STATUS
+
+CREDIT_MAX = 1023
+
+
+def credit_edge(count, overflow, pulse, beats):
+    """Credit count and sticky overflow bit after one counting edge.
+
+    pulse is 1 for a credit counted at this edge (mc_out_credit high at the
+    edge before) and beats is the number of beats issued at it, 0 to 2. A
+    pulse that would take the count past CREDIT_MAX is dropped and sets the
+    bit. Only a core reset clears the bit, and it gives (0, 0).
+    """
+    if beats > count:
+        raise ValueError(f"{beats} beats issued against {count} credits")
+    drop = pulse and count == CREDIT_MAX and beats == 0
+    accepted = 0 if drop else pulse
+    return count + accepted - beats, 1 if (overflow or drop) else 0
+
+
+def status_word(core_ready, overflow):
+    """STATUS as read over APB, from the two bits as seen in apb_clk."""
+    return (overflow << 1) | core_ready

@@ -1,10 +1,12 @@
+# The base layout: the RTL of release 1.1 with the spare cells, from which
+# the metal-only change in signoff/abe_engine_eco.toml starts
 include = "signoff/abe_engine.limits.toml"
 design = "designs/abe_engine.json"
 
 [files]
 synth = "build/engine/synth/abe_engine.v"
-def = "build/engine/final/abe_engine.def"
-gds = "build/engine/final/abe_engine.gds"
+def = "build/engine/base/abe_engine.def"
+gds = "build/engine/base/abe_engine.gds"
 
 # Ports outside the locked budgets: core_ready and the scan ports, held to the
 # matrix-core budget

@@ -14,7 +14,14 @@ OPERATIONS = {
     "sub": abe_model.fp_sub,
     "lane": abe_model.lane,
     "sink": abe_model.sink_update,
+    "credit": lambda *operands: credit_word(*abe_model.credit_edge(*operands)),
+    "status": abe_model.status_word,
 }
+
+
+def credit_word(count, overflow):
+    """The sticky bit in bit 10 above the count, held in 10 bits as in the staging."""
+    return (overflow << 10) | (count & 0x3FF)
 
 
 def main(path):
