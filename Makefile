@@ -47,7 +47,7 @@ function-engine:
 function-eco: $(CHANGE)/source/patched
 	signoff run signoff/abe_engine_eco.toml --only design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-abe_engine_eco-function
 
-function-ci: function-tile function-engine function-eco
+function-ci: function-tile function-engine function-eco eco-mutants eco-mutants-cases
 
 # Constraints of the engine on its synthesized netlist
 .PHONY: engine-early-synth

@@ -1,4 +1,5 @@
-# Bad inputs for the ECO patch script, each of which it must refuse
+# Bad inputs for the ECO patch script, each of which it must refuse, and
+# mutants of the change
 
 ECO_PATCH_CASES = $(CHANGE)/patch_cases
 ECO_BASE_NETLIST ?= $(ENGINE)/base/abe_engine.v
@@ -42,3 +43,19 @@ eco-patch-cases: $(ECO_BASE_NETLIST) $(ECO_BASE_DEF) $(ECO_NEW_NETLIST) $(ECO_SP
 	$(call eco_patch_refuses,broken_function,NAND2x1_ASAP7_75t_L pin Y: cannot parse function,\
 	--base $(ECO_BASE_NETLIST) --new $(ECO_NEW_NETLIST) --spares $(ECO_SPARE_TABLE) \
 	--liberty $(SLOW_LIBS) tests/cases/eco_broken_function.lib)
+
+# Mutants of the change's logic, each of which the change's bench must
+# catch, and the check seen to fail on a mutant that changes nothing
+ECO_MUTANTS = python3 tests/eco_mutants.py --source $(CHANGE)/source --design designs/abe_engine_eco.json \
+    --simulate "$(BENCH_SIM)"
+
+.PHONY: eco-mutants eco-mutants-cases
+
+eco-mutants: $(CHANGE)/source/patched
+	$(ECO_MUTANTS) --work $(CHANGE)/mutants
+
+eco-mutants-cases: $(CHANGE)/source/patched
+	@if $(ECO_MUTANTS) --work $(CHANGE)/mutants_null --null > $(CHANGE)/mutants_null.log 2>&1; then \
+	    cat $(CHANGE)/mutants_null.log; echo "eco-mutants-cases: a mutant that changes nothing was caught"; exit 1; fi
+	@grep -q 'survived: null' $(CHANGE)/mutants_null.log || { cat $(CHANGE)/mutants_null.log; echo "eco-mutants-cases: failed for another reason"; exit 1; }
+	@echo "eco-mutants-cases: a mutant that changes nothing survives, as it must"
