@@ -1,5 +1,179 @@
-Pediment-ABE release 1.1
+Pediment-ABE release 1.2
 ========================
+
+Release 1.2 adds spare cells to the base of both levels and makes one
+change of function in the top by rewiring them in metal: the credit count
+now saturates at 1023, and a dropped credit pulse sets the sticky
+``STATUS`` bit 1 (``CREDIT_OVERFLOW``). The outline, ports, pin positions
+and clock structure are those of release 1.1, so the chip can take the new
+views in place of 1.1's. The base is the RTL and testbench of release 1.1
+(``rtl/`` and ``tb/``, unchanged), laid out by the flow of commit 54a4897.
+The change is the patch in ``eco/``, made on that base by commit 43a7082.
+
+Sign-off
+--------
+
+Run base-1 took a clean checkout of commit 54a4897 with ``build/`` empty
+through ``make signoff`` in 23.4 minutes on 15 cores: SIGNOFF PASS at
+``abe_tile`` and ``abe_engine`` (the base), and every own check passed.
+
+Run release-3 took a clean checkout of commit 43a7082 with ``build/`` empty
+through ``make signoff`` in 36 minutes at the flow's fixed thread counts on
+15 cores. It built the base again, identical to base-1 figure for figure,
+then the change, and gave SIGNOFF PASS at ``abe_tile``, at ``abe_engine``
+(the base) and at ``abe_engine_eco`` (the change, with ``[frozen]``
+passing). It recorded the three configurations' figures in
+``runs/signoff.csv``, built and loaded the hand-off views from the change's
+layout, passed every own check on that layout, and showed the patch script
+refusing its five bad inputs. ``runs/eco_credit_overflow.rst`` follows the
+change from the base through four trials to the release.
+
+What changed and why
+--------------------
+
+A hard block whose base layers are fixed can only take a late change of
+function in metal, and neither level had a spare cell.
+
+- Spare cells (the plan's section on spare cells and metal-only changes):
+  41 groups at the top (664 cells, 83.0 um2) and 8 in each tile (120 cells,
+  12.8 um2) of a tie cell, thirteen gates and flip-flops, on a grid over the
+  logic and beside the logic most likely to change. Gates and tie nets are
+  do-not-touch, the flip-flops hang on their domain's clock tree and the
+  scan ones are in the chains. The APB and sink groups also hold plain
+  flip-flops for synchronizers.
+- The flow now times the ports' hold against the register nearest the fast
+  corner's mean (section 4 of the change request, design review row K4), a
+  gate left on a port's net by setup repair gets a buffer, and the hold-cell
+  removal leaves cells at ports alone.
+- The change: ``scripts/eco_patch.py`` computes the patch from the changed
+  RTL's netlist and maps it onto the base's spares, and ``make change`` has
+  the router make it and route the touched nets. It uses 25 spare gates, 4
+  spare buffers as repeaters and 3 spare flip-flops, and adds, removes,
+  resizes or moves no cell.
+- ``signoff/abe_engine.toml`` now judges the base, and
+  ``signoff/abe_engine_eco.toml`` the change, with the same locked limits,
+  a ``[frozen]`` section against the base (ports, base layers, clock tree,
+  pins, pin order, outline) and goals of no changed cell.
+
+Changes to the testbench
+------------------------
+
+``tb/`` is release 1.1's. The change's patch in ``eco/`` changes it, in the
+copy that make builds under ``build/eco``, as follows:
+
+- ``abe_engine_tb.sv``: the runs ``overflow`` (1023 credits and one more
+  pulse, bit 1 read over APB within the synchronizer's latency, then exactly
+  1023 beats sent and the rest bit-exact), ``overflow_beat`` (a pulse and a
+  beat counted at the same edge at 1023, checked from the ports and the
+  probe) and ``overflow_reset`` (bit 1 across APB resets and cleared by a
+  core reset); a model of the count and bit 1; every ``STATUS`` read checks
+  bits 31 to 2 at 0 and bit 1 against that model with the synchronizer's
+  timing, so every existing run checks that bit 1 reads 0. The flush after a
+  core reset now closes a row-statistics tag left open with no row to come,
+  a fault of the bench that the chained run showed; the existing runs give
+  the same dS digests.
+- ``abe_staging_probe.sv`` and ``abe_tb_pkg.sv``: the probe counts pulses
+  that reach a count of 1023 with and without a beat at that edge.
+- ``designs/abe_engine_eco.json`` runs the three new runs as one entry
+  (``+test=overflow,overflow_beat,overflow_reset +seed=12``), since the
+  sign-off command takes at most 12 runs.
+
+Each new run fails on release 1.1's RTL and passes on the change's, in both
+simulators. ``make eco-mutants`` makes 24 mutants of the new logic, all
+caught by that run.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (release-2)
+     - Release 1.2 base (base-1, release-3)
+     - Release 1.2 change (release-3)
+   * - Sign-off
+     - SIGNOFF PASS, both levels
+     - SIGNOFF PASS, both levels
+     - SIGNOFF PASS, ``[frozen]`` passing
+   * - Setup at SS, tile / engine
+     - +36.4 / +56.3 ps
+     - +31.3 / +48.0 ps
+     - +31.3 / +48.0 ps
+   * - Hold at FF, tile / engine
+     - +9.8 / +6.6 ps
+     - +9.8 / +9.3 ps
+     - +9.8 / +7.0 ps
+   * - Skew across the hierarchy, SS / TT / FF
+     - 46.2 / 33.6 / 30.8 ps
+     - 62.6 / 50.7 / 43.6 ps
+     - 62.6 / 50.7 / 43.6 ps
+   * - Flat timing, setup at SS; hold at SS / FF
+     - +149.3; +168.5 / +55.7 ps
+     - +135.5; +186.6 / +74.8 ps
+     - +135.5; +186.7 / +74.8 ps
+   * - Hold cells at the top
+     - 1,973
+     - 2,524
+     - 2,524
+   * - Cells added, removed, resized, moved by the change
+     -
+     -
+     - 0, 0, 0, 0 (109 nets routed again)
+   * - Top cells placed, cell area
+     - 34,276, 4,764.4 um2
+     - 35,566, 4,971.2 um2
+     - 35,566, 4,971.2 um2
+   * - Tile utilization, routed
+     - 64.0%
+     - 64.8%
+     - 64.8%
+   * - Throughput, latency
+     - 8000, 19 cycles
+     - 8000, 19 cycles
+     - 8000, 19 cycles
+   * - Engine power, estimate
+     - 169.2 mW
+     - 170.5 mW
+     - 170.5 mW
+
+The credit run passes on the change's final netlists with the dS digests of
+release 1.1 (bba7e30415306c06 and 4ed381e4ad5011a5).
+
+Views and layers
+----------------
+
+The chip takes the tile's views of run release-3, which equal those of
+base-1, and the engine's views of release-3, written from the change's
+layout. The engine's cells, fill and everything below M2 are the base's;
+M2 to M7 and their vias are the change's. The pin map in
+``doc/abe_engine_pins.rst`` is regenerated from release-3 and unchanged in
+position. The chains' lengths changed with the spares (integration notes,
+Scan and test modes).
+
+Open items
+----------
+
+- The score inputs' hold at FF reads 3 to 6.5 ps better on the flow's
+  extraction than on sign-off's (runs/eco_credit_overflow.rst). The
+  reference register now matches, and the APB inputs agree within 0.1 ps.
+- The change's worst hold at FF is +7.0 ps, on the spare synchronizer's
+  hop, under the flow's 10 ps margin, and the chain still balances the
+  tiles at SS only (row K5).
+- The tile routes at 64.8%, 0.2 points inside the floorplan check's bound.
+- The patch script judges by random simulation. The sign-off command's
+  equivalence proof is what proves the change.
+- Skew rose from 46 to 63 ps at SS with the spare flip-flops on the top's
+  tree, within the 100 ps limit.
+- At placement the flow's estimate of the broadcast paths into tiles 5 to 7
+  reads -421 ps, which the clock stage's repair recovers; the routed flat
+  timing is +135.5 ps.
+
+Release 1.1 stays buildable from commit c912539 (run release-2), and
+nothing here changes what a checkout of that commit builds.
+
+Release 1.1
+===========
 
 Release 1.1 hands over the same engine and tile with a shorter clock tree.
 It changes no function, port, pin position or outline, so the chip can take
@@ -120,8 +294,8 @@ No check is pending, and ``signoff/pending`` is empty. These stay open:
   this release.
 
 
-Pediment-ABE release 1.0
-========================
+Release 1.0
+===========
 
 Release 1.0 hands over the engine (``abe_engine``) and its tile
 (``abe_tile``) as hard blocks for ASAP7 at 1.111 ns. The design is the RTL

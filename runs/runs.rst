@@ -303,3 +303,75 @@ Figures that rest on the macros' typical-only timing are estimates.
      - tile 12,191, engine 34,276 placed; 1,973 hold cells
      - tile 1,691.6; engine 4,764.4 of cells
      - release.rst, clock_recovery.rst
+   * - 2026-12-24 base-1
+     - 54a4897
+     - both
+     - ``make signoff`` from a clean checkout in 23.4 minutes: SIGNOFF PASS at abe_tile and abe_engine with the spare cells, every own check passed
+     - tile +31.3, engine +48.0
+     - 0
+     - tile +9.8, engine +9.3 (FF)
+     - 0
+     - 0
+     - tile 12,401, engine 35,566 placed; 2,524 hold cells; 120 and 664 spares
+     - tile 1,712.9; engine 4,971.2 of cells
+     - eco_credit_overflow.rst
+   * - 2026-12-24 change-1
+     - 54a4897 and the change's files
+     - abe_engine
+     - metal-only change: 23 spare gates from nine groups, nearest spare to each gate
+     - -307.5
+     - -1,476
+     - +7.0 (FF)
+     - 0
+     - 0
+     - no cell changed
+     - as base-1
+     - eco_credit_overflow.rst
+   * - 2026-12-24 change-2
+     - 54a4897 and the change's files
+     - abe_engine
+     - metal-only change: scarce types weighed dearer, gates drawn to the point their result feeds, 25 gates from six groups
+     - +38.1
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0
+     - no cell changed
+     - as base-1
+     - eco_credit_overflow.rst
+   * - 2026-12-24 change-3
+     - 54a4897 and the change's files
+     - abe_engine
+     - four spare repeaters on the crossing; sign-off of the change failed rtl on the synchronizer's net name
+     - +38.2 (sign-off +48.0)
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0
+     - no cell changed
+     - as base-1
+     - eco_credit_overflow.rst
+   * - 2026-12-24 change-4
+     - 54a4897 and the change's files
+     - abe_engine
+     - a register's net named ``_n`` where it carries the inverse: sign-off's rtl, equiv, crossings, frozen, slack and electrical pass
+     - +38.2 (sign-off +48.0)
+     - 0
+     - +7.0 (FF, sign-off)
+     - 0
+     - 0
+     - no cell changed, 109 nets routed again
+     - as base-1
+     - eco_credit_overflow.rst
+   * - 2026-12-24 release-3
+     - 43a7082
+     - all
+     - ``make signoff`` from a clean checkout in 36 minutes: SIGNOFF PASS at abe_tile, abe_engine (base) and abe_engine_eco (change, [frozen] passing), views loaded, every own check passed
+     - tile +31.3, engine +48.0
+     - 0
+     - tile +9.8, engine base +9.3, change +7.0 (FF)
+     - 0
+     - 0
+     - as base-1; the change added, removed, resized and moved 0 cells
+     - tile 1,712.9; engine 4,971.2 of cells
+     - release.rst, eco_credit_overflow.rst
