@@ -124,11 +124,11 @@ count that drop in its own budget.
 +--------------------------------+-----------+------------------+-----------------+
 | Figure                         | Budget    | Measured         | Run             |
 +================================+===========+==================+=================+
-| Tile, worst rail               | 1%        | 0.11%            | release-2       |
+| Tile, worst rail               | 1%        | 0.12%            | release-3       |
 +--------------------------------+-----------+------------------+-----------------+
-| Engine, worst rail             | 2%        | 0.66%            | release-2       |
+| Engine, worst rail             | 2%        | 0.66%            | release-3       |
 +--------------------------------+-----------+------------------+-----------------+
-| Engine power, estimated        |           | 169.2 mW         | release-2       |
+| Engine power, estimated        |           | 170.5 mW         | release-3       |
 +--------------------------------+-----------+------------------+-----------------+
 
 The drop and power rest on the macros' assumed power (see Estimates).
@@ -156,20 +156,22 @@ edge reaches the pin.
 +---------------------------------------------------+------------------+------------------+
 | Figure, after the edge at ``clk``                 | Value (ps)       | Run              |
 +===================================================+==================+==================+
-| Mean register arrival, SS                         | 437.8            | release-2        |
+| Mean register arrival, SS                         | 464.4            | release-3        |
 +---------------------------------------------------+------------------+------------------+
-| Mean register arrival, FF                         | 269.2            | release-2        |
+| Mean register arrival, FF                         | 282.2            | release-3        |
 +---------------------------------------------------+------------------+------------------+
-| Spread over every core flip-flop, SS              | 46.2             | release-2        |
+| Spread over every core flip-flop, SS              | 62.6             | release-3        |
 +---------------------------------------------------+------------------+------------------+
-| Spread over every core flip-flop, TT              | 33.6             | release-2        |
+| Spread over every core flip-flop, TT              | 50.7             | release-3        |
 +---------------------------------------------------+------------------+------------------+
-| Spread over every core flip-flop, FF              | 30.8             | release-2        |
+| Spread over every core flip-flop, FF              | 43.6             | release-3        |
 +---------------------------------------------------+------------------+------------------+
 
-Release 1.1 shortened the tree, so these figures replace release 1.0's (mean
-arrival 623.8 ps at SS and 379.5 ps at FF). A chip that balanced its tree to
-release 1.0's views must balance it again to these.
+Release 1.2 put the spare flip-flops on the tree, so these figures replace
+release 1.1's (mean arrival 437.8 ps at SS and 269.2 ps at FF, spread 46.2,
+33.6 and 30.8 ps), as those replaced release 1.0's (623.8 and 379.5 ps). A
+chip that balanced its tree to earlier views must balance it again to
+these.
 
 The chip's tree must do three things:
 
@@ -437,4 +439,4 @@ same parasitics. The SDC of each mode is written from the routed layout over
 the slow corner's parasitics, with the port delays tied to the register pin
 that stands for the mean arrival, so it reads without the sign-off command.
 Its last line notes that mean arrival at the slow corner. The pin map is made
-from the checked views by ``make pin-map RUN=release-2``.
+from the checked views by ``make pin-map RUN=release-3``.
