@@ -42,12 +42,7 @@ function-tile:
 function-engine:
 	signoff run signoff/abe_engine.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-abe_engine-function
 
-# The change's RTL and testbench, the base's with the patches in eco/
-.PHONY: function-eco
-function-eco: $(CHANGE)/source/patched
-	signoff run signoff/abe_engine_eco.toml --only design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-abe_engine_eco-function
-
-function-ci: function-tile function-engine function-eco eco-mutants eco-mutants-cases
+function-ci: function-tile function-engine eco-mutants eco-mutants-cases
 
 # Constraints of the engine on its synthesized netlist
 .PHONY: engine-early-synth
@@ -62,8 +57,8 @@ ci: lock model-test function-ci credit tile-ci engine-early-synth engine-check
 .PHONY: views
 views: tile-views engine-views
 
-# Every level from the RTL to GDS, the engine's base and then its metal-only
-# change, the sign-off command on each with its figures recorded in
+# Every level from the RTL to GDS, the sign-off command on each with its
+# figures recorded in
 # runs/signoff.csv, then the hand-off views with their load check and the
 # project's own checks on the final layout, the clock insertion by segment,
 # the hold cells and the clock power, and last the patch script's bad
@@ -71,7 +66,6 @@ views: tile-views engine-views
 .PHONY: signoff
 signoff:
 	$(MAKE) tile-signoff SIGNOFF_RECORD=--record
-	$(MAKE) engine-base-signoff SIGNOFF_RECORD=--record
 	$(MAKE) engine-signoff SIGNOFF_RECORD=--record
 	$(MAKE) views
 	$(MAKE) checks

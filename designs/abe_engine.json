@@ -74,7 +74,8 @@
       "+test=resets +seed=8",
       "+test=short +seed=9",
       "+test=sink +seed=10",
-      "+test=resets +seed=11 +verilator+rand+reset+2 +verilator+seed+11"
+      "+test=resets +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=overflow,overflow_beat,overflow_reset +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

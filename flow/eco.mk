@@ -1,10 +1,10 @@
-# Metal-only change of the engine, from the base's routed layout
+# Metal-only change of the engine, from the release's routed layout
 #
-# Include flow/engine.mk first. The base's RTL and testbench stay as they
-# are, and the change's RTL and tests are patches in eco/, applied here to a
-# copy of both. The changed RTL is synthesized as the base was, the patch
-# is computed from that netlist onto the base's spare cells, and the router
-# makes it on the base's routed database.
+# Include flow/engine.mk first. The release's RTL and testbench stay as they
+# are, and a change's RTL and tests are patches in eco/, applied here to a
+# copy of both. The changed RTL is synthesized as the release was, the patch
+# is computed from that netlist onto the spare cells, and the router makes
+# it on the routed database.
 
 CHANGE := build/eco
 $(CHANGE)/%: private THREADS := 4
@@ -35,7 +35,7 @@ $(CHANGE)/source/patched: $(CHANGE)/source.sum
 	done
 	@touch $@
 
-CHANGE_RTL := $(shell python3 -c 'import json; print(*json.load(open("designs/abe_engine_eco.json"))["files"])')
+CHANGE_RTL := $(ENGINE_RTL:%=$(CHANGE)/source/%)
 $(CHANGE_RTL): $(CHANGE)/source/patched ;
 
 # The changed RTL, synthesized with the base's script and settings
@@ -51,57 +51,40 @@ $(CHANGE)/synth/abe_engine.v: $(CHANGE)/synth.sum
 	$(call synthesize,$(CHANGE)/logs/synth.log)
 
 # Spares of the base that are still free
-$(CHANGE)/spares.sum: $(ENGINE)/base/abe_engine.odb flow/engine/spare_table.tcl $(ENGINE_SCRIPTS) FORCE
+$(CHANGE)/spares.sum: $(ENGINE)/final/abe_engine.odb flow/engine/spare_table.tcl $(ENGINE_SCRIPTS) FORCE
 	$(change_stamp)
 
 $(CHANGE)/spares.tsv: $(CHANGE)/spares.sum
 	@echo "Spare table of the base abe_engine"
-	@$(ENGINE_ENV) INPUT_DB=$(ENGINE)/base/abe_engine.odb OUTPUT=$@ \
+	@$(ENGINE_ENV) INPUT_DB=$(ENGINE)/final/abe_engine.odb OUTPUT=$@ \
 	$(call layout,flow/engine/spare_table.tcl,$(CHANGE)/logs/spares.log)
 
 # The patch
-$(CHANGE)/patch.sum: $(CHANGE)/synth/abe_engine.v $(ENGINE)/base/abe_engine.v $(ENGINE)/base/abe_engine.def \
+$(CHANGE)/patch.sum: $(CHANGE)/synth/abe_engine.v $(ENGINE)/final/abe_engine.v $(ENGINE)/final/abe_engine.def \
     $(CHANGE)/spares.tsv scripts/eco_patch.py FORCE
 	$(change_stamp)
 
 $(CHANGE)/patch.tcl: $(CHANGE)/patch.sum
 	@echo "Patch of the change onto the spares"
-	@python3 scripts/eco_patch.py --base $(ENGINE)/base/abe_engine.v --new $(CHANGE)/synth/abe_engine.v \
-	--def $(ENGINE)/base/abe_engine.def --spares $(CHANGE)/spares.tsv --liberty $(SLOW_LIBS) \
+	@python3 scripts/eco_patch.py --base $(ENGINE)/final/abe_engine.v --new $(CHANGE)/synth/abe_engine.v \
+	--def $(ENGINE)/final/abe_engine.def --spares $(CHANGE)/spares.tsv --liberty $(SLOW_LIBS) \
 	--tcl $@ --report $(CHANGE)/patch.rpt > $(CHANGE)/logs/patch.log 2>&1 || { tail -n 20 $(CHANGE)/logs/patch.log; exit 1; }
 
 # The change on the base's routed database, whose result is the layout of
 # the release
-$(CHANGE)/change.sum: $(ENGINE)/base/abe_engine.odb $(CHANGE)/patch.tcl flow/engine/change.tcl $(ENGINE_SCRIPTS) \
+$(CHANGE)/change.sum: $(ENGINE)/final/abe_engine.odb $(CHANGE)/patch.tcl flow/engine/change.tcl $(ENGINE_SCRIPTS) \
     $(ENGINE_TREE_INPUTS) FORCE
 	$(change_stamp)
 
 $(CHANGE)/change.odb: $(CHANGE)/change.sum
 	@echo "Metal-only change of abe_engine"
-	@$(ENGINE_ENV) $(ENGINE_REPAIR_ENV) STAGE_DIR=$(CHANGE) INPUT_DB=$(ENGINE)/base/abe_engine.odb PATCH=$(CHANGE)/patch.tcl \
+	@$(ENGINE_ENV) $(ENGINE_REPAIR_ENV) STAGE_DIR=$(CHANGE) INPUT_DB=$(ENGINE)/final/abe_engine.odb PATCH=$(CHANGE)/patch.tcl \
 	REPEATER_DISTANCE=$(CHANGE_REPEATER_DISTANCE) \
 	$(call layout,flow/engine/change.tcl,$(CHANGE)/logs/change.log)
 
 $(CHANGE)/final/abe_engine.def $(CHANGE)/final/abe_engine.odb $(CHANGE)/final/abe_engine.v: $(CHANGE)/change.odb ;
 
-# GDS of the base, for its own sign-off
-$(ENGINE)/base/gds.sum: $(ENGINE)/base/abe_engine.def $(TILE)/final/abe_tile.gds $(TILE_LEF) flow/stream_gds.py FORCE
-	$(change_stamp)
-
-$(ENGINE)/base/abe_engine.gds: $(ENGINE)/base/gds.sum
-	@echo "GDS of the base abe_engine"
-	@$(PYTHON_EXE) flow/stream_gds.py --tech $(LAYER_TECH) --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) \
-	$(abspath $(TILE_LEF)) --cells $(CELL_GDS) --blocks $(TILE)/final/abe_tile.gds --black-boxes $(SRAM_MASTERS) \
-	--top abe_engine \
-	--output $@ $(ENGINE)/base/abe_engine.def > $(ENGINE)/logs/base_gds.log 2>&1 || { tail -n 20 $(ENGINE)/logs/base_gds.log; exit 1; }
-
-# Whole sign-off of the release's engine, the base with its change, which
-# [frozen] compares with the base
-.PHONY: engine-signoff change
-engine-signoff: $(CHANGE)/synth/abe_engine.v $(CHANGE)/source/patched $(ENGINE)/final/abe_engine.def $(ENGINE_GDS) \
-    $(ENGINE)/base/abe_engine.def $(ENGINE_HANDOFF) $(TILE_HANDOFF)
-	signoff run signoff/abe_engine_eco.toml $(SIGNOFF_RECORD)
-
+.PHONY: change
 change: $(CHANGE)/final/abe_engine.odb
 
 # Floorplan picture of the release with the spare groups marked

@@ -168,14 +168,8 @@ $(eval $(call engine_stage,routed,$(ENGINE)/routes.odb,flow/engine/detail_route.
 
 $(eval $(call engine_stage,eco,$(ENGINE)/routed.odb,flow/engine/eco.tcl,$(ENGINE_TREE_INPUTS),Clock balance and hold ECO,$(ENGINE_REPAIR_ENV)))
 
-# The base's layout, whose base layers a metal-only change keeps
-$(ENGINE)/base/abe_engine.def $(ENGINE)/base/abe_engine.odb $(ENGINE)/base/abe_engine.v: $(ENGINE)/eco.odb ;
-
-# The layout of the release is the base's after its metal-only change
-ENGINE_RELEASE_LAYOUT := build/eco/final
-$(ENGINE)/final/abe_engine.%: $(ENGINE_RELEASE_LAYOUT)/abe_engine.%
-	@mkdir -p $(@D)
-	@cp $< $@
+# The routed layout of the release, from which a metal-only change starts
+$(ENGINE)/final/abe_engine.def $(ENGINE)/final/abe_engine.odb $(ENGINE)/final/abe_engine.v: $(ENGINE)/eco.odb ;
 
 # Timing of the routed engine at SS and FF
 $(ENGINE)/final_timing.sum: $(ENGINE)/final/abe_engine.odb $(ENGINE_FUNC_SDC) $(ENGINE_SCRIPTS) $(ENGINE_TREE_INPUTS) \
@@ -248,10 +242,10 @@ $(ENGINE)/abe_engine.v: $(ENGINE)/final/abe_engine.v
 ENGINE_HANDOFF := $(addprefix $(ENGINE)/,abe_engine.lef abe_engine_slow.lib abe_engine_fast.lib abe_engine_slow.spef \
     abe_engine_fast.spef abe_engine.v abe_engine.png final/abe_engine.gds)
 
-# Whole sign-off of the routed base, which takes a long time
-.PHONY: engine-base-signoff
+# Whole sign-off of the routed engine, which takes a long time
+.PHONY: engine-signoff
 # The configuration also reads the tile's views at every corner, typical too
-engine-base-signoff: $(ENGINE)/synth/abe_engine.v $(ENGINE)/base/abe_engine.def $(ENGINE)/base/abe_engine.gds $(TILE_HANDOFF)
+engine-signoff: $(ENGINE)/synth/abe_engine.v $(ENGINE)/final/abe_engine.def $(ENGINE_GDS) $(ENGINE_HANDOFF) $(TILE_HANDOFF)
 	signoff run signoff/abe_engine.toml $(SIGNOFF_RECORD)
 
 $(ENGINE)/grid.def: $(ENGINE)/grid.odb ;

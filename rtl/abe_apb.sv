@@ -17,6 +17,7 @@ module abe_apb (
 
   // Core domain
   input  logic        core_ready,
+  input  logic        credit_overflow,
   output logic        request,
   output logic        request_write,
   output logic        request_partial,
@@ -34,12 +35,19 @@ module abe_apb (
 
   // Core domain status and acknowledge, seen in apb_clk
   logic core_up;
+  logic credit_overflow_seen;
   logic acknowledge_seen;
 
   abe_sync core_ready_sync (
     .clk(apb_clk),
     .d(core_ready),
     .q(core_up)
+  );
+
+  abe_sync credit_overflow_sync (
+    .clk(apb_clk),
+    .d(credit_overflow),
+    .q(credit_overflow_seen)
   );
 
   abe_sync acknowledge_sync (
@@ -75,7 +83,7 @@ module abe_apb (
           if (apb_psel && status_read) begin
             state <= DONE;
             ready_q <= 1'b1;
-            read_data_q <= {31'd0, core_up};
+            read_data_q <= {30'd0, credit_overflow_seen, core_up};
           end else if (apb_psel && (!store_access || !core_up)) begin
             state <= DONE;
             ready_q <= 1'b1;

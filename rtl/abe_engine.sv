@@ -192,6 +192,8 @@ module abe_engine
   end
 
   // Collection, staging and credit output
+  logic credit_overflow;
+
   abe_staging staging (
     .clk(clk),
     .rst_n(core_reset_n),
@@ -203,6 +205,7 @@ module abe_engine
     .throttle(throttle),
     .throttle_next(throttle_next),
     .result(result),
+    .credit_overflow(credit_overflow),
     .mc_out_valid(mc_out_valid),
     .mc_out_data(mc_out_data),
     .mc_out_last(mc_out_last),
@@ -246,6 +249,7 @@ module abe_engine
     .apb_pready(apb_pready),
     .apb_pslverr(apb_pslverr),
     .core_ready(core_ready),
+    .credit_overflow(credit_overflow),
     .request(request),
     .request_write(request_write),
     .request_partial(request_partial),

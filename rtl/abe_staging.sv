@@ -26,6 +26,9 @@ module abe_staging
   // Tile results, tile t in [32t+31:32t]
   input  logic [255:0] result,
 
+  // Credit pulse dropped at a full count, held until reset
+  output logic         credit_overflow,
+
   // Credit link
   output logic         mc_out_valid,
   output logic [255:0] mc_out_data,
@@ -138,7 +141,14 @@ module abe_staging
 
   // Credits
   logic       credit_q;
+  logic       credit_drop;
+  logic       credit_accept;
   logic [9:0] credits;
+
+  // The count saturates at 1023. A pulse is dropped only when no beat is
+  // issued at its edge, since a pulse and a beat together leave 1023 as it is.
+  assign credit_drop = credit_q && credits == 10'd1023 && read_count == 2'd0;
+  assign credit_accept = credit_q && !credit_drop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -146,7 +156,16 @@ module abe_staging
       credits <= '0;
     end else begin
       credit_q <= mc_out_credit;
-      credits <= credits + 10'(credit_q) - 10'(read_count);
+      credits <= credits + 10'(credit_accept) - 10'(read_count);
+    end
+  end
+
+  // Sticky overflow for STATUS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_overflow <= 1'b0;
+    end else if (credit_drop) begin
+      credit_overflow <= 1'b1;
     end
   end
 

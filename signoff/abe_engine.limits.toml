@@ -15,7 +15,7 @@ macro_mw = { fakeram7_64x256 = 5.0, fakeram_256x128 = 5.0, fakeram_256x64 = 3.0,
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 1.111
+period_ns = 1.000
 uncertainty_ns = [0.008, 0.033]
 
 [[timing.clock]]

@@ -1,12 +1,10 @@
-# The base layout: the RTL of release 1.1 with the spare cells, from which
-# the metal-only change in signoff/abe_engine_eco.toml starts
 include = "signoff/abe_engine.limits.toml"
 design = "designs/abe_engine.json"
 
 [files]
 synth = "build/engine/synth/abe_engine.v"
-def = "build/engine/base/abe_engine.def"
-gds = "build/engine/base/abe_engine.gds"
+def = "build/engine/final/abe_engine.def"
+gds = "build/engine/final/abe_engine.gds"
 
 # Ports outside the locked budgets: core_ready and the scan ports, held to the
 # matrix-core budget
@@ -62,6 +60,11 @@ reason = "the APB request and the core acknowledge form a four-phase handshake, 
 scheme = "synchroniser"
 from = ["core_reset_sync.reset_out_n"]
 reason = "core_ready enters the APB domain through a two-flop synchronizer for the STATUS register and the store-access check"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["staging.credit_overflow"]
+reason = "the sticky credit-overflow bit enters the APB domain through a two-flop synchronizer for STATUS bit 1, and it rises at most once between core resets"
 
 [[crossing]]
 scheme = "qualified"

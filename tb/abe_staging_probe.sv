@@ -1,11 +1,14 @@
 `timescale 1ns/1ps
-// Staging occupancy and stall register, counted for the credit run's figures
+// Staging occupancy, stall register and credit count, seen from inside
 module abe_staging_probe (
   input logic       clk,
   input logic       rst_n,
   input logic [9:0] occupancy,
   input logic [9:0] committed,
-  input logic       stall
+  input logic       stall,
+  input logic       credit_q,
+  input logic [9:0] credits,
+  input logic [1:0] read_count
 );
 
   import abe_tb_pkg::*;
@@ -30,6 +33,12 @@ module abe_staging_probe (
       if (stall && !previous_stall) staging_stall_episodes++;
       previous_stall = stall;
     end
+
+    // registered pulse against the count and the reads issued at this edge
+    if (armed && rst_n === 1'b1 && credit_q === 1'b1 && credits === 10'd1023) begin
+      if (read_count === 2'd0) staging_full_drops++;
+      else staging_full_meetings++;
+    end
   end
 
 endmodule
@@ -39,5 +48,8 @@ bind abe_staging abe_staging_probe staging_probe (
   .rst_n(rst_n),
   .occupancy(occupancy),
   .committed(committed),
-  .stall(stall)
+  .stall(stall),
+  .credit_q(credit_q),
+  .credits(credits),
+  .read_count(read_count)
 );

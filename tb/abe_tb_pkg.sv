@@ -21,6 +21,11 @@ package abe_tb_pkg;
   longint staging_stall_cycles = 0;
   longint staging_stall_episodes = 0;
 
+  // Credit pulses that reached the staging's count at 1023, with no beat
+  // issued at that edge (a drop) and with one (a meeting)
+  longint staging_full_drops = 0;
+  longint staging_full_meetings = 0;
+
   // xorshift generator, so that every simulator draws the same stimulus
   longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
 

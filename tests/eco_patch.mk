@@ -2,8 +2,8 @@
 # mutants of the change
 
 ECO_PATCH_CASES = $(CHANGE)/patch_cases
-ECO_BASE_NETLIST ?= $(ENGINE)/base/abe_engine.v
-ECO_BASE_DEF ?= $(ENGINE)/base/abe_engine.def
+ECO_BASE_NETLIST ?= $(ENGINE)/final/abe_engine.v
+ECO_BASE_DEF ?= $(ENGINE)/final/abe_engine.def
 ECO_NEW_NETLIST ?= $(CHANGE)/synth/abe_engine.v
 ECO_SPARE_TABLE ?= $(CHANGE)/spares.tsv
 ECO_PATCH = python3 scripts/eco_patch.py --def $(ECO_BASE_DEF)
@@ -46,16 +46,17 @@ eco-patch-cases: $(ECO_BASE_NETLIST) $(ECO_BASE_DEF) $(ECO_NEW_NETLIST) $(ECO_SP
 
 # Mutants of the change's logic, each of which the change's bench must
 # catch, and the check seen to fail on a mutant that changes nothing
-ECO_MUTANTS = python3 tests/eco_mutants.py --source $(CHANGE)/source --design designs/abe_engine_eco.json \
+ECO_MUTANTS = python3 tests/eco_mutants.py --source . --design designs/abe_engine.json \
     --simulate "$(BENCH_SIM)"
 
 .PHONY: eco-mutants eco-mutants-cases
 
-eco-mutants: $(CHANGE)/source/patched
-	$(ECO_MUTANTS) --work $(CHANGE)/mutants
+eco-mutants:
+	$(ECO_MUTANTS) --work build/mutants/credit
 
-eco-mutants-cases: $(CHANGE)/source/patched
-	@if $(ECO_MUTANTS) --work $(CHANGE)/mutants_null --null > $(CHANGE)/mutants_null.log 2>&1; then \
-	    cat $(CHANGE)/mutants_null.log; echo "eco-mutants-cases: a mutant that changes nothing was caught"; exit 1; fi
-	@grep -q 'survived: null' $(CHANGE)/mutants_null.log || { cat $(CHANGE)/mutants_null.log; echo "eco-mutants-cases: failed for another reason"; exit 1; }
+eco-mutants-cases:
+	@mkdir -p build/mutants
+	@if $(ECO_MUTANTS) --work build/mutants/credit_null --null > build/mutants/credit_null.log 2>&1; then \
+	    cat build/mutants/credit_null.log; echo "eco-mutants-cases: a mutant that changes nothing was caught"; exit 1; fi
+	@grep -q 'survived: null' build/mutants/credit_null.log || { cat build/mutants/credit_null.log; echo "eco-mutants-cases: failed for another reason"; exit 1; }
 	@echo "eco-mutants-cases: a mutant that changes nothing survives, as it must"

@@ -140,9 +140,9 @@ foreach corner $corners {
 }
 save_stage eco
 
-# The base's layout and netlist
-set base $::env(STAGE_DIR)/base
-file mkdir $base
-write_db $base/$::env(DESIGN).odb
-write_def $base/$::env(DESIGN).def
-write_verilog -remove_cells $::env(PHYSICAL_CELLS) $base/$::env(DESIGN).v
+# Routed layout and netlist
+set final $::env(STAGE_DIR)/final
+file mkdir $final
+write_db $final/$::env(DESIGN).odb
+write_def $final/$::env(DESIGN).def
+write_verilog -remove_cells $::env(PHYSICAL_CELLS) $final/$::env(DESIGN).v
