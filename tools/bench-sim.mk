@@ -10,6 +10,6 @@ bench-sim:
 	@for run in $(BENCH_RUNS); do \
 	    args=$$(echo $$run | tr '~' ' ' | sed 's/+verilator+[^ ]*//g'); \
 	    echo "bench run $$args"; \
-	    $(BENCH_SIM) -f tb/engine_tb.f --top abe_engine_tb $$args +period_ns=1.111 > build/bench-sim.log 2>&1 || { tail -n 20 build/bench-sim.log; exit 1; }; \
+	    $(BENCH_SIM) -f tb/engine_tb.f --top abe_engine_tb $$args +period_ns=1.000 > build/bench-sim.log 2>&1 || { tail -n 20 build/bench-sim.log; exit 1; }; \
 	    tail -n 1 build/bench-sim.log | grep -qx 'BENCH PASS' || { tail -n 20 build/bench-sim.log; exit 1; }; \
 	done
