@@ -1,7 +1,7 @@
 # abe_engine, functional mode
 
 # Clocks
-set period 1111
+set period 1000
 set apb_period 10000
 create_clock -name clk -period $period [get_ports clk]
 create_clock -name apb_clk -period $apb_period [get_ports apb_clk]

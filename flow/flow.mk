@@ -10,16 +10,18 @@
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_LIB := $(KIT_DIR)/lib/NLDM
 TECH_LEF := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
-CELL_LEFS := $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+CELL_LEFS := $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 slow_libs = $(KIT_LIB)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
             $(KIT_LIB)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
             $(KIT_LIB)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
             $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz \
             $(KIT_LIB)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib
-SLOW_LIBS := $(call slow_libs,LVT) $(call slow_libs,RVT)
+SLOW_LIBS := $(call slow_libs,LVT) $(call slow_libs,RVT) $(call slow_libs,SLVT)
 FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
 TYPICAL_LIBS := $(subst _SS_,_TT_,$(SLOW_LIBS))
-CELL_GDS := $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+CELL_GDS := $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+    $(KIT_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 LAYER_TECH := $(KIT_DIR)/KLayout/asap7.lyt
 EXTRACTION_RULES := $(KIT_DIR)/rcx_patterns.rules
 export KIT_DIR TECH_LEF CELL_LEFS SLOW_LIBS FAST_LIBS TYPICAL_LIBS CELL_GDS LAYER_TECH EXTRACTION_RULES
@@ -27,13 +29,15 @@ export KIT_DIR TECH_LEF CELL_LEFS SLOW_LIBS FAST_LIBS TYPICAL_LIBS CELL_GDS LAYE
 # Synthesis
 # Flip-flops map to DFFHQNx1 and x2, whose scan twins replace them after the
 # floorplan, and clock gates come only from the RTL. RVT is read for the
-# clock gate cell and the port driver, and is kept out of the logic.
-SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx3* DFFL* DFFASR* DHL* DLL* *_R
+# clock gate cell and the port driver, and is kept out of the logic. Logic
+# may take SLVT where LVT misses the 1.000 ns clock, but flip-flops stay LVT,
+# so that hold at FF does not move with the logic's threshold.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx3* DFFL* DFFASR* DHL* DLL* *_R DFF*_SL
 
 # Layout
-# Repairs may resize the scan flip-flops and use RVT, and add no other
-# sequential cell.
-LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFF* ICG* DHL* DLL*
+# Repairs may resize the scan flip-flops and use RVT and SLVT, and add no
+# other sequential cell. Scan flip-flops stay LVT.
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFF* ICG* DHL* DLL* SDF*_SL
 ROUTING_LAYERS := M2-M5
 CLOCK_ROUTING_LAYERS := M4-M5
 CLOCK_WIRE_LAYER := M5
@@ -97,7 +101,7 @@ TILE_CLOCK_ENV = CLOCK_GATE_CELL=$(TILE_CLOCK_GATE) CLOCK_BUFFERS="$(TILE_CLOCK_
 ROUTE_ADJUSTMENT := 0.25
 ROUTE_SLACK_FLOOR := 20
 # Each gap takes fill of the threshold voltage of the cells beside it.
-FILL_CELLS := $(foreach vt,L R,DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
+FILL_CELLS := $(foreach vt,L R SL,DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
     DECAPx2_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 export ROUTE_ADJUSTMENT ROUTE_SLACK_FLOOR FILL_CELLS
 

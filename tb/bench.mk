@@ -3,7 +3,7 @@
 
 CREDIT := build/credit
 CREDIT_SEEDS := 2 3
-CREDIT_ARGS = +test=credit +seed=$(1) +period_ns=1.111
+CREDIT_ARGS = +test=credit +seed=$(1) +period_ns=1.000
 
 CREDIT_BENCH := tb/abe_tb_pkg.sv tb/abe_ref_pkg.sv tb/abe_sink_model_pkg.sv tb/abe_port_monitor.sv tb/abe_engine_tb.sv
 CREDIT_RTL_FILES := $(shell cat tb/engine_tb.f)

@@ -53,7 +53,7 @@ def main():
     parser.add_argument("--work", required=True, help="folder for the mutants and their logs")
     parser.add_argument("--simulate", required=True, help="simulator command, to which -f LIST and the run's plusargs are added")
     parser.add_argument("--top", default="abe_engine_tb")
-    parser.add_argument("--period", default="+period_ns=1.111")
+    parser.add_argument("--period", default="+period_ns=1.000")
     parser.add_argument("--null", action="store_true", help="run one mutant that changes nothing, which must survive")
     options = parser.parse_args()
 
