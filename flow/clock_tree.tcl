@@ -39,7 +39,7 @@ report_clock_latency
 # alone does.
 repair_design_with_scan_enable
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold
 
 detailed_placement
 global_connect

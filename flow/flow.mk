@@ -77,11 +77,19 @@ SPARE_ENV = SPARE_GATES="$(SPARE_GATES)" SPARE_FLOP=$(SPARE_FLOP) SPARE_SYNC_FLO
 # Clock tree and repair, times in ps
 # The tree is built from LVT buffers. Hold keeps a margin inside the tile
 # for flat timing of the engine, which reads it a few picoseconds worse.
+# The margin is repaired on estimated wires, and with 10 ps the extracted
+# layout kept only 9.4 ps at FF, so the repair aims at 15.
 CLOCK_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 CLOCK_ROOT_BUFFER := BUFx12_ASAP7_75t_L
 CLOCK_MAX_SKEW := 30
 SETUP_MARGIN := 0
-HOLD_MARGIN := 10
+HOLD_MARGIN := 15
+# Hold is repaired with the kit's delay cells, which the bar on fractional
+# drives keeps out of every other repair. With buffers alone the tile took
+# 759 hold buffers (63 um2) at this margin and routed at 64.9%.
+HOLD_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+LAYOUT_HOLD_CELLS := $(HOLD_CELLS)
+export LAYOUT_HOLD_CELLS
 export CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_MAX_SKEW SETUP_MARGIN HOLD_MARGIN
 
 # Tile clock tree
@@ -109,7 +117,7 @@ FLOW_SETTINGS = $(TOOL_VERSIONS) $(THREADS) $(KIT_DIR) $(SLOW_LIBS) $(SYNTH_DONT
     $(LAYOUT_DONT_USE) $(ROUTING_LAYERS) $(PHYSICAL_CELLS) $(TILE_HEIGHT) $(UTILIZATION) \
     $(SITE) $(TAP_CELL) $(TAP_DISTANCE) $(PIN_LAYER) $(PLACE_DENSITY) $(PLACE_REPAIR_TIMING) \
     $(SCAN_COLUMNS) $(FAST_LIBS) $(CELL_GDS) $(LAYER_TECH) $(EXTRACTION_RULES) $(CLOCK_ROUTING_LAYERS) \
-    $(CLOCK_WIRE_LAYER) $(CLOCK_BUFFERS) $(CLOCK_ROOT_BUFFER) $(CLOCK_MAX_SKEW) $(SETUP_MARGIN) $(HOLD_MARGIN) \
+    $(CLOCK_WIRE_LAYER) $(CLOCK_BUFFERS) $(CLOCK_ROOT_BUFFER) $(CLOCK_MAX_SKEW) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_CELLS) \
     $(ROUTE_ADJUSTMENT) $(ROUTE_SLACK_FLOOR) $(FILL_CELLS)
 
 # Stamp of the prerequisites' checksums and the settings. A stage with
@@ -140,12 +148,15 @@ $(TILE)/synth/abe_tile.v: $(TILE)/synth.sum
 	SYNTH_NETLIST=$@ SYNTH_STAGES=$(TILE)/synth/stages SYNTH_REPORTS=$(TILE)/synth/reports \
 	$(call synthesize,$(TILE)/logs/synth.log)
 
+# The outline counts the spare groups, which are placed later
+$(TILE)/floorplan.sum: private STAGE_SETTINGS = $(TILE_SPARE_SETTINGS)
 $(TILE)/floorplan.sum: $(TILE)/synth/abe_tile.v $(TILE_FUNC_SDC) flow/common.tcl flow/tile_floorplan.tcl FORCE
 	$(stamp)
 
 $(TILE)/floorplan.odb: $(TILE)/floorplan.sum
 	@echo "Floorplan of abe_tile"
-	@$(TILE_ENV) NETLIST=$(TILE)/synth/abe_tile.v $(call layout,flow/tile_floorplan.tcl,$(TILE)/logs/floorplan.log)
+	@$(TILE_ENV) $(SPARE_ENV) SPARE_FLOPS=$(TILE_SPARE_FLOPS) SPARE_PITCH="$(TILE_SPARE_PITCH)" SPARE_FOCUS='$(TILE_SPARE_FOCUS)' \
+	NETLIST=$(TILE)/synth/abe_tile.v $(call layout,flow/tile_floorplan.tcl,$(TILE)/logs/floorplan.log)
 
 $(TILE)/scan.sum: $(TILE)/floorplan.odb flow/common.tcl flow/scan_swap.tcl FORCE
 	$(stamp)

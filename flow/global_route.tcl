@@ -20,7 +20,7 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design_with_scan_enable
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt

@@ -22,19 +22,40 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
 }
 
+# Spare groups, one in each square of the spare grid and those of the
+# focus list, each a tie cell, the gate mix and its flip-flops
+proc master_area {name} {
+    set master [[ord::get_db] findMaster $name]
+    set micron [[ord::get_db_block] getDbUnitsPerMicron]
+    return [expr {double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
+}
+set group_area [expr {[master_area $::env(SPARE_TIE)] + $::env(SPARE_FLOPS) * [master_area $::env(SPARE_FLOP)]}]
+foreach {name count} $::env(SPARE_GATES) {
+    set group_area [expr {$group_area + $count * [master_area $name]}]
+}
+set focus_groups 0
+foreach {name pattern clock groups sync} $::env(SPARE_FOCUS) {
+    incr focus_groups $groups
+}
+lassign $::env(SPARE_PITCH) pitch_x pitch_y
+
 # Outline
 # The height is set by the tile row of the engine, and the width follows
-# from the area at the target utilization, taps included. The width is a
-# multiple of 0.432 um, which holds whole sites and whole M3 and M5 pitches.
+# from the area at the target utilization, taps and spares included. The
+# width is a multiple of 0.432 um, which holds whole sites and whole M3 and
+# M5 pitches.
 set rows [expr {int(round($::env(TILE_HEIGHT) / $row_height))}]
 set height [expr {$rows * $row_height}]
 set tap_area [expr {double([$tap getWidth]) * [$tap getHeight] / $micron / $micron}]
 set width [expr {$cell_area / $::env(UTILIZATION) / $height}]
 set taps_per_row [expr {2 + int($width / $::env(TAP_DISTANCE))}]
-set width [expr {($cell_area + $rows * $taps_per_row * $tap_area) / $::env(UTILIZATION) / $height}]
+set groups [expr {max(1, round($width / $pitch_x)) * max(1, round($height / $pitch_y)) + $focus_groups}]
+set spare_area [expr {$groups * $group_area}]
+set width [expr {($cell_area + $spare_area + $rows * $taps_per_row * $tap_area) / $::env(UTILIZATION) / $height}]
 set grid 0.432
 set width [expr {ceil($width / $grid) * $grid}]
-puts [format "Outline %.3f x %.3f um, %d rows, cell area %.1f um2 with scan" $width $height $rows $cell_area]
+puts [format "Outline %.3f x %.3f um, %d rows, cell area %.1f um2 with scan, %d spare groups of %.2f um2" \
+    $width $height $rows $cell_area $groups $group_area]
 
 # The rows start two rows above the south edge. The pins fill the M3 tracks
 # along that edge, and a rail on it could get no via stack to the straps.

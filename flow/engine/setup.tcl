@@ -19,21 +19,6 @@ foreach corner $corners {
     read_liberty {*}$option $::env(TILE_[string toupper $corner]_LIB)
 }
 
-# Hold repair with the kit's delay cells alone
-# Given every buffer, the repair takes the smallest RVT ones, which give
-# about 10 ps each at FF, and strung eight or nine of them on each score
-# input. An HB3 or HB4 delay cell gives about three times that for a similar
-# area, so the plain buffers are barred while hold is repaired. The delay
-# cells are freed for this repair alone, since slew repair once took an HB1
-# as a repeater on a long wire, at 200 ps.
-proc repair_hold {} {
-    set_dont_use [get_lib_cells */BUF*]
-    unset_dont_use $::env(LAYOUT_HOLD_CELLS)
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40 {*}[layout_options hold_repair]
-    unset_dont_use [get_lib_cells */BUF*]
-    bar_cells
-}
-
 # Spacing rule and upper layers for the trunk and branch of the tiles' clock
 proc trunk_rules {} {
     set block [ord::get_db_block]
