@@ -58,11 +58,11 @@ ci: lock model-test function-ci credit tile-ci engine-early-synth engine-check
 views: tile-views engine-views
 
 # Every level from the RTL to GDS, the sign-off command on each with its
-# figures recorded in
-# runs/signoff.csv, then the hand-off views with their load check and the
-# project's own checks on the final layout, the clock insertion by segment,
-# the hold cells and the clock power, and last the patch script's bad
-# inputs. A failure here is the next work, not a landing bar.
+# figures recorded in runs/signoff.csv, then the hand-off views with their
+# load check and the project's own checks on the final layout, the clock
+# insertion by segment, the hold cells and the clock power, and last the
+# patch script on its test change and bad inputs. A failure here is the
+# next work, not a landing bar.
 .PHONY: signoff
 signoff:
 	$(MAKE) tile-signoff SIGNOFF_RECORD=--record

@@ -4,10 +4,10 @@
 # are, and a change's RTL and tests are patches in eco/, applied here to a
 # copy of both. The changed RTL is synthesized as the release was, the patch
 # is computed from that netlist onto the spare cells, and the router makes
-# it on the routed database.
+# it on the routed database. The patch script's test change takes the same
+# copy and synthesis in a folder of its own.
 
 CHANGE := build/eco
-$(CHANGE)/%: private THREADS := 4
 
 # New connections longer than this, in um, get spare buffers on the way
 CHANGE_REPEATER_DISTANCE := 60
@@ -21,34 +21,42 @@ endef
 CHANGE_PATCHES := $(sort $(wildcard eco/*.patch))
 CHANGE_SOURCES := $(wildcard rtl/*.sv tb/*.sv tb/*.f tb/cells/*.v)
 
-# Copies of the RTL and the testbench with the change's patches
-$(CHANGE)/source.sum: $(CHANGE_PATCHES) $(CHANGE_SOURCES) FORCE
-	$(stamp)
+# $(call change_copy,FOLDER,PATCHES)
+# A copy of the RTL and the testbench with the patches applied, and the
+# changed RTL synthesized with the release's script and settings. Patches
+# must apply without fuzz, so that a hunk whose context has moved on stops
+# the build instead of landing on the wrong lines.
+define change_copy
+$(1)/%: private THREADS := 4
 
-$(CHANGE)/source/patched: $(CHANGE)/source.sum
-	@echo "Change patches on a copy of the RTL and the testbench"
-	@rm -rf $(CHANGE)/source
-	@mkdir -p $(CHANGE)/source
-	@cp -r rtl tb $(CHANGE)/source/
-	@for patch in $(CHANGE_PATCHES); do \
-	    patch --quiet --batch --forward -p1 -d $(CHANGE)/source < $$patch || { echo "$$patch does not apply"; exit 1; }; \
-	done
-	@touch $@
+$(1)/source.sum: $(2) $$(CHANGE_SOURCES) FORCE
+	$$(stamp)
 
+$(1)/source/patched: $(1)/source.sum
+	@echo "Patches of $(1) on a copy of the RTL and the testbench"
+	@rm -rf $(1)/source
+	@mkdir -p $(1)/source
+	@cp -r rtl tb $(1)/source/
+	@$(foreach patch,$(2),patch --silent --batch --forward --fuzz=0 -p1 -d $(1)/source < $(patch) \
+	    || { echo "$(patch) does not apply to rtl/ and tb/"; exit 1; };)
+	@touch $$@
+
+$$(ENGINE_RTL:%=$(1)/source/%): $(1)/source/patched ;
+
+$(1)/synth.sum: $$(ENGINE_RTL:%=$(1)/source/%) $$(ENGINE_FUNC_SDC) tools/synth.tcl FORCE
+	$$(change_stamp)
+
+$(1)/synth/abe_engine.v: $(1)/synth.sum
+	@echo "Synthesis of the changed abe_engine in $(1)"
+	@SYNTH_TOP=abe_engine SYNTH_RTL="$$(ENGINE_RTL:%=$(1)/source/%)" SYNTH_BLACKBOXES=abe_tile \
+	SYNTH_SDC=$$(ENGINE_FUNC_SDC) SYNTH_RESETS="rst_n apb_rst_n" SYNTH_LIBS="$$(SLOW_LIBS) $$(SRAM_LIBS)" \
+	SYNTH_LEFS="$$(TECH_LEF) $$(CELL_LEFS) $$(SRAM_LEFS)" SYNTH_DONT_USE="$$(ENGINE_SYNTH_DONT_USE)" \
+	SYNTH_NETLIST=$$@ SYNTH_STAGES=$(1)/synth/stages SYNTH_REPORTS=$(1)/synth/reports \
+	$$(call synthesize,$(1)/logs/synth.log)
+endef
+
+$(eval $(call change_copy,$(CHANGE),$(CHANGE_PATCHES)))
 CHANGE_RTL := $(ENGINE_RTL:%=$(CHANGE)/source/%)
-$(CHANGE_RTL): $(CHANGE)/source/patched ;
-
-# The changed RTL, synthesized with the base's script and settings
-$(CHANGE)/synth.sum: $(CHANGE_RTL) $(ENGINE_FUNC_SDC) tools/synth.tcl FORCE
-	$(change_stamp)
-
-$(CHANGE)/synth/abe_engine.v: $(CHANGE)/synth.sum
-	@echo "Synthesis of the changed abe_engine"
-	@SYNTH_TOP=abe_engine SYNTH_RTL="$(CHANGE_RTL)" SYNTH_BLACKBOXES=abe_tile SYNTH_SDC=$(ENGINE_FUNC_SDC) \
-	SYNTH_RESETS="rst_n apb_rst_n" SYNTH_LIBS="$(SLOW_LIBS) $(SRAM_LIBS)" \
-	SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" SYNTH_DONT_USE="$(ENGINE_SYNTH_DONT_USE)" \
-	SYNTH_NETLIST=$@ SYNTH_STAGES=$(CHANGE)/synth/stages SYNTH_REPORTS=$(CHANGE)/synth/reports \
-	$(call synthesize,$(CHANGE)/logs/synth.log)
 
 # Spares of the base that are still free
 $(CHANGE)/spares.sum: $(ENGINE)/final/abe_engine.odb flow/engine/spare_table.tcl $(ENGINE_SCRIPTS) FORCE

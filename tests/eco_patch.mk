@@ -1,10 +1,15 @@
-# Bad inputs for the ECO patch script, each of which it must refuse, and
-# mutants of the change
+# The ECO patch script on a test change of the RTL, which it must patch, and
+# on bad inputs derived from that change, each of which it must refuse, and
+# mutants of the credit-overflow logic
 
-ECO_PATCH_CASES = $(CHANGE)/patch_cases
+ECO_CASE := build/eco_case
+ECO_CASE_PATCHES := tests/cases/eco_stall_raised.patch
+$(eval $(call change_copy,$(ECO_CASE),$(ECO_CASE_PATCHES)))
+
+ECO_PATCH_CASES = $(ECO_CASE)/patch_cases
 ECO_BASE_NETLIST ?= $(ENGINE)/final/abe_engine.v
 ECO_BASE_DEF ?= $(ENGINE)/final/abe_engine.def
-ECO_NEW_NETLIST ?= $(CHANGE)/synth/abe_engine.v
+ECO_NEW_NETLIST ?= $(ECO_CASE)/synth/abe_engine.v
 ECO_SPARE_TABLE ?= $(CHANGE)/spares.tsv
 ECO_PATCH = python3 scripts/eco_patch.py --def $(ECO_BASE_DEF)
 
@@ -25,13 +30,29 @@ endef
 
 .PHONY: eco-patch-cases
 
+# The test change is patched first with the full spare table, so that the
+# refusals below are seen to come from a working script. Each of its new
+# registers must sit on a spare flip-flop of its own clock.
 eco-patch-cases: $(ECO_BASE_NETLIST) $(ECO_BASE_DEF) $(ECO_NEW_NETLIST) $(ECO_SPARE_TABLE)
 	@mkdir -p $(ECO_PATCH_CASES)
+	@rm -f $(ECO_PATCH_CASES)/stall_raised.tcl $(ECO_PATCH_CASES)/stall_raised.rpt
+	@$(ECO_PATCH) --base $(ECO_BASE_NETLIST) --new $(ECO_NEW_NETLIST) --spares $(ECO_SPARE_TABLE) \
+	--liberty $(SLOW_LIBS) --tcl $(ECO_PATCH_CASES)/stall_raised.tcl --report $(ECO_PATCH_CASES)/stall_raised.rpt \
+	> $(ECO_PATCH_CASES)/stall_raised.log 2>&1 || \
+	{ tail -n 20 $(ECO_PATCH_CASES)/stall_raised.log; echo "stall_raised: the script found no patch"; exit 1; }
+	@test -s $(ECO_PATCH_CASES)/stall_raised.tcl || { echo "stall_raised: the patch file is empty"; exit 1; }
+	@grep -q 'compare points, all equal' $(ECO_PATCH_CASES)/stall_raised.rpt || \
+	{ echo "stall_raised: the report shows no passing check of the patched base"; exit 1; }
+	@for register in stall_raised=clk apb.stall_raised_sync.meta_q=apb_clk apb.stall_raised_sync.q=apb_clk; do \
+	grep -q -E "^  $${register%=*} +$${register#*=} " $(ECO_PATCH_CASES)/stall_raised.rpt || \
+	{ echo "stall_raised: no spare flip-flop in $${register#*=} for $${register%=*}"; exit 1; }; done
+	@echo "stall_raised: patched as it must: $$(tail -n 1 $(ECO_PATCH_CASES)/stall_raised.log)"
 	awk -F '\t' '!($$1 ~ /_sync_[0-9]+$$/ && $$5 == "apb_clk")' $(ECO_SPARE_TABLE) > $(ECO_PATCH_CASES)/spares_short.tsv
 	{ cat $(ECO_SPARE_TABLE); printf 'spare_none_00_nand2x1_0\tNAND2x1_ASAP7_75t_L\t1.000\t1.000\t-\n'; } \
 	> $(ECO_PATCH_CASES)/spares_unknown.tsv
 	awk -F '\t' 'NR == 1 || $$1 ~ /_(flop|sync|invx2)_[0-9]+$$/' $(ECO_SPARE_TABLE) > $(ECO_PATCH_CASES)/gates_short.tsv
 	sed -f tests/cases/eco_clock_moved.sed $(ECO_NEW_NETLIST) > $(ECO_PATCH_CASES)/clock_moved.v
+	@! cmp -s $(ECO_NEW_NETLIST) $(ECO_PATCH_CASES)/clock_moved.v || { echo "clock_moved: the edit matched no register"; exit 1; }
 	$(call eco_patch_refuses,spares_short,too few spare sync flip-flops in clock domain apb_clk,\
 	--base $(ECO_BASE_NETLIST) --new $(ECO_NEW_NETLIST) --spares $(ECO_PATCH_CASES)/spares_short.tsv --liberty $(SLOW_LIBS))
 	$(call eco_patch_refuses,gates_short,spares ran out: the free spare gates .* cannot build the patch logic,\
