@@ -59,15 +59,16 @@ views: tile-views engine-views
 
 # Every level from the RTL to GDS, the sign-off command on each with its
 # figures recorded in runs/signoff.csv, then the hand-off views with their
-# load check and the project's own checks on the final layout, the clock
-# insertion by segment, the hold cells and the clock power, and last the
-# patch script on its test change and bad inputs. A failure here is the
-# next work, not a landing bar.
+# load check, the pins against the committed pin map, the project's own
+# checks on the final layout, the clock insertion by segment, the hold
+# cells and the clock power, and last the patch script on its test change
+# and bad inputs. A failure here is the next work, not a landing bar.
 .PHONY: signoff
 signoff:
 	$(MAKE) tile-signoff SIGNOFF_RECORD=--record
 	$(MAKE) engine-signoff SIGNOFF_RECORD=--record
 	$(MAKE) views
+	$(MAKE) pin-compare pin-compare-cases
 	$(MAKE) checks
 	$(MAKE) tile-final-timing
 	$(MAKE) engine-check ENGINE_CHECK_DEF=$(ENGINE)/final/abe_engine.def \

@@ -115,3 +115,26 @@ pin-map: $(ENGINE)/views.ok
 	--liberty SS $(ENGINE)/abe_engine_slow.lib --liberty FF $(ENGINE)/abe_engine_fast.lib \
 	--columns mc_in_data 32 16 --columns mc_out_data 16 16 --sdc $(firstword $(ENGINE_MODE_SDCS)) --run $(RUN) \
 	--csv doc/abe_engine_pins.csv --rst doc/abe_engine_pins.rst
+
+# The engine's pins against the committed pin map, which the chip's
+# floorplan follows: name, direction, edge, layer and position
+PIN_REFERENCE ?= doc/abe_engine_pins.csv
+PIN_CHECK := $(ENGINE)/pins_check
+
+.PHONY: pin-compare pin-compare-cases
+pin-compare: $(ENGINE)/views.ok
+	@mkdir -p $(PIN_CHECK)
+	@python3 scripts/pin_map.py --design abe_engine --lef $(ENGINE_VIEW_LEF) \
+	--liberty SS $(ENGINE)/abe_engine_slow.lib --liberty FF $(ENGINE)/abe_engine_fast.lib \
+	--columns mc_in_data 32 16 --columns mc_out_data 16 16 --sdc $(firstword $(ENGINE_MODE_SDCS)) --run check \
+	--csv $(PIN_CHECK)/pins.csv --rst $(PIN_CHECK)/pins.rst > $(PIN_CHECK)/pin_map.log 2>&1 \
+	|| { tail -n 20 $(PIN_CHECK)/pin_map.log; exit 1; }
+	python3 scripts/pin_compare.py --reference $(PIN_REFERENCE) --layout $(PIN_CHECK)/pins.csv
+
+# A pin map with one pin moved by one track, which the comparison must fail
+pin-compare-cases: CASES := $(ENGINE)/cases
+pin-compare-cases: $(ENGINE)/views.ok
+	@mkdir -p $(CASES)
+	sed -f tests/cases/pin_moved.sed $(PIN_REFERENCE) > $(CASES)/pin_moved.csv
+	$(call expect_failure,pin_moved,mc_in_valid moved,\
+	$(CASE_MAKE) pin-compare PIN_REFERENCE=$(CASES)/pin_moved.csv)
