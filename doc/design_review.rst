@@ -6,8 +6,9 @@ it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, clock and power plans, and the design's own hazards.
 A second review later worked seven more cases, a third reviewed the
 lower outline before it was laid out in full, a fourth the shorter
-clock tree of release 1.1, and a fifth the spare cells and the metal-only
-change of release 1.2. Each row gives the failing case,
+clock tree of release 1.1, a fifth the spare cells and the metal-only
+change of release 1.2, and a sixth the speed grade of release 2.0. Each row
+gives the failing case,
 its severity, the fix or the reason for none, and the test or run that covers
 it. Bench runs are named as in ``designs/abe_engine.json``.
 
@@ -458,6 +459,96 @@ chains. The rows below are the faults it showed.
      - The plan gives both, and the integration notes list the chains of
        the base.
      - ``make scan-shift`` in run base-1.
+
+Speed grade
+-----------
+
+The plan's change for 1.000 ns (the section Closing at 1.000 ns, with its
+fixes, SLVT share, clock insertion and the wider tile) was reviewed before
+the release run by working six cases through it: the tile's and the sink's
+worst paths with the Vt choice, the sink turn with a row of the same head
+four cycles behind and an APB write between, the stall freeze across the
+row, the SLVT share and leakage, and the tile's area. The sink turn (A
+reads g in cycle 9 and writes at edge 15, B reads g in cycle 13 and takes
+it from A's write register, an APB write reads in cycle 11 and writes in
+cycle 15 with A's word merged) and the stall's reserve (cycle counts, no
+period) showed no fault, nor did the SLVT share (22% of the tile's cells in
+the trial) or the outline's sums (tile 2,727.5 um2, tile row 304.398 um
+ending inside the core, channels of 4.482 um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The tile boundary split adds up to the whole period, so neither
+       level keeps back the uncertainty, OCV and skew of the path between
+       them. Release 1.2's worst flat path at 1.000 ns left the top 42.4 ps
+       of its 700 and the tile 81.7 ps of its 300, and lost 66.7 ps to OCV
+       and skew, for +24.5 ps. A tile meeting its own budget with less than
+       57 ps to spare would fail flat timing. The insertion argument had
+       used 65 ps of clock-to-output where the path has 138.4 ps.
+     - high
+     - No change to the split, whose budgets the tile's constraints and the
+       chip's notes share with releases 1.0 to 1.2. The engine times these
+       paths through the tile's timing view and flat timing times them
+       exactly in ``make signoff``, and the plan now says so. The
+       insertion budget is argued from the measured flat path instead.
+     - flat timing and the engine's sign-off, run release-4.
+   * - G2
+     - The trial synthesis quoted as 31 ps short had SLVT flip-flops, which
+       the plan bars; with LVT flip-flops the estimate was 42.5 ps short.
+     - medium
+     - The plan quotes 42.5 ps. Synthesis bars ``DFF*_SL``.
+     - tile synthesis report, run release-4.
+   * - G3
+     - The engine's failing classes lose 59 to 66 ps to a launch clock later
+       than the capture clock, and the only engine synthesis trial with SLVT
+       offered came out worse (-95.5 against -76.5 ps).
+     - medium
+     - The engine's trial layout at 1.000 ns was judged at global routing
+       instead of synthesis: after four rounds of repair it met by 15.7 ps
+       at SS with 10.2 ps of hold at FF.
+     - engine sign-off, run release-4.
+   * - G4
+     - The tile's hold repair could not use the kit's delay cells. The
+       trial tile took 759 RVT buffers (62.8 um2, 2.3 points of
+       utilization) with 0.1 point left under the bound.
+     - medium
+     - The tile repairs hold with HB1 to HB4 delay cells, as the engine
+       does: 548 cells, 40.7 um2, 64.0% routed.
+     - tile sign-off and floorplan check, run release-4.
+   * - G5
+     - The tile's width before rounding is 33.856 um. 7.7 um2 less area
+       takes it back to 33.696 um (65.7% routed), and the next step is
+       over the area limit.
+     - medium
+     - The plan states the margin. The floorplan check fails the placed
+       tile in CI and the routed tile in ``make signoff``.
+     - ``make tile-check`` in CI, the floorplan check in run release-4.
+   * - G6
+     - The plan's 850 ps of logic left out the launch-after-capture skew;
+       the y adder's path has 824 ps, so it needs 80 ps, not about 54.
+     - low
+     - The plan gives the budget with its skew.
+     - class table in the grade's run record.
+   * - G7
+     - SLVT leaks 6.1 times as much at SS as at TT, not about seven, and
+       the added leakage is 0.16 mW at TT and about 0.9 mW at SS.
+     - low
+     - The plan gives these figures.
+     - power report, run release-4.
+   * - G8
+     - No run record held the trials at 1.000 ns, and the RTL freeze table
+       still gave the tile as 33.696 um wide.
+     - low
+     - The grade's record in ``runs/`` and the table are brought up to date.
+     - ``runs/runs.rst``.
 
 Found in verification
 ---------------------

@@ -2,9 +2,9 @@ Pediment-ABE integration notes
 ==============================
 
 The engine (``abe_engine``) is handed over as a hard block for ASAP7 at
-1.111 ns. The chip places one beside each matrix core, between the matrix
-core to the south and the row-statistics staging buffer to the north, with
-its APB, clock, reset and scan pins on the west end. Inside it are eight
+1.000 ns (1.0 GHz). The chip places one beside each matrix core, between the
+matrix core to the south and the row-statistics staging buffer to the north,
+with its APB, clock, reset and scan pins on the west end. Inside it are eight
 placements of the hardened tile (``abe_tile``) and fourteen SRAM macros, and
 its GDS already holds the tile's layout. The chip needs the engine's views
 for placement, routing and timing, and the tile's views only for flat timing
@@ -131,7 +131,11 @@ count that drop in its own budget.
 | Engine power, estimated        |           | 170.5 mW         | release-3       |
 +--------------------------------+-----------+------------------+-----------------+
 
-The drop and power rest on the macros' assumed power (see Estimates).
+These are the figures of release 1.2 (run release-3, at 1.111 ns), and the
+figures of release 2.0's release run replace them. The chip must not budget
+from them, because release 2.0 draws more power with its faster clock and
+the leakage of its SLVT cells. The drop and power rest on the macros'
+assumed power (see Estimates).
 
 Clock
 -----
@@ -167,11 +171,12 @@ edge reaches the pin.
 | Spread over every core flip-flop, FF              | 43.6             | release-3        |
 +---------------------------------------------------+------------------+------------------+
 
-Release 1.2 put the spare flip-flops on the tree, so these figures replace
-release 1.1's (mean arrival 437.8 ps at SS and 269.2 ps at FF, spread 46.2,
-33.6 and 30.8 ps), as those replaced release 1.0's (623.8 and 379.5 ps). A
-chip that balanced its tree to earlier views must balance it again to
-these.
+These figures are those of release 1.2 (run release-3), and so are the
+arrival tables of the pin map above. Release 2.0 has a new clock tree at
+both levels. The figures of its release run replace these, and a chip that
+balanced its tree to release 1.2 must balance it again to the new ones. The
+specification holds the mean register arrival of release 2.0 at SS to at
+most 450 ps.
 
 The chip's tree must do three things:
 
@@ -209,22 +214,25 @@ difference with its own hold margin.
 +-----------------------------+-------------------------------------------+----------------+--------------+-------------+
 | Interface                   | Ports                                     | Clock          | Outside (ps) | Engine (ps) |
 +=============================+===========================================+================+==============+=============+
-| Score link and credit link  | ``mc_in_*``, ``mc_out_*``, ``core_ready`` | ``clk``        | 445          | 666         |
+| Score link and credit link  | ``mc_in_*``, ``mc_out_*``, ``core_ready`` | ``clk``        | 445          | 555         |
 +-----------------------------+-------------------------------------------+----------------+--------------+-------------+
-| Row-statistics link         | ``rs_*``                                  | ``clk``        | 555          | 556         |
+| Row-statistics link         | ``rs_*``                                  | ``clk``        | 555          | 445         |
 +-----------------------------+-------------------------------------------+----------------+--------------+-------------+
 | APB                         | ``apb_p*``                                | ``apb_clk``    | 5,000        | 5,000       |
 +-----------------------------+-------------------------------------------+----------------+--------------+-------------+
-| Core scan ports, func mode  | ``scan_in[3:0]``, ``scan_out[3:0]``       | ``clk``        | 445          | 666         |
+| Core scan ports, func mode  | ``scan_in[3:0]``, ``scan_out[3:0]``       | ``clk``        | 445          | 555         |
 +-----------------------------+-------------------------------------------+----------------+--------------+-------------+
 | APB scan ports, func mode   | ``scan_in[4]``, ``scan_out[4]``           | ``apb_clk``    | 5,000        | 5,000       |
 +-----------------------------+-------------------------------------------+----------------+--------------+-------------+
 | Every scan port, shift mode | ``scan_in``, ``scan_out``                 | both, at 10 ns | 5,000        | 5,000       |
 +-----------------------------+-------------------------------------------+----------------+--------------+-------------+
 
+The outside shares are those of release 1.2 in picoseconds. The 111 ps
+that the shorter period takes come out of the engine's share.
+
 ``rst_n`` and ``apb_rst_n`` are not timed to an edge. Each enters a two-flop
 synchronizer of its own clock asynchronously, so the constraints bound the
-path from the pin by one period of that clock (1.111 ns and 10 ns) and check
+path from the pin by one period of that clock (1.000 ns and 10 ns) and check
 no hold. ``scan_en`` and ``test_mode`` are static in each mode.
 
 Reset and credit sequence
@@ -275,7 +283,8 @@ flip-flop has only an inverted output, so a chain inverts at each stage, and
 its parity is given with its length.
 
 +-------+-------------+--------------------------------------+------------------+------------------+
-| Chain | Clock       | Order                                | Flip-flops       | Output parity    |
+| Chain | Clock       | Order                                | Flip-flops, run  | Output parity,   |
+|       |             |                                      | release-3        | run release-3    |
 +=======+=============+======================================+==================+==================+
 | 0 to 3| ``clk``     | tiles 0 to 7, then a quarter of the  | 4,060, 4,068,    | not inverting    |
 |       |             | top's core flip-flops, east to west  | 4,060, 4,068     |                  |
@@ -283,10 +292,15 @@ its parity is given with its length.
 | 4     | ``apb_clk`` | the APB domain                       | 84               | not inverting    |
 +-------+-------------+--------------------------------------+------------------+------------------+
 
+The chains are stitched by location in every layout. The lengths and
+parities above are those of release 1.2, and release 2.0's release run
+replaces them. The chip's scan patterns must be made again from release
+2.0's netlist.
+
 +-----------+--------------+---------------+----------------------------------------------------+
 | Mode      | ``scan_en``  | ``test_mode`` | Clocks and use                                     |
 +===========+==============+===============+====================================================+
-| func      | 0            | 0             | ``clk`` at 1.111 ns, ``apb_clk`` at 10 ns          |
+| func      | 0            | 0             | ``clk`` at 1.000 ns, ``apb_clk`` at 10 ns          |
 +-----------+--------------+---------------+----------------------------------------------------+
 | shift     | 1            | 1             | both at 10 ns, chains shift, the clock gates are   |
 |           |              |               | enabled by ``scan_en``                             |
@@ -296,7 +310,7 @@ With ``test_mode`` = 1 the reset synchronizers are bypassed, so ``rst_n``
 and ``apb_rst_n`` act on their flip-flops directly. Sign-off times the func
 and shift modes only. A capture cycle (``test_mode`` = 1, ``scan_en`` = 0)
 has no mode of its own. Its data paths are the functional ones, which func
-times at 1.111 ns, and its reset bypass is the one that shift times. The scan
+times at 1.000 ns, and its reset bypass is the one that shift times. The scan
 shift through every chain is simulated on the final netlists by
 ``make scan-shift``.
 
@@ -305,8 +319,8 @@ Metal-only changes
 
 Both levels hold spare cells in their base layers, so that a change of
 function can be made in the metal layers alone, with the outline, ports,
-pins and clock tree of the release. The plan's section on spare cells and
-metal-only changes gives the mix and where the groups stand. At the top
+pins and clock tree of the release. The specification's section Spare cells
+and metal-only changes gives the mix and where the groups stand. At the top
 there are 41 groups: 27 on a grid over the logic and 14 beside the APB
 slave, the credit count, the staging's control, the sink's control, the
 input buffer's control and the broadcast register. Each tile has 8. A
@@ -314,62 +328,72 @@ group's instances are named ``spare_<block>_<number>_<cell>_<index>``,
 with a tie cell ``..._tie`` on the net ``..._low``, and
 ``make engine-spare-picture`` marks the top's groups on the floorplan.
 
-Release 1.2 made the credit-overflow change on the top's spares. These
-remain:
+Release 1.2 made the credit-overflow change on the top's spares. Release
+2.0 carries that logic in its RTL and is laid out anew, so every spare of
+both levels is free:
 
 +------------+-----------------------+-------------------+
-| Cell       | Top, left of 41 each  | Each tile, left   |
-|            | group's mix           | of 8 groups       |
+| Cell       | Top, 41 groups        | Each tile, 8      |
+|            |                       | groups            |
 +============+=======================+===================+
-| INVx2      | 81 of 82              | 16                |
+| INVx2      | 82                    | 16                |
 +------------+-----------------------+-------------------+
-| BUFx2      | 78 of 82              | 16                |
+| BUFx2      | 82                    | 16                |
 +------------+-----------------------+-------------------+
-| NAND2x1    | 76 of 82              | 16                |
+| NAND2x1    | 82                    | 16                |
 +------------+-----------------------+-------------------+
-| NOR2x1     | 72 of 82              | 16                |
+| NOR2x1     | 82                    | 16                |
 +------------+-----------------------+-------------------+
-| AND2x2     | 41 of 41              | 8                 |
+| AND2x2     | 41                    | 8                 |
 +------------+-----------------------+-------------------+
-| OR2x2      | 37 of 41              | 8                 |
+| OR2x2      | 41                    | 8                 |
 +------------+-----------------------+-------------------+
-| AOI21x1    | 39 of 41              | 8                 |
+| AOI21x1    | 41                    | 8                 |
 +------------+-----------------------+-------------------+
-| OAI21x1    | 39 of 41              | 8                 |
+| OAI21x1    | 41                    | 8                 |
 +------------+-----------------------+-------------------+
-| XOR2x1     | 41 of 41              | 8                 |
+| XOR2x1     | 41                    | 8                 |
 +------------+-----------------------+-------------------+
-| SDFHx1     | 81 of 82 (4 in        | 8                 |
-|            | ``apb_clk``)          |                   |
+| SDFHx1     | 82 (4 in ``apb_clk``) | 8                 |
 +------------+-----------------------+-------------------+
-| DFFHQNx1   | 6 of 8 (2 in          | none              |
-|            | ``apb_clk``)          |                   |
+| DFFHQNx1   | 8 (4 in ``apb_clk``)  | none              |
 +------------+-----------------------+-------------------+
 
-A further change goes as the first did:
+A change to release 2.0 is made as follows:
 
-1. Write the RTL and testbench change as a patch in ``eco/``. The base's
-   RTL and testbench in ``rtl/`` and ``tb/`` stay as they are, so that make
-   rebuilds the base's database; make applies the patches to a copy under
-   ``build/eco``, and ``designs/abe_engine_eco.json`` lists that copy.
-2. ``make change`` synthesizes the changed RTL as the base was, lists the
-   spares that are still free in the base's routed database, computes the
-   patch with ``scripts/eco_patch.py`` and has the router make it. The
+1. The RTL and testbench change is written as a patch in ``eco/``. The RTL
+   and testbench in ``rtl/`` and ``tb/`` stay as they are, so that make
+   rebuilds the release's database, and make applies the patches to a copy
+   under ``build/eco``. A design file that lists that copy for the bench is
+   written with the change.
+2. ``make change`` synthesizes the changed RTL as the release was, lists the
+   spares that are still free in the release's routed database, computes
+   the patch with ``scripts/eco_patch.py`` and has the router make it. The
    script refuses a change that the free spares cannot serve, a new clock
    or clock gate, or an asynchronous reset, and checks its patch by
    simulation before it writes anything. Its report,
    ``build/eco/patch.rpt``, lists the changed points, the gates and spares
-   used and every new connection. A second change on top of the first
-   would start from the first change's database, with its own spare table.
-3. ``make engine-signoff`` signs the change off with
-   ``signoff/abe_engine_eco.toml``: the base's limits, a ``[frozen]``
-   section against the base's DEF that keeps the ports, base layers, clock
-   tree, pins, pin order and outline, and goals of no added, removed,
-   resized or moved cell. Equivalence is proved against the changed RTL's
-   netlist.
-4. The chip keeps the cells and fill of the base, with everything below
+   used and every new connection.
+3. The change is signed off with a configuration of its own, written with
+   it, because none exists in release 2.0. It takes the release's limits, a
+   ``[frozen]`` table against the release's DEF that keeps the ports, base
+   layers, clock tree, pins, pin order and outline, and goals of no added,
+   removed, resized or moved cell. Equivalence is proved against the
+   changed RTL's netlist.
+4. The chip keeps the cells and fill of the release, with everything below
    M2, and takes the routing layers M2 to M7 and their vias from the
    change.
+
+``make signoff`` exercises these scripts on every run. It patches a
+test change of the RTL (a sticky stall bit synchronized into ``STATUS`` bit
+2, which is not part of the design) onto the spares of the routed engine,
+and shows the patch script refusing five bad inputs.
+
+Note that the patch script matches registers by instance name. On a layout
+that already carries a metal-only change, the new registers of that change
+keep the instance names of their spares, so the script would count them as
+new. Release 2.0 is a fresh layout and carries no such change, but the
+script must be fixed before a second change is stacked on a first.
 
 Estimates
 ---------
@@ -438,5 +462,61 @@ engine. ASAP7 has one set of extraction rules, so the two SPEF files hold the
 same parasitics. The SDC of each mode is written from the routed layout over
 the slow corner's parasitics, with the port delays tied to the register pin
 that stands for the mean arrival, so it reads without the sign-off command.
-Its last line notes that mean arrival at the slow corner. The pin map is made
-from the checked views by ``make pin-map RUN=release-3``.
+Its last line notes that mean arrival at the slow corner. The pin map in
+these notes was made from the checked views of release 1.2 by
+``make pin-map RUN=release-3``. Release 2.0 keeps every pin, and when the
+map is made again from its release run, only the clock arrival and the mean
+arrival change.
+
+Replacing release 1.2
+---------------------
+
+Release 2.0 is a new layout of every layer, closed at 1.000 ns, that the
+chip takes in place of release 1.2 without a change to its floorplan. It is
+not a metal-only change of release 1.2, and the chip must take its GDS
+whole, base layers included.
+
++-------------------------------+------------------------------------------------+
+| Item                          | Release 2.0 against release 1.2                |
++===============================+================================================+
+| Function, ports and registers | unchanged, as in the interface description     |
++-------------------------------+------------------------------------------------+
+| Latency and throughput        | unchanged                                      |
++-------------------------------+------------------------------------------------+
+| Outline, orientation, pins    | unchanged, every pin's name, direction, edge,  |
+|                               | layer and position (``make signoff`` compares  |
+|                               | them with the committed pin map)               |
++-------------------------------+------------------------------------------------+
+| Layers, blockages and supply  | unchanged                                      |
+| pins                          |                                                |
++-------------------------------+------------------------------------------------+
+| Port budgets, outside share   | unchanged in ps                                |
++-------------------------------+------------------------------------------------+
+| ``clk``                       | 1.000 ns, was 1.111 ns                         |
++-------------------------------+------------------------------------------------+
+| Tile                          | 34.128 x 79.92 um, was 33.696 x 79.92 um, with |
+|                               | channels of 4.482 um between the tiles         |
++-------------------------------+------------------------------------------------+
+| Cells                         | logic may use SLVT, the top's clock gates are  |
+|                               | LVT                                            |
++-------------------------------+------------------------------------------------+
+| Clock insertion and spread    | new (see Clock)                                |
++-------------------------------+------------------------------------------------+
+| Drop and power                | new (see Power)                                |
++-------------------------------+------------------------------------------------+
+| Scan chain lengths            | new (see Scan and test modes)                  |
++-------------------------------+------------------------------------------------+
+| Hand-off views                | every view of both levels is new               |
++-------------------------------+------------------------------------------------+
+
+The chip must take the whole set of views of both levels from one run, and
+then check again:
+
+* its clock tree, balanced to the engine's new insertion and spread, and
+  the neighbours' port registers clocked at the new mean arrival;
+* its timing at 1.000 ns with the new timing views and parasitics, and flat
+  timing with the tile's new views;
+* the static drop and the power with the new figures;
+* its scan patterns, made from the new netlist;
+* DRC and LVS of the merged GDS.
+

@@ -3,8 +3,8 @@ Pediment-ABE interface
 
 This is what the engine shows at its ports, registers and results. It is
 written to verify from: every rule that a testbench or a neighbour needs is
-stated here once. The arithmetic is in the specification's Numerics section
-(doc/plan.rst), and the bit-exact model is ``model/abe_model.py``.
+stated here once. The arithmetic is in the specification's section
+Numerics, and the bit-exact model is ``model/abe_model.py``.
 
 A transfer on a valid/ready link happens at a rising edge of ``clk`` at
 which both valid and ready are high. "Cycle c" is the clock period that
@@ -16,7 +16,7 @@ Engine ports
 +-------------------------------+-----+------+---------+---------------------------------------------------+
 | Port                          | Dir | Bits | Clock   | Meaning                                           |
 +===============================+=====+======+=========+===================================================+
-| ``clk``                       | in  | 1    |         | core clock, 1.111 ns                              |
+| ``clk``                       | in  | 1    |         | core clock, 1.000 ns                              |
 +-------------------------------+-----+------+---------+---------------------------------------------------+
 | ``rst_n``                     | in  | 1    |         | core reset, active low                            |
 +-------------------------------+-----+------+---------+---------------------------------------------------+

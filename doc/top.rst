@@ -278,13 +278,14 @@ register's valid bit gated with ``core_ready``.
 The counter saturates at 1023. The registered pulse is dropped
 (``credit_drop``) when the count is 1023 and no beat is issued in that cycle,
 and the counter's adder takes ``credit_accept``, the registered pulse with
-the drop masked out, where it took the registered pulse before. A pulse and
-an issue in one cycle still leave 1023 as it was, or 1022 for a pair. The
-drop sets the sticky register ``credit_overflow``, which only the core
-domain's reset clears and which the APB slave reads as ``STATUS`` bit 1. We
-keep the change at the adder's input, beside the new register and its
-synchronizer in the APB slave, so that it can be made in the netlist of
-release 1.1 as a metal-only ECO from spare gates.
+the drop masked out. A pulse and an issue in one cycle still leave 1023 as it
+was, or 1022 for a pair. The drop sets the sticky register
+``credit_overflow``, which only the core domain's reset clears and which the
+APB slave reads as ``STATUS`` bit 1. The guard sits at the adder's input,
+and its synchronizer in the APB slave, because release 1.2 added them as a
+metal-only change on the spare gates of release 1.1's layout. From release
+2.0 they are part of the RTL and are synthesized and placed with the rest of
+the top, with the same function.
 
 Sink unit
 ~~~~~~~~~
@@ -403,7 +404,7 @@ once with ``apb_pslverr`` and drops its request.
 
 The store access itself takes at most 13 ``clk`` cycles after the request
 rises. Three synchronize and start it, up to four pass until its slot 3, and
-five cover a write's read, write and acknowledge. That is 14.4 ns, within two
+five cover a write's read, write and acknowledge. That is 13 ns, within two
 ``apb_clk`` periods. The rest is the two synchronizer flops and the registered
 outputs. After an APB reset the domain's own reset lasts four edges past
 ``apb_rst_n``, which an access that starts at that moment waits out.
@@ -464,9 +465,15 @@ Clock gates, scan and memories
 |                                       |          | the queue holds one    |
 +---------------------------------------+----------+------------------------+
 
-Every gate takes ``scan_en`` as its test enable. ``scan_out`` is zero in the
-RTL and the tiles' scan inputs are tied to zero, since the chains are stitched
-by location after placement.
+Every gate takes ``scan_en`` as its test enable. The wrapper holds the kit's
+RVT ICGx1, and the clock tree stage swaps every gate of the top for the
+stronger LVT ICGx4. The port
+gates take ``mc_in_valid`` in their enable, and the LVT gate's enable setup
+at SS (44 ps, against 60 ps for RVT) helps that path meet the link's budget
+at 1.000 ns.
+
+``scan_out`` is zero in the RTL and the tiles' scan inputs are tied to zero,
+since the chains are stitched by location after placement.
 
 +----------------------------------------------+---------------------+--------+
 | Macro instance                               | Macro               | Number |
@@ -493,14 +500,21 @@ the east strip within that cycle, which the layout must watch.
 Size
 ~~~~
 
-Trial synthesis at SS with the tiles as black boxes gives the following
-counts, each unit synthesized on its own with only its clock constrained and
-the top with its constraints. Registers are about a quarter of the cells, and
-most of the rest are their load multiplexers and output inverters. The
-estimate meets 1.111 ns with 9 ps to spare on the ``core_ready`` output, and
-the longest paths between registers are inside the sink unit's exp2 and
-multiplier. The output queue of the staging and its second row-end lookup
-take about 700 cells.
+The counts below come from the trial synthesis of release 1.0, at SS and
+1.111 ns with the tiles as black boxes, each unit synthesized on its own
+with only its clock constrained and the top with its constraints. Registers
+are about a quarter of the cells, and most of the rest are their load
+multiplexers and output inverters. The output queue of the staging and its
+second row-end lookup take about 700 cells. The credit-overflow guard is not
+in them. Release 1.2 built it from 25 spare gates and three spare
+flip-flops.
+
+That estimate met 1.111 ns with 9 ps to spare on the ``core_ready`` output,
+and the longest paths between registers were inside the sink unit's exp2 and
+multiplier. Timed at 1.000 ns, the layout of release 1.2 had its worst path
+in the sink unit's adder. The sink unit keeps its stages, and its adder,
+exp2 and multiplier are closed with SLVT logic and repair in the layout, as
+the section Closing at 1.000 ns describes.
 
 +-------------------------------+--------+-----------+
 | Unit                          | Cells  | Registers |
