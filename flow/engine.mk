@@ -21,6 +21,10 @@ TILE_FAST_LIB := $(TILE)/abe_tile_fast.lib
 # The reset synchronizers are the only flip-flops with a clear
 ENGINE_SYNTH_DONT_USE := $(filter-out DFFASR*,$(SYNTH_DONT_USE))
 
+# Outline width in um, that of releases 1.0 to 1.2, which the chip's floorplan
+# holds for the engine
+ENGINE_WIDTH := 631.368
+
 ENGINE_ROUTING_LAYERS := M2-M7
 ENGINE_CLOCK_ROUTING_LAYERS := M4-M7
 ENGINE_CLOCK_WIRE_LAYER := M6
@@ -52,6 +56,8 @@ ENGINE_CLOCK_TRUNK_SPACING := M6:M7 *2
 ENGINE_CLOCK_CHAIN_BUFFER := BUFx4_ASAP7_75t_L
 # Routing
 ENGINE_ROUTE_ADJUSTMENT := 0.20
+# Rounds of repair and incremental routing at most on the global routes
+ENGINE_ROUTE_REPAIR_ROUNDS := 4
 ENGINE_UPPER_LAYERS := M6-M7
 ENGINE_UPPER_ROUTE_ADJUSTMENT := 0.05
 
@@ -63,8 +69,10 @@ ENGINE_CLOCK_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
 ENGINE_CLOCK_CLUSTER_SIZE := 30
 ENGINE_CLOCK_CLUSTER_DIAMETER := 40
 
-# Clock gates of the top, stronger than the RTL's
-ENGINE_CLOCK_GATE := ICGx4_ASAP7_75t_R
+# Clock gates of the top, stronger than the RTL's, and LVT, whose enable
+# setup at SS is 44 ps against RVT's 60, for the port registers' gates that
+# mc_in_valid enables
+ENGINE_CLOCK_GATE := ICGx4_ASAP7_75t_L
 # SRAMs are clocked this much ahead of the registers that feed them, in ns
 ENGINE_SRAM_CLOCK_LEAD := 0.100
 SRAM_TREE_LIBS := $(SRAM_MASTERS:%=$(ENGINE)/sram_views/%.lib)
@@ -82,13 +90,13 @@ ENGINE_REPAIR_ENV = CORNERS="slow fast" CLOCK_MAX_SKEW=$(ENGINE_CLOCK_MAX_SKEW) 
 # tile's stages, which are prerequisites here, keep their own count and stamp.
 $(ENGINE)/%: private THREADS := 4
 
-ENGINE_SETTINGS = $(FLOW_SETTINGS) $(SRAM_MASTERS) $(ENGINE_SYNTH_DONT_USE) $(ENGINE_ROUTING_LAYERS) \
+ENGINE_SETTINGS = $(FLOW_SETTINGS) $(ENGINE_WIDTH) $(SRAM_MASTERS) $(ENGINE_SYNTH_DONT_USE) $(ENGINE_ROUTING_LAYERS) \
     $(ENGINE_CLOCK_ROUTING_LAYERS) $(ENGINE_PLACE_DENSITY) $(ENGINE_CLOCK_MAX_SKEW) $(ENGINE_HOLD_MARGIN) $(ENGINE_HOLD_REMOVAL_GUARD) \
     $(ENGINE_SRAM_CLOCK_LEAD) $(ENGINE_HOLD_CELLS) $(ENGINE_CLOCK_GATE) $(ENGINE_CLOCK_TRUNK_STEP) \
     $(ENGINE_CLOCK_CHAIN_BUFFER) $(ENGINE_CLOCK_TRUNK_BUFFER) $(ENGINE_CLOCK_BRANCH_GROUP) $(ENGINE_CLOCK_TRUNK_LAYERS) \
     $(ENGINE_CLOCK_TRUNK_WIDTH) $(ENGINE_CLOCK_TRUNK_SPACING) $(ENGINE_CLOCK_WIRE_LAYER) $(ENGINE_CLOCK_BUFFERS) $(ENGINE_CLOCK_ROOT_BUFFER) \
     $(ENGINE_CLOCK_CLUSTER_SIZE) $(ENGINE_CLOCK_CLUSTER_DIAMETER) \
-    $(ENGINE_ROUTE_ADJUSTMENT) $(ENGINE_UPPER_LAYERS) $(ENGINE_UPPER_ROUTE_ADJUSTMENT) \
+    $(ENGINE_ROUTE_ADJUSTMENT) $(ENGINE_ROUTE_REPAIR_ROUNDS) $(ENGINE_ECO_SETUP_ROUNDS) $(ENGINE_UPPER_LAYERS) $(ENGINE_UPPER_ROUTE_ADJUSTMENT) \
     $(SPARE_SETTINGS) $(ENGINE_SPARE_PITCH) $(ENGINE_SPARE_FLOPS) $(ENGINE_SPARE_FOCUS)
 
 define engine_stamp
@@ -97,7 +105,7 @@ define engine_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
-ENGINE_ENV = DESIGN=abe_engine SDC=$(ENGINE_FUNC_SDC) STAGE_DIR=$(ENGINE) \
+ENGINE_ENV = DESIGN=abe_engine SDC=$(ENGINE_FUNC_SDC) STAGE_DIR=$(ENGINE) ENGINE_WIDTH=$(ENGINE_WIDTH) \
     SRAM_LEFS="$(SRAM_LEFS)" SRAM_LIBS="$(SRAM_LIBS)" TILE_LEF=$(TILE_LEF) \
     TILE_SLOW_LIB=$(TILE_SLOW_LIB) TILE_FAST_LIB=$(TILE_FAST_LIB) \
     ROUTING_LAYERS=$(ENGINE_ROUTING_LAYERS) CLOCK_ROUTING_LAYERS=$(ENGINE_CLOCK_ROUTING_LAYERS) \
@@ -163,10 +171,15 @@ ENGINE_TREE_INPUTS := $(ENGINE_FUNC_SDC) $(TILE_FAST_LIB) $(SRAM_TREE_LIBS)
 
 $(eval $(call engine_stage,clock,$(ENGINE)/placed.odb,flow/engine/clock_tree.tcl,$(ENGINE_TREE_INPUTS),Clock tree,$(ENGINE_REPAIR_ENV)))
 $(eval $(call engine_stage,routes,$(ENGINE)/clock.odb,flow/engine/global_route.tcl,$(ENGINE_TREE_INPUTS),Global routing,$(ENGINE_REPAIR_ENV) ROUTE_SLACK_FLOOR=$(ROUTE_SLACK_FLOOR) \
-    ROUTE_ADJUSTMENT=$(ENGINE_ROUTE_ADJUSTMENT) UPPER_LAYERS=$(ENGINE_UPPER_LAYERS) UPPER_ROUTE_ADJUSTMENT=$(ENGINE_UPPER_ROUTE_ADJUSTMENT)))
+    ROUTE_ADJUSTMENT=$(ENGINE_ROUTE_ADJUSTMENT) UPPER_LAYERS=$(ENGINE_UPPER_LAYERS) UPPER_ROUTE_ADJUSTMENT=$(ENGINE_UPPER_ROUTE_ADJUSTMENT) \
+    ROUTE_REPAIR_ROUNDS=$(ENGINE_ROUTE_REPAIR_ROUNDS)))
 $(eval $(call engine_stage,routed,$(ENGINE)/routes.odb,flow/engine/detail_route.tcl,$(ENGINE_TREE_INPUTS),Detailed routing,$(ENGINE_REPAIR_ENV)))
 
-$(eval $(call engine_stage,eco,$(ENGINE)/routed.odb,flow/engine/eco.tcl,$(ENGINE_TREE_INPUTS),Clock balance and hold ECO,$(ENGINE_REPAIR_ENV)))
+# Rounds at most of setup repair on the extracted wires, each with the
+# changes routed again
+ENGINE_ECO_SETUP_ROUNDS := 3
+$(eval $(call engine_stage,eco,$(ENGINE)/routed.odb,flow/engine/eco.tcl,$(ENGINE_TREE_INPUTS),Clock balance and hold ECO,$(ENGINE_REPAIR_ENV) \
+    ECO_SETUP_ROUNDS=$(ENGINE_ECO_SETUP_ROUNDS)))
 
 # The routed layout of the release, from which a metal-only change starts
 $(ENGINE)/final/abe_engine.def $(ENGINE)/final/abe_engine.odb $(ENGINE)/final/abe_engine.v: $(ENGINE)/eco.odb ;

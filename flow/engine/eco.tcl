@@ -127,6 +127,73 @@ detailed_placement
 global_connect
 route_changes $before timing
 
+# Nets of the failing paths whose wire runs more than twice the bounding
+# box of their pins, with 10 um of allowance
+proc detoured_nets {} {
+    set block [ord::get_db_block]
+    set names {}
+    foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+        foreach pin [[$end path] pins] {
+            set net [$pin net]
+            if {$net ne "NULL"} {
+                lappend names [get_full_name $net]
+            }
+        }
+    }
+    set detoured {}
+    foreach name [lsort -unique $names] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach pin [$net getITerms] {
+            lassign [$pin getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+        }
+        foreach pin [$net getBTerms] {
+            lassign [$pin getFirstPinLocation] found x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set box [um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+        set length [um [[$net getWire] getLength]]
+        if {$length > 2 * $box + 10} {
+            puts [format "Detoured: %s, %.1f um of wire for %.1f um between its pins" $name $length $box]
+            lappend detoured $net
+        }
+    }
+    return $detoured
+}
+
+# Setup on the extracted wires, in rounds
+# The reroute of the changed nets can take a long net far round a crowded
+# channel. At 1.000 ns a read-bus net between input-buffer columns 2 and 3
+# came out with 277 um of wire for 43 um between its pins and missed setup
+# by 175 ps. Each round routes such nets of the failing paths again from
+# scratch, repairs setup and hold, and routes the changes.
+for {set round 1} {$round <= $::env(ECO_SETUP_ROUNDS)} {incr round} {
+    read_extracted_parasitics
+    set worst [worst_slack -max -corner slow]
+    puts [format "Setup round %d: WNS %.1f ps at SS" $round $worst]
+    if {$worst >= 0} {
+        break
+    }
+    global_route -start_incremental
+    set before [net_pins]
+    foreach net [detoured_nets] {
+        odb::dbWire_destroy [$net getWire]
+    }
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+    repair_hold
+    repair_design_with_scan_enable
+    detailed_placement
+    global_connect
+    route_changes $before setup_$round
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -22,6 +22,25 @@ foreach inst [$block getInsts] {
 }
 puts "East strip: $members cells"
 
+# The link's ready register stays in the west strip's pin channel beside
+# the mc_in_ pins. Placed by its other loads at the east end of the input
+# buffer, it drew the accept gate there, and the path from mc_in_valid to
+# the port registers' clock gates at the west end ran 170 um east and back,
+# which at 1.000 ns missed setup by 35 ps on the global routes.
+set link [odb::dbRegion_create $block link]
+odb::dbBox_create $link [dbu [expr {$buffer_x - $west_channel}]] [dbu $core_margin] [dbu $buffer_x] \
+    [dbu [expr {$core_margin + 20}]]
+$link setRegionType INCLUSIVE
+set link_registers [odb::dbGroup_create $link link]
+foreach inst [$block getInsts] {
+    if {[string match {input_buffer.ready_q*} [$inst getName]]} {
+        $link_registers addInst $inst
+    }
+}
+if {[llength [$link_registers getInsts]] != 1} {
+    error "the link region holds [llength [$link_registers getInsts]] registers, not the ready register alone"
+}
+
 # The spine holds only the buses' repeaters, which repair adds later. Left
 # open, it drew the register arrays of the staging, the sink and the row
 # statistics, whose wires then crowded the mouth of the spine.

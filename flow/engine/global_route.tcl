@@ -28,17 +28,38 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 balance_clock_chain -global_routing
 
-# Repairs on the routes
-repair_design_with_scan_enable
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_hold
-# Hold padding at an end that a long path shares costs that path its setup
-# (51 ps at one end of the input buffer), and a last setup pass wins it back
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-detailed_placement
-optimize_mirroring
-global_connect
-global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+# Repairs on the routes, in rounds
+# Each round's new buffers and resized cells are routed again at its end.
+# At 1.000 ns the first round's reroute around the input buffer's crossing
+# gave the read buses detours that cost up to 200 ps, and the next rounds
+# repair what the reroute moved. Slew and load are repaired in the first
+# round alone: repeated, that repair kept adding buffers to nets that
+# routing might lengthen, 640 of them under input-buffer columns 2 and 3,
+# where detailed routing then left 422 violations.
+for {set round 1} {$round <= $::env(ROUTE_REPAIR_ROUNDS)} {incr round} {
+    if {$round > 1} {
+        global_route -start_incremental
+    } else {
+        repair_design_with_scan_enable
+    }
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+    repair_hold
+    # Hold padding at an end that a long path shares costs that path its
+    # setup (51 ps at one end of the input buffer), and a last setup pass
+    # wins it back
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+    detailed_placement
+    optimize_mirroring
+    global_connect
+    global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+    estimate_parasitics -global_routing
+    set setup [worst_slack -max -corner slow]
+    set hold [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast])}]
+    puts [format "Round %d: setup WNS %.1f ps, hold WNS %.1f ps" $round $setup $hold]
+    if {$setup >= 0 && $hold >= 0} {
+        break
+    }
+}
 check_placement
 
 estimate_parasitics -global_routing

@@ -24,7 +24,6 @@ set halo 1.08
 # each pin edge without touching the macro above
 set stack_gap 0.54
 set spine_height 22.14
-set tile_channel 5.0
 
 # Pin channels, each sized for the port logic and five hold buffers per
 # macro input on the edge it faces
@@ -67,11 +66,16 @@ set staging_pitch [expr {$staging_w + $staging_channel}]
 set staging_end [expr {$staging_x + 4 * $staging_pitch}]
 
 # East strip and the tile row
+# The chip keeps the outline of the first releases, so the width is fixed
+# and the channels between the tiles take what the eight tiles leave.
+set die_w $::env(ENGINE_WIDTH)
+set core_w [expr {$die_w - 2 * $core_margin}]
 set east_x $staging_end
 set tile_x [expr {$east_x + $east_strip}]
+set tile_channel [snap_down [expr {($core_margin + $core_w - $tile_x - 8 * $tile_w) / 7}] $site_w]
+if {$tile_channel < 0 || $tile_channel > 10} {
+    error [format "tile channels of %.3f um, outside 0 to 10 um, in an outline %.3f um wide" $tile_channel $die_w]
+}
 set tile_pitch [expr {$tile_w + $tile_channel}]
 set tile_end [expr {$tile_x + 8 * $tile_w + 7 * $tile_channel}]
 set tile_y [north_y $tile_h]
-
-set die_w [snap_up [expr {$tile_end + $core_margin}] $site_w]
-set core_w [expr {$die_w - 2 * $core_margin}]
