@@ -33,6 +33,11 @@ ENGINE_PLACE_DENSITY := 0.60
 # Clock tree and repair, times in ps
 ENGINE_CLOCK_MAX_SKEW := 30
 ENGINE_HOLD_MARGIN := 10
+# Hold margin of the core-clock inputs beyond ENGINE_HOLD_MARGIN, in ps.
+# With 12 the flow read mc_in_tag[2] at +22.6 ps at FF and sign-off at
+# +5.3, since the two take their port reference from different registers
+# near the mean (251.7 ps against 238.4 ps at FF).
+ENGINE_PORT_HOLD_MARGIN := 22
 # Hold cells are taken out on the extracted wires where this much slack
 # beyond the margin stays without them, in ps
 ENGINE_HOLD_REMOVAL_GUARD := 5
@@ -77,6 +82,7 @@ ENGINE_CLOCK_GATE := ICGx4_ASAP7_75t_L
 ENGINE_SRAM_CLOCK_LEAD := 0.100
 SRAM_TREE_LIBS := $(SRAM_MASTERS:%=$(ENGINE)/sram_views/%.lib)
 ENGINE_REPAIR_ENV = CORNERS="slow fast" CLOCK_MAX_SKEW=$(ENGINE_CLOCK_MAX_SKEW) HOLD_MARGIN=$(ENGINE_HOLD_MARGIN) \
+    PORT_HOLD_MARGIN=$(ENGINE_PORT_HOLD_MARGIN) \
     HOLD_REMOVAL_GUARD=$(ENGINE_HOLD_REMOVAL_GUARD) \
     CLOCK_GATE_CELL=$(ENGINE_CLOCK_GATE) CLOCK_TRUNK_STEP=$(ENGINE_CLOCK_TRUNK_STEP) \
     CLOCK_CHAIN_BUFFER=$(ENGINE_CLOCK_CHAIN_BUFFER) SRAM_LIBS="$(SRAM_TREE_LIBS)" LAYOUT_HOLD_CELLS="$(ENGINE_HOLD_CELLS)" \
@@ -91,12 +97,12 @@ ENGINE_REPAIR_ENV = CORNERS="slow fast" CLOCK_MAX_SKEW=$(ENGINE_CLOCK_MAX_SKEW) 
 $(ENGINE)/%: private THREADS := 4
 
 ENGINE_SETTINGS = $(FLOW_SETTINGS) $(ENGINE_WIDTH) $(SRAM_MASTERS) $(ENGINE_SYNTH_DONT_USE) $(ENGINE_ROUTING_LAYERS) \
-    $(ENGINE_CLOCK_ROUTING_LAYERS) $(ENGINE_PLACE_DENSITY) $(ENGINE_CLOCK_MAX_SKEW) $(ENGINE_HOLD_MARGIN) $(ENGINE_HOLD_REMOVAL_GUARD) \
+    $(ENGINE_CLOCK_ROUTING_LAYERS) $(ENGINE_PLACE_DENSITY) $(ENGINE_CLOCK_MAX_SKEW) $(ENGINE_HOLD_MARGIN) $(ENGINE_PORT_HOLD_MARGIN) $(ENGINE_HOLD_REMOVAL_GUARD) \
     $(ENGINE_SRAM_CLOCK_LEAD) $(ENGINE_HOLD_CELLS) $(ENGINE_CLOCK_GATE) $(ENGINE_CLOCK_TRUNK_STEP) \
     $(ENGINE_CLOCK_CHAIN_BUFFER) $(ENGINE_CLOCK_TRUNK_BUFFER) $(ENGINE_CLOCK_BRANCH_GROUP) $(ENGINE_CLOCK_TRUNK_LAYERS) \
     $(ENGINE_CLOCK_TRUNK_WIDTH) $(ENGINE_CLOCK_TRUNK_SPACING) $(ENGINE_CLOCK_WIRE_LAYER) $(ENGINE_CLOCK_BUFFERS) $(ENGINE_CLOCK_ROOT_BUFFER) \
     $(ENGINE_CLOCK_CLUSTER_SIZE) $(ENGINE_CLOCK_CLUSTER_DIAMETER) \
-    $(ENGINE_ROUTE_ADJUSTMENT) $(ENGINE_ROUTE_REPAIR_ROUNDS) $(ENGINE_ECO_SETUP_ROUNDS) $(ENGINE_UPPER_LAYERS) $(ENGINE_UPPER_ROUTE_ADJUSTMENT) \
+    $(ENGINE_ROUTE_ADJUSTMENT) $(ENGINE_ROUTE_REPAIR_ROUNDS) $(ENGINE_ECO_SETUP_ROUNDS) $(ENGINE_ECO_SETUP_MARGIN) $(ENGINE_UPPER_LAYERS) $(ENGINE_UPPER_ROUTE_ADJUSTMENT) \
     $(SPARE_SETTINGS) $(ENGINE_SPARE_PITCH) $(ENGINE_SPARE_FLOPS) $(ENGINE_SPARE_FOCUS)
 
 define engine_stamp
@@ -175,11 +181,13 @@ $(eval $(call engine_stage,routes,$(ENGINE)/clock.odb,flow/engine/global_route.t
     ROUTE_REPAIR_ROUNDS=$(ENGINE_ROUTE_REPAIR_ROUNDS)))
 $(eval $(call engine_stage,routed,$(ENGINE)/routes.odb,flow/engine/detail_route.tcl,$(ENGINE_TREE_INPUTS),Detailed routing,$(ENGINE_REPAIR_ENV)))
 
-# Rounds at most of setup repair on the extracted wires, each with the
-# changes routed again
-ENGINE_ECO_SETUP_ROUNDS := 3
+# Rounds at most of repair on the extracted wires, each with the changes
+# routed again, and the setup slack in ps they aim at, since sign-off's
+# extraction parts from the flow's by up to 10 ps
+ENGINE_ECO_SETUP_ROUNDS := 5
+ENGINE_ECO_SETUP_MARGIN := 10
 $(eval $(call engine_stage,eco,$(ENGINE)/routed.odb,flow/engine/eco.tcl,$(ENGINE_TREE_INPUTS),Clock balance and hold ECO,$(ENGINE_REPAIR_ENV) \
-    ECO_SETUP_ROUNDS=$(ENGINE_ECO_SETUP_ROUNDS)))
+    ECO_SETUP_ROUNDS=$(ENGINE_ECO_SETUP_ROUNDS) ECO_SETUP_MARGIN=$(ENGINE_ECO_SETUP_MARGIN)))
 
 # The routed layout of the release, from which a metal-only change starts
 $(ENGINE)/final/abe_engine.def $(ENGINE)/final/abe_engine.odb $(ENGINE)/final/abe_engine.v: $(ENGINE)/eco.odb ;

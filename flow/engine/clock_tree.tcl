@@ -115,6 +115,7 @@ balance_clock_chain -placement
 # constraints are read again now that they can measure it
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
+port_hold_margin
 estimate_parasitics -placement
 
 report_clock_skew

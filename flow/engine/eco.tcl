@@ -10,6 +10,7 @@ source flow/engine/setup.tcl
 read_stage
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
+port_hold_margin
 load_wire_model
 
 set block [ord::get_db_block]
@@ -174,12 +175,16 @@ proc detoured_nets {} {
 # channel. At 1.000 ns a read-bus net between input-buffer columns 2 and 3
 # came out with 277 um of wire for 43 um between its pins and missed setup
 # by 175 ps. Each round routes such nets of the failing paths again from
-# scratch, repairs setup and hold, and routes the changes.
+# scratch, repairs setup, hold and slew, and routes the changes, until the
+# extracted wires meet setup with the margin, hold and the slew limits.
 for {set round 1} {$round <= $::env(ECO_SETUP_ROUNDS)} {incr round} {
     read_extracted_parasitics
     set worst [worst_slack -max -corner slow]
-    puts [format "Setup round %d: WNS %.1f ps at SS" $round $worst]
-    if {$worst >= 0} {
+    set hold [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast])}]
+    set slews [sta::max_slew_violation_count]
+    puts [format "Round %d on the extracted wires: setup WNS %.1f ps at SS, hold WNS %.1f ps, %d slew violations" \
+        $round $worst $hold $slews]
+    if {$worst >= $::env(ECO_SETUP_MARGIN) && $hold >= 0 && $slews == 0} {
         break
     }
     global_route -start_incremental
@@ -187,7 +192,7 @@ for {set round 1} {$round <= $::env(ECO_SETUP_ROUNDS)} {incr round} {
     foreach net [detoured_nets] {
         odb::dbWire_destroy [$net getWire]
     }
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
     repair_hold
     repair_design_with_scan_enable
     detailed_placement

@@ -4,6 +4,7 @@ source flow/engine/setup.tcl
 read_stage
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
+port_hold_margin
 load_wire_model
 
 set reports $::env(STAGE_DIR)/reports

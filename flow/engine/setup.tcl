@@ -19,6 +19,18 @@ foreach corner $corners {
     read_liberty {*}$option $::env(TILE_[string toupper $corner]_LIB)
 }
 
+# Hold margin of the core-clock inputs beyond the flow's own
+# Sign-off read the score inputs' hold at FF up to 17 ps worse than the
+# flow in trials at 1.000 ns (-0.4 ps against +10.1 ps on mc_in_data[100]),
+# because its extraction and its register nearest the mean arrival differ
+# from the flow's, so the repairs see those inputs' hold budget this much
+# tighter. The committed constraints keep the specification's budget.
+proc port_hold_margin {} {
+    set reference [early_reference clk [list -clock clk]]
+    set inputs [get_ports -filter "direction == input" {mc_in_* rs_valid rs_data[*] rs_tag[*] mc_out_credit}]
+    set_input_delay {*}$reference -min [expr {-$::env(PORT_HOLD_MARGIN)}] -add_delay $inputs
+}
+
 # Spacing rule and upper layers for the trunk and branch of the tiles' clock
 proc trunk_rules {} {
     set block [ord::get_db_block]
