@@ -31,7 +31,8 @@ CHECK_CORNERS := SS TT FF
 # Simulation models: the kit's cells from their Liberty, the project's clock
 # gate and macro models
 CHECK_CELLS := $(CHECKS)/cells.v
-CHECK_MODELS := $(CHECK_CELLS) tb/cells/ICGx1_ASAP7_75t_R.v tb/cells/ICGx4_ASAP7_75t_R.v tb/cells/ICGx8DC_ASAP7_75t_L.v \
+CHECK_MODELS := $(CHECK_CELLS) tb/cells/ICGx1_ASAP7_75t_R.v tb/cells/ICGx4_ASAP7_75t_R.v tb/cells/ICGx4_ASAP7_75t_L.v \
+    tb/cells/ICGx8DC_ASAP7_75t_L.v \
     sram/fakeram7_64x256.sv sram/fakeram_256x128.sv \
     sram/fakeram_256x64.sv sram/fakeram7_128x64.sv
 CHECK_RTL = $(shell python3 -c 'import json; print(*json.load(open("designs/abe_engine.json"))["files"])')
