@@ -36,8 +36,9 @@ ENGINE_HOLD_MARGIN := 10
 # Hold margin of the core-clock inputs beyond ENGINE_HOLD_MARGIN, in ps.
 # With 12 the flow read mc_in_tag[2] at +22.6 ps at FF and sign-off at
 # +5.3, since the two take their port reference from different registers
-# near the mean (251.7 ps against 238.4 ps at FF).
-ENGINE_PORT_HOLD_MARGIN := 22
+# near the mean (251.7 ps against 238.4 ps at FF). With 22 no input was
+# among sign-off's worst, but the top took up to 3,366 hold cells.
+ENGINE_PORT_HOLD_MARGIN := 17
 # Hold cells are taken out on the extracted wires where this much slack
 # beyond the margin stays without them, in ps
 ENGINE_HOLD_REMOVAL_GUARD := 5
@@ -102,7 +103,7 @@ ENGINE_SETTINGS = $(FLOW_SETTINGS) $(ENGINE_WIDTH) $(SRAM_MASTERS) $(ENGINE_SYNT
     $(ENGINE_CLOCK_CHAIN_BUFFER) $(ENGINE_CLOCK_TRUNK_BUFFER) $(ENGINE_CLOCK_BRANCH_GROUP) $(ENGINE_CLOCK_TRUNK_LAYERS) \
     $(ENGINE_CLOCK_TRUNK_WIDTH) $(ENGINE_CLOCK_TRUNK_SPACING) $(ENGINE_CLOCK_WIRE_LAYER) $(ENGINE_CLOCK_BUFFERS) $(ENGINE_CLOCK_ROOT_BUFFER) \
     $(ENGINE_CLOCK_CLUSTER_SIZE) $(ENGINE_CLOCK_CLUSTER_DIAMETER) \
-    $(ENGINE_ROUTE_ADJUSTMENT) $(ENGINE_ROUTE_REPAIR_ROUNDS) $(ENGINE_ECO_SETUP_ROUNDS) $(ENGINE_ECO_SETUP_MARGIN) $(ENGINE_UPPER_LAYERS) $(ENGINE_UPPER_ROUTE_ADJUSTMENT) \
+    $(ENGINE_ROUTE_ADJUSTMENT) $(ENGINE_ROUTE_REPAIR_ROUNDS) $(ENGINE_ECO_SETUP_ROUNDS) $(ENGINE_ECO_SETUP_MARGIN) $(ENGINE_ECO_HOLD_MARGIN) $(ENGINE_UPPER_LAYERS) $(ENGINE_UPPER_ROUTE_ADJUSTMENT) \
     $(SPARE_SETTINGS) $(ENGINE_SPARE_PITCH) $(ENGINE_SPARE_FLOPS) $(ENGINE_SPARE_FOCUS)
 
 define engine_stamp
@@ -186,8 +187,11 @@ $(eval $(call engine_stage,routed,$(ENGINE)/routes.odb,flow/engine/detail_route.
 # extraction parts from the flow's by up to 10 ps
 ENGINE_ECO_SETUP_ROUNDS := 5
 ENGINE_ECO_SETUP_MARGIN := 10
+# Hold margin on the extracted wires, in ps. With 10, sign-off read +8.0 ps
+# at FF on staging.collect_data[80] where the flow read +10.2.
+ENGINE_ECO_HOLD_MARGIN := 13
 $(eval $(call engine_stage,eco,$(ENGINE)/routed.odb,flow/engine/eco.tcl,$(ENGINE_TREE_INPUTS),Clock balance and hold ECO,$(ENGINE_REPAIR_ENV) \
-    ECO_SETUP_ROUNDS=$(ENGINE_ECO_SETUP_ROUNDS) ECO_SETUP_MARGIN=$(ENGINE_ECO_SETUP_MARGIN)))
+    ECO_SETUP_ROUNDS=$(ENGINE_ECO_SETUP_ROUNDS) ECO_SETUP_MARGIN=$(ENGINE_ECO_SETUP_MARGIN) HOLD_MARGIN=$(ENGINE_ECO_HOLD_MARGIN)))
 
 # The routed layout of the release, from which a metal-only change starts
 $(ENGINE)/final/abe_engine.def $(ENGINE)/final/abe_engine.odb $(ENGINE)/final/abe_engine.v: $(ENGINE)/eco.odb ;
