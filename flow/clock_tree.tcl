@@ -24,33 +24,6 @@ detailed_placement
 clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT_BUFFER) \
     {*}[layout_options clock_tree]
 
-# The builder puts its root buffer ahead of a first level that has a single
-# branch, so the pin drives one buffer that drives one buffer. The root
-# buffer adds a stage of about 25 ps to every register's insertion, and is
-# taken out, so that the pin drives the first level.
-set clock_net [[$block findBTerm clk] getNet]
-set loads [$clock_net getITerms]
-if {[llength $loads] == 1} {
-    set root [[lindex $loads 0] getInst]
-    set root_out [[$root findITerm Y] getNet]
-    set branches {}
-    foreach pin [$root_out getITerms] {
-        if {[$pin getInst] ne $root} {
-            lappend branches $pin
-        }
-    }
-    if {[string match BUF* [[$root getMaster] getName]] && [llength $branches] == 1
-        && [string match BUF* [[[[lindex $branches 0] getInst] getMaster] getName]]} {
-        set name [$root getName]
-        set first [lindex $branches 0]
-        $first disconnect
-        odb::dbInst_destroy $root
-        odb::dbNet_destroy $root_out
-        $first connect $clock_net
-        puts "Root buffer $name taken out"
-    }
-}
-
 # The port delays count from the mean arrival of the tree just built, so the
 # constraints are read again now that they can measure it
 set ::clock_tree_built 1
