@@ -37,8 +37,8 @@ ENGINE_HOLD_MARGIN := 10
 # With 12 the flow read mc_in_tag[2] at +22.6 ps at FF and sign-off at
 # +5.3, since the two take their port reference from different registers
 # near the mean (251.7 ps against 238.4 ps at FF). With 22 no input was
-# among sign-off's worst, but the top took up to 3,366 hold cells.
-ENGINE_PORT_HOLD_MARGIN := 17
+# among sign-off's worst.
+ENGINE_PORT_HOLD_MARGIN := 22
 # Hold cells are taken out on the extracted wires where this much slack
 # beyond the margin stays without them, in ps
 ENGINE_HOLD_REMOVAL_GUARD := 5
