@@ -124,17 +124,17 @@ count that drop in its own budget.
 +--------------------------------+-----------+------------------+-----------------+
 | Figure                         | Budget    | Measured         | Run             |
 +================================+===========+==================+=================+
-| Tile, worst rail               | 1%        | 0.12%            | release-3       |
+| Tile, worst rail               | 1%        | 0.11%            | release-5       |
 +--------------------------------+-----------+------------------+-----------------+
-| Engine, worst rail             | 2%        | 0.66%            | release-3       |
+| Engine, worst rail             | 2%        | 0.72%            | release-5       |
 +--------------------------------+-----------+------------------+-----------------+
-| Engine power, estimated        |           | 170.5 mW         | release-3       |
+| Engine power, estimated        |           | 183.4 mW         | release-5       |
 +--------------------------------+-----------+------------------+-----------------+
 
-These are the figures of release 1.2 (run release-3, at 1.111 ns), and the
-figures of release 2.0's release run replace them. The chip must not budget
-from them, because release 2.0 draws more power with its faster clock and
-the leakage of its SLVT cells. The drop and power rest on the macros'
+These are the figures of release 2.0 at 1.000 ns. Release 1.2 read 0.12%,
+0.66% and 170.5 mW at 1.111 ns (run release-3). The power rises with the
+clock and with the leakage of the SLVT cells, 0.21 mW of the engine's
+1.86 mW of leakage at TT, and about six times as much at SS. The drop and power rest on the macros'
 assumed power (see Estimates).
 
 Clock
@@ -160,23 +160,23 @@ edge reaches the pin.
 +---------------------------------------------------+------------------+------------------+
 | Figure, after the edge at ``clk``                 | Value (ps)       | Run              |
 +===================================================+==================+==================+
-| Mean register arrival, SS                         | 464.4            | release-3        |
+| Mean register arrival, SS                         | 472.3            | release-5        |
 +---------------------------------------------------+------------------+------------------+
-| Mean register arrival, FF                         | 282.2            | release-3        |
+| Mean register arrival, FF                         | 284.8            | release-5        |
 +---------------------------------------------------+------------------+------------------+
-| Spread over every core flip-flop, SS              | 62.6             | release-3        |
+| Spread over every core flip-flop, SS              | 37.1             | release-5        |
 +---------------------------------------------------+------------------+------------------+
-| Spread over every core flip-flop, TT              | 50.7             | release-3        |
+| Spread over every core flip-flop, TT              | 34.1             | release-5        |
 +---------------------------------------------------+------------------+------------------+
-| Spread over every core flip-flop, FF              | 43.6             | release-3        |
+| Spread over every core flip-flop, FF              | 32.6             | release-5        |
 +---------------------------------------------------+------------------+------------------+
 
-These figures are those of release 1.2 (run release-3), and so are the
-arrival tables of the pin map above. Release 2.0 has a new clock tree at
-both levels. The figures of its release run replace these, and a chip that
-balanced its tree to release 1.2 must balance it again to the new ones. The
-specification holds the mean register arrival of release 2.0 at SS to at
-most 450 ps.
+These figures and the arrival tables of the pin map above are those of
+release 2.0 (run release-5). Release 1.2 read 464.4 ps and 282.2 ps of mean
+arrival and 62.6, 50.7 and 43.6 ps of spread (run release-3), so a chip that
+balanced its tree to release 1.2 must balance it again. The specification's
+budget for the mean arrival at SS is 450 ps, which release 2.0 misses by
+22 ps (an open item of the release).
 
 The chip's tree must do three things:
 
@@ -284,17 +284,18 @@ its parity is given with its length.
 
 +-------+-------------+--------------------------------------+------------------+------------------+
 | Chain | Clock       | Order                                | Flip-flops, run  | Output parity,   |
-|       |             |                                      | release-3        | run release-3    |
+|       |             |                                      | release-5        | run release-5    |
 +=======+=============+======================================+==================+==================+
-| 0 to 3| ``clk``     | tiles 0 to 7, then a quarter of the  | 4,060, 4,068,    | not inverting    |
-|       |             | top's core flip-flops, east to west  | 4,060, 4,068     |                  |
+| 0 to 3| ``clk``     | tiles 0 to 7, then a quarter of the  | 4,061, 4,068,    | chain 0          |
+|       |             | top's core flip-flops, east to west  | 4,060, 4,068     | inverting, the   |
+|       |             |                                      |                  | others not       |
 +-------+-------------+--------------------------------------+------------------+------------------+
 | 4     | ``apb_clk`` | the APB domain                       | 84               | not inverting    |
 +-------+-------------+--------------------------------------+------------------+------------------+
 
-The chains are stitched by location in every layout. The lengths and
-parities above are those of release 1.2, and release 2.0's release run
-replaces them. The chip's scan patterns must be made again from release
+The chains are stitched by location in every layout, so their lengths and
+parities follow the layout. Release 1.2's chain 0 held 4,060 flip-flops and
+did not invert. The chip's scan patterns must be made again from release
 2.0's netlist.
 
 +-----------+--------------+---------------+----------------------------------------------------+
@@ -463,10 +464,10 @@ same parasitics. The SDC of each mode is written from the routed layout over
 the slow corner's parasitics, with the port delays tied to the register pin
 that stands for the mean arrival, so it reads without the sign-off command.
 Its last line notes that mean arrival at the slow corner. The pin map in
-these notes was made from the checked views of release 1.2 by
-``make pin-map RUN=release-3``. Release 2.0 keeps every pin, and when the
-map is made again from its release run, only the clock arrival and the mean
-arrival change.
+these notes was made from the checked views of release 2.0 by
+``make pin-map RUN=release-5``. Every pin stands as in release 1.2, and
+``doc/abe_engine_pins.csv`` keeps release 1.2's list, which ``make signoff``
+compares with each new layout.
 
 Replacing release 1.2
 ---------------------

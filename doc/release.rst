@@ -1,3 +1,158 @@
+Pediment-ABE release 2.0
+========================
+
+Release 2.0 is the 1.0 GHz speed grade of release 1.2: the same function,
+ports, pin positions and order, outline and layers, laid out anew on every
+layer and closed at 1.000 ns at SS, 0.63 V, 100 C with 5% OCV, where
+releases 1.0 to 1.2 were closed at 1.111 ns. The chip takes it in place of
+release 1.2 unchanged (integration notes, Replacing release 1.2).
+
+Sign-off
+--------
+
+Run release-5 took a clean checkout of commit 3e0bf59 with ``build/`` empty
+through ``make signoff`` in 34.6 minutes at the flow's fixed thread
+counts on 15 cores. It gave SIGNOFF PASS at ``abe_tile`` and ``abe_engine``
+under the locked limits of this commit (``clk`` at 1.000 ns), recorded both
+configurations' figures in ``runs/signoff.csv``, built and loaded the
+hand-off views, found every pin where release 1.2 placed it, passed every
+own check on the final layout, and showed the patch script patching its
+test change and refusing its five bad inputs. ``runs/speed_grade.rst``
+follows the grade from the measurement of release 1.2 through the trials
+to this run.
+
+Commits
+-------
+
+- b9a8931: the credit-overflow change folded into ``rtl/`` and ``tb/`` (its
+  patch applied as it stood), the 1.000 ns limits taken, the change's patch,
+  sign-off configuration and design file retired.
+- 6b6b04d, 0c2d7ed: the clock at 1.000 ns in the constraints and bench
+  runs; SLVT offered for logic.
+- 813b664: the tile's outline counts its spares (34.128 um), and its hold
+  repair uses the kit's delay cells. 272d8fc took out the tile's root clock
+  buffer and 2575ada put it back, for the hold cells it cost the top.
+- 2310250: the patch script's test change and cases after the fold.
+- 2aac582: ``make signoff`` compares the engine's pins with release 1.2's
+  pin map.
+- ad3ee5c: the specification's section Closing at 1.000 ns and the review's
+  rows G1 to G8.
+- 6f79c7e, c5b5a81, bc931c1, c8e9c4e, 3e0bf59: the engine's fixed outline, the
+  ready register by its pins, LVT clock gates, repair rounds on the routes
+  and on the extracted wires, the hold margins, and the LVT gate's
+  simulation model.
+
+What changed and why
+--------------------
+
+Timed at 1.000 ns, release 1.2's layouts missed by 79.7 ps in the tile and
+63.0 ps in the engine, on deep logic in the lanes' adders, exp2 and
+multiplier and the sink unit's adder, and on the matrix-core inputs into
+the port registers' clock gates (specification, Closing at 1.000 ns).
+
+- Logic may use SLVT cells, while flip-flops, clock gates, the clock tree
+  and hold cells stay LVT. No stage was added, so the latency stays 19
+  cycles and the sink turn, its bypass and the APB merge are unchanged.
+  A third adder stage was weighed and left as the fallback, because the
+  tile's utilization could not hold its registers.
+- The engine keeps release 1.2's outline, and the tile, one placement step
+  wider from counting its spare groups (34.128 x 79.92 um), leaves channels
+  of 4.482 um.
+- The link's ready register stays beside the ``mc_in_`` pins, and the top's
+  clock gates are LVT.
+- Global routing repairs in rounds, each routed again, and the ECO stage
+  repairs setup, hold and slew on the extracted wires in rounds, routing
+  again from scratch the nets that detoured.
+- Hold margins: the tile's repair aims at 15 ps with delay cells; the
+  engine's at 10 ps, 13 ps on the extracted wires, and 10 ps plus
+  22 ps at the core-clock inputs, since sign-off reads the score
+  inputs' hold up to 17 ps worse than the flow.
+- ``make signoff`` compares every pin with release 1.2's pin map, and the
+  patch script's cases run on a test change of the RTL.
+
+The testbench
+-------------
+
+The testbench is release 1.2's, that is release 1.1's with the
+credit-overflow patch applied, unchanged and locked. Its runs ``overflow``,
+``overflow_beat`` and ``overflow_reset`` move into the engine's design file
+as one entry. One file was added under ``tb/``,
+``tb/cells/ICGx4_ASAP7_75t_L.v``, the simulation model of the
+LVT clock gate that the layout swaps in, for the own netlist checks. No
+unit bench case was added for the sink, because no stage of the sink unit
+moved. The sign-off command's draw of 52 mutants lands none on the
+credit-overflow logic, so ``make eco-mutants`` keeps its 24 written
+mutants of it.
+
+Figures
+-------
+
++----------------------------------------------+-------------------------------+-----------------------------------+
+| Figure                                       | Release 1.2 at 1.111 ns       | Release 2.0 at 1.000 ns           |
+|                                              | (release-3)                   | (release-5)                       |
++==============================================+===============================+===================================+
+| Sign-off                                     | SIGNOFF PASS                  | SIGNOFF PASS, both levels         |
++----------------------------------------------+-------------------------------+-----------------------------------+
+| Setup at SS, tile / engine                   | +31.3 / +48.0 ps              | +24.3 / +31.4 ps                  |
++----------------------------------------------+-------------------------------+-----------------------------------+
+| Hold at SS / TT / FF, tile                   | FF +9.8 ps                    | +36.4 / +21.9 / +13.3 ps          |
++----------------------------------------------+-------------------------------+-----------------------------------+
+| Hold at SS / TT / FF, engine                 | FF +7.0 ps (change)           | +33.6 / +21.3 / +10.5 ps          |
++----------------------------------------------+-------------------------------+-----------------------------------+
+| Flat timing, setup at SS; hold at SS / FF    | +135.5; +186.7 / +74.8 ps     | +131.0; +176.3 / +71.0 ps         |
++----------------------------------------------+-------------------------------+-----------------------------------+
+| Skew across the hierarchy, SS / TT / FF      | 62.6 / 50.7 / 43.6 ps         | 37.1 / 34.1 / 32.6 ps             |
++----------------------------------------------+-------------------------------+-----------------------------------+
+| Mean core-clock arrival at the top, SS       | 464.4 ps                      | 472.3 ps (budget 450, open)       |
++----------------------------------------------+-------------------------------+-----------------------------------+
+| Hold cells at the top                        | 2,524                         | 2,904 (at most 3,000)             |
++----------------------------------------------+-------------------------------+-----------------------------------+
+| SLVT share, flat engine / top / tile         | 0%                            | 18.7% / 13.1% / 20.7%             |
++----------------------------------------------+-------------------------------+-----------------------------------+
+| Tile outline, utilization routed             | 33.696 x 79.92 um, 64.8%      | 34.128 x 79.92 um, 64.0%          |
++----------------------------------------------+-------------------------------+-----------------------------------+
+| Channels between tiles                       | 5.0 um                        | 4.482 um                          |
++----------------------------------------------+-------------------------------+-----------------------------------+
+| Top cells placed, cell area                  | 35,566, 4,971.2 um2           | 36,708, 4,986.3 um2               |
++----------------------------------------------+-------------------------------+-----------------------------------+
+| Static IR drop, tile / engine                | 0.12% / 0.66%                 | 0.11% / 0.72% (estimate)          |
++----------------------------------------------+-------------------------------+-----------------------------------+
+| Engine power, workload (estimate)            | 170.5 mW                      | 183.4 mW, leakage 1.86 mW at TT,  |
+|                                              |                               | SLVT's 0.21 mW                    |
++----------------------------------------------+-------------------------------+-----------------------------------+
+| Throughput, latency                          | 8000, 19 cycles               | 8000, 19 cycles                   |
++----------------------------------------------+-------------------------------+-----------------------------------+
+| Credit run digests, seeds 2 and 3            | bba7e30415306c06,             | 97542116ff490ded,                 |
+|                                              | 4ed381e4ad5011a5              | 4ed381e4ad5011a5                  |
++----------------------------------------------+-------------------------------+-----------------------------------+
+
+Seed 2's digest changed with the period alone: at 1.000 ns the APB clock's
+edges fall at other core cycles, the bench draws its withdrawals at other
+points (389 against 388), and the RTL gives the same new digest as the
+netlists.
+
+Open items
+----------
+
+- The mean core-clock arrival at the top is 472.3 ps at SS against the
+  plan's 450 ps budget. Two attempts failed (``runs/speed_grade.rst``), and
+  the item stands in ``signoff/pending``.
+- Hold at FF in the engine is +10.5 ps, at the 10 ps margin, and rests on
+  22 ps of extra margin at the score inputs, which sign-off reads up to
+  17 ps worse than the flow. The top's 2,904 hold cells leave 96 of the
+  3,000 allowed.
+- The tile routes at 64.0%, 1 point inside its bound, and its width is 7.7
+  um2 of area from the step below.
+- The router leaves 3 spacing markers on VSS in M4 in the channel between
+  tiles 3 and 4, which sign-off's checks pass.
+- The patch script matches registers by instance name and so can't stack a
+  second metal-only change on a first.
+
+Release 1.2 stays buildable from commit e2adf6e (run release-3), and a
+checkout of that commit builds it as before. Its sign-off was against the
+1.111 ns limits of that commit.
+
+
 Pediment-ABE release 1.2
 ========================
 

@@ -293,3 +293,13 @@ four-state simulation, once for each seed. They do not give the staging
 figures. The withdrawal count includes the short gaps of the random credit
 patterns, so most withdrawals last a cycle or a few, and the long ones are
 the fill and the segments of 500 to 900 cycles.
+
+At 1.000 ns
+-----------
+
+Release 2.0 runs the bench at 1.000 ns. Seed 2 then draws 389
+withdrawals where it drew 388, because the APB clock's edges fall at other
+core cycles, and its dS digest becomes 97542116ff490ded on the RTL; seed 3
+keeps 4ed381e4ad5011a5. The final netlists of run release-5 give the same
+digests, with every beat in and out (2,510 and 2,529) and no beat lost or
+repeated.

@@ -131,3 +131,21 @@ What the run leaves out
 
 None of these paths goes through an SRAM macro, so no figure here rests on
 the macros' typical-only timing views.
+
+At 1.000 ns
+-----------
+
+Release 2.0's release run (release-5, commit 3e0bf59) timed the same paths
+at 1.000 ns on its final netlists and both levels' parasitics. Every group
+met:
+
+.. code-block:: text
+
+   All   both            1552         +131.0        +176.3         +71.0
+   setup SS  broadcast -> g_tile[6].tile      193 endpoints  worst    131.0 ps
+   hold  FF  broadcast -> g_tile[0].tile      193 endpoints  worst     71.0 ps
+
+The worst setup path is now into tile 6, with +131.0 ps at SS, where
+release 1.2's layouts timed at 1.000 ns had read +24.5 ps. The spread of
+clock arrival over both levels fell from 62.6 to 37.1 ps at SS. The paths
+from the tiles back to the collection register hold by +22.7 ps at FF.

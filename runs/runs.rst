@@ -375,3 +375,123 @@ Figures that rest on the macros' typical-only timing are estimates.
      - as base-1; the change added, removed, resized and moved 0 cells
      - tile 1,712.9; engine 4,971.2 of cells
      - release.rst, eco_credit_overflow.rst
+   * - 2026-12-24 grade-measure-1
+     - 43a7082
+     - all
+     - release-3's signed-off layouts timed at 1.000 ns on sign-off's extraction
+     - tile -79.7, engine -63.0, flat +24.5
+     - tile -9,458.8, engine -2,487.7
+     - not run
+     - not run
+     - not run
+     - as release-3
+     - as release-3
+     - speed_grade.rst
+   * - 2026-12-24 grade-tile-1
+     - 0c2d7ed
+     - abe_tile
+     - sign-off at 1.000 ns, SLVT logic, failed only the record
+     - +21.7
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 12,523
+     - 1,717.1 (65.0% of 33.696 x 79.38 um)
+     - speed_grade.rst
+   * - 2026-12-24 grade-engine-1
+     - 0c2d7ed
+     - abe_engine
+     - global routing, stopped
+     - -196.8
+     - -2,081.0
+     - +6.0 (FF)
+     - overflow left after repair
+     - not run
+     - not run
+     - not run
+     - speed_grade.rst
+   * - 2026-12-24 grade-tile-3
+     - 813b664
+     - abe_tile
+     - sign-off, failed only the record
+     - +24.3
+     - 0
+     - +13.3 (FF)
+     - 0
+     - 0
+     - 12,552
+     - 1,713.3 (64.0% of 34.128 x 79.38 um)
+     - speed_grade.rst
+   * - 2026-12-24 grade-engine-3
+     - 6f79c7e
+     - abe_engine
+     - ECO stage, then sign-off timing and electrical checks
+     - +32.6 (sign-off)
+     - 0
+     - -0.4 (FF, sign-off)
+     - 0
+     - 3 router markers on VSS
+     - 35,907
+     - 4,939.1
+     - speed_grade.rst
+   * - 2026-12-24 grade-engine-4
+     - c5b5a81 with a 12 ps port margin
+     - abe_engine
+     - sign-off timing, clocks and electrical checks
+     - +25.4
+     - 0
+     - +5.3 (FF)
+     - 0
+     - not run
+     - 35,907
+     - 4,939.1
+     - speed_grade.rst
+   * - 2026-12-24 release-4
+     - c5b5a81
+     - all
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS at both levels, then stopped at the four-state netlist run for want of the LVT gate's model
+     - tile +24.3, engine +32.6
+     - 0
+     - tile +13.3, engine +8.0 (FF)
+     - 0
+     - 0
+     - tile 12,552; engine 36,572
+     - tile 1,713.3; engine 4,977.5 of cells
+     - speed_grade.rst
+   * - 2026-12-24 grade-engine-6
+     - 272d8fc with a 22 ps port margin
+     - abe_engine
+     - ECO stage, with the tile's root clock buffer taken out
+     - +29.4 (flow)
+     - 0
+     - +10.1 (FF, flow)
+     - 0
+     - 3 router markers on VSS
+     - not read
+     - not read; 3,366 hold cells
+     - speed_grade.rst
+   * - 2026-12-25 release-5b
+     - c8e9c4e
+     - all
+     - ``make signoff`` from a clean checkout, stopped after the engine's layout because the top took 3,435 hold cells, over the 3,000 of the target
+     - engine +12.3 (flow)
+     - 0
+     - +13.1 (flow)
+     - 0
+     - 3 router markers on VSS
+     - not read
+     - not read
+     - speed_grade.rst
+   * - 2026-12-25 release-5
+     - 3e0bf59
+     - all
+     - ``make signoff`` from a clean checkout in 34.6 minutes: SIGNOFF PASS at abe_tile and abe_engine, views loaded, pins as release 1.2's, every own check passed
+     - tile +24.3, engine +31.4
+     - 0
+     - tile +13.3, engine +10.5 (FF)
+     - 0
+     - 0 at sign-off (3 router markers on VSS)
+     - tile 12,552; engine 36,708
+     - tile 1,713.3; engine 4,986.3 of cells
+     - release.rst, speed_grade.rst
