@@ -21,9 +21,11 @@ eight placements of one tile (`abe_tile`, two lanes) and a top level
 Release 2.0, the 1.0 GHz speed grade. `make signoff` from a clean checkout
 of commit 3e0bf59 with `build/` empty (run release-5) gave SIGNOFF PASS at
 `abe_tile` and `abe_engine` under the locked 1.000 ns limits, and the
-project's own checks passed. Later commits change only
-documents. `signoff/pending` is empty. Figures that rest on the SRAMs'
-typical-only views (power, drop, macro timing) are estimates.
+project's own checks passed. Later commits change only documents.
+`signoff/pending` holds no sign-off item; its one row is the project's own,
+the plan's clock insertion budget, which the release misses (Open items).
+Figures that rest on the SRAMs' typical-only views (power, drop, macro
+timing) are estimates.
 `doc/release.rst` lists the releases, their views and what stays open, and
 `runs/runs.rst` gives the commit of every run; `runs/speed_grade.rst`
 follows the grade from release 1.2 to the release run.
