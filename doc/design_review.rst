@@ -499,22 +499,23 @@ ending inside the core, channels of 4.482 um).
        paths through the tile's timing view and flat timing times them
        exactly in ``make signoff``, and the plan now says so. The
        insertion budget is argued from the measured flat path instead.
-     - flat timing and the engine's sign-off, run release-4.
+     - flat timing and the engine's sign-off, run release-5.
    * - G2
      - The trial synthesis quoted as 31 ps short had SLVT flip-flops, which
        the plan bars; with LVT flip-flops the estimate was 42.5 ps short.
      - medium
      - The plan quotes 42.5 ps. Synthesis bars ``DFF*_SL``.
-     - tile synthesis report, run release-4.
+     - tile synthesis report, run release-5.
    * - G3
      - The engine's failing classes lose 59 to 66 ps to a launch clock later
        than the capture clock, and the only engine synthesis trial with SLVT
        offered came out worse (-95.5 against -76.5 ps).
      - medium
-     - The engine's trial layout at 1.000 ns was judged at global routing
-       instead of synthesis: after four rounds of repair it met by 15.7 ps
-       at SS with 10.2 ps of hold at FF.
-     - engine sign-off, run release-4.
+     - The engine's layouts at 1.000 ns were judged at global routing and
+       on extracted wires instead of synthesis, and closed with repair
+       rounds at both: the release's engine meets setup by 31.4 ps at SS
+       at sign-off.
+     - engine sign-off, run release-5.
    * - G4
      - The tile's hold repair could not use the kit's delay cells. The
        trial tile took 759 RVT buffers (62.8 um2, 2.3 points of
@@ -522,7 +523,7 @@ ending inside the core, channels of 4.482 um).
      - medium
      - The tile repairs hold with HB1 to HB4 delay cells, as the engine
        does: 548 cells, 40.7 um2, 64.0% routed.
-     - tile sign-off and floorplan check, run release-4.
+     - tile sign-off and floorplan check, run release-5.
    * - G5
      - The tile's width before rounding is 33.856 um. 7.7 um2 less area
        takes it back to 33.696 um (65.7% routed), and the next step is
@@ -530,7 +531,7 @@ ending inside the core, channels of 4.482 um).
      - medium
      - The plan states the margin. The floorplan check fails the placed
        tile in CI and the routed tile in ``make signoff``.
-     - ``make tile-check`` in CI, the floorplan check in run release-4.
+     - ``make tile-check`` in CI, the floorplan check in run release-5.
    * - G6
      - The plan's 850 ps of logic left out the launch-after-capture skew;
        the y adder's path has 824 ps, so it needs 80 ps, not about 54.
@@ -542,7 +543,7 @@ ending inside the core, channels of 4.482 um).
        the added leakage is 0.16 mW at TT and about 0.9 mW at SS.
      - low
      - The plan gives these figures.
-     - power report, run release-4.
+     - power report, run release-5.
    * - G8
      - No run record held the trials at 1.000 ns, and the RTL freeze table
        still gave the tile as 33.696 um wide.
