@@ -78,8 +78,8 @@ RTL through the sign-off command and 24 written mutants of the
 credit-overflow logic, which the command's draw of mutants does not reach,
 runs the credit-withdrawal run with its planted faults, takes the tile
 through placement with its checks and proves that netlist equal to the RTL,
-and judges the constraints of both levels before routing. It took about 15
-minutes on 15 cores.
+and judges the constraints of both levels before routing. It took 7
+minutes on 15 cores, from a clean checkout of commit 9de37cd.
 
 `make signoff` builds every level from the RTL to GDS, runs the sign-off
 command on the tile and the engine with their figures recorded in
