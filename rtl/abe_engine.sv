@@ -55,12 +55,14 @@ module abe_engine
 
   // Resets
   logic core_reset_n;
+  logic core_reset_early_n;
   logic apb_reset_n;
 
   abe_reset_sync core_reset_sync (
     .clk(clk),
     .reset_in_n(rst_n),
     .test_mode(test_mode),
+    .reset_early_n(core_reset_early_n),
     .reset_out_n(core_reset_n)
   );
 
@@ -68,6 +70,7 @@ module abe_engine
     .clk(apb_clk),
     .reset_in_n(apb_rst_n),
     .test_mode(test_mode),
+    .reset_early_n(),
     .reset_out_n(apb_reset_n)
   );
 
@@ -197,6 +200,7 @@ module abe_engine
   abe_staging staging (
     .clk(clk),
     .rst_n(core_reset_n),
+    .output_rst_n(core_reset_early_n),
     .core_ready(core_ready),
     .scan_en(scan_en),
     .bc_valid(bc_valid),

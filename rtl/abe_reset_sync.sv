@@ -4,6 +4,7 @@ module abe_reset_sync (
   input  logic clk,
   input  logic reset_in_n,
   input  logic test_mode,
+  output logic reset_early_n,
   output logic reset_out_n
 );
 
@@ -33,5 +34,9 @@ module abe_reset_sync (
     stage_q <= released;
     reset_out_n <= stage_q;
   end
+
+  // A cycle ahead of the domain's reset, for registers that must hold or
+  // clear at the edge at which that reset is first seen
+  assign reset_early_n = stage_q;
 
 endmodule

@@ -10,6 +10,7 @@ module abe_staging
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         output_rst_n,
   input  logic         core_ready,
   input  logic         scan_en,
 
@@ -294,13 +295,15 @@ module abe_staging
     queue_last <= data_last[queue_bank];
   end
 
-  // Output register, cleared by reset and held between beats
+  // Output register, held between beats. Its reset comes a cycle ahead of
+  // the domain's, so that it clears at the edge at which mc_out_valid falls
+  // instead of taking a beat that the reset drops.
   logic output_valid_q;
   logic output_clk;
 
   abe_clock_gate output_gate (
     .clk(clk),
-    .enable(data_valid || queue_valid || !rst_n),
+    .enable(data_valid || queue_valid || !output_rst_n),
     .test_enable(scan_en),
     .gated_clk(output_clk)
   );
@@ -314,7 +317,7 @@ module abe_staging
   end
 
   always_ff @(posedge output_clk) begin
-    if (!rst_n) begin
+    if (!output_rst_n) begin
       mc_out_data <= '0;
       mc_out_last <= 1'b0;
     end else if (queue_valid) begin

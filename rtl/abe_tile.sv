@@ -159,9 +159,15 @@ module abe_tile
 
   assign output_load = stage_valid_q[N-1] && (LANES == 2 || stage_column_q[N-1]);
 
+  // The output registers hold at the edge at which the reset acts, where the
+  // gates stay open for the valid bits
+  logic output_advance;
+
+  assign output_advance = !stall_q && !reset_q;
+
   abe_clock_gate output_gate (
     .clk(clk),
-    .enable(advance && output_load),
+    .enable(output_advance && output_load),
     .test_enable(scan_en),
     .gated_clk(output_clk)
   );
@@ -174,7 +180,7 @@ module abe_tile
 
     abe_clock_gate first_gate (
       .clk(clk),
-      .enable(advance && stage_valid_q[N-1] && !stage_column_q[N-1]),
+      .enable(output_advance && stage_valid_q[N-1] && !stage_column_q[N-1]),
       .test_enable(scan_en),
       .gated_clk(first_clk)
     );
