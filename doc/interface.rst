@@ -7,8 +7,8 @@ stated here once. The arithmetic is in the specification's section
 Numerics, and the bit-exact model is ``model/abe_model.py``.
 
 A transfer on a valid/ready link happens at a rising edge of ``clk`` at
-which both valid and ready are high. "Cycle c" is the clock period that
-begins at edge c.
+which both valid and ready are high. A source may drop valid before its
+offer is taken. "Cycle c" is the clock period that begins at edge c.
 
 Engine ports
 ------------
@@ -91,7 +91,8 @@ same ``mc_in_tag``, ``mc_in_head``, ``mc_in_sink`` and ``mc_in_release``,
 the last of them with ``mc_in_last``. The engine reads these fields from the
 row's first beat. A beat holds 16 key columns of one query row. Rows of a
 64-key block are four beats long. A row may be one beat long, but flagged
-rows shorter than four beats lower throughput (see Sink unit).
+rows shorter than four beats (see Sink unit), and one-beat rows that each
+bring new statistics, lower throughput.
 
 ``mc_in_ready`` is low while ``core_ready`` is low, while the input buffer
 is full (128 beats or 32 rows), and in a cycle in which a buffer write waits
@@ -129,7 +130,7 @@ Port rules for the neighbours:
   rows' first uses. Otherwise the head of the input buffer can wait forever.
 * Every pass of a row except the last uses ``mc_in_release`` = 0, and the
   last pass uses 1. Statistics for a tag are sent again only after the
-  pass that released it.
+  first beat of the pass that releases it has been taken.
 
 Credit link
 -----------
@@ -158,6 +159,13 @@ row's L and D already in the store and a credit held, is sent in cycle 19
 (the latency of the specification's pipeline table), and a pulse high at
 edge 16 is counted at the same edge as that beat.
 
+A beat spends only credit counted at an earlier edge, so after a pulse high
+at edge p a beat that waits for credit leaves in cycle p+4 at the earliest.
+With no credit held in the example above, a pulse high at edge 17 sends the
+beat in cycle 21. One beat per cycle therefore needs a receive depth of at
+least 6 when ``mc_out_credit`` is returned in the cycle after each beat, or
+5 when it is returned in the beat's own cycle.
+
 The count holds at most 1023 credits, and the matrix core must never have
 more outstanding. If it grants more, the engine drops every pulse that would
 take the count past 1023, that is a pulse counted at an edge at which the
@@ -174,10 +182,14 @@ reset. It reaches ``STATUS`` through a two-flop synchronizer in ``apb_clk``.
 A ``STATUS`` read whose setup phase ends at the fourth ``apb_clk`` edge after
 that ``clk`` edge, or later, returns bit 1 set. A read whose setup phase ends
 at the first or second ``apb_clk`` edge after it still returns 0, and a read
-ending at the third edge can return either value.
+ending at the third edge can return either value. Bit 0 follows
+``core_ready`` through the same window, counted from the ``clk`` edge at
+which ``core_ready`` changes, and a store access reads that bit at the end
+of its setup phase to choose between the store and ``apb_pslverr``.
 
-``mc_out_data`` and ``mc_out_last`` are 0 after reset and keep their values
-while ``mc_out_valid`` is low.
+``mc_out_data`` and ``mc_out_last`` keep their values while ``mc_out_valid``
+is low, except in a core reset. They become 0 at the edge at which
+``core_ready`` falls and stay 0 until the first beat after the reset.
 
 When credit runs out the dS staging fills, the tiles stall, and the input
 buffer then fills and ``mc_in_ready`` falls. No beat is lost or repeated.
@@ -188,7 +200,9 @@ Latency and throughput
 Latency is counted from the edge that takes a beat on ``mc_in`` to the
 first edge at which its dS beat is on ``mc_out`` with ``mc_out_valid`` high,
 with no stall, the row's L and D valid, and a credit held. It is at most 24
-cycles. The exact figure is given in the specification's pipeline table.
+cycles. The figure without input-buffer reads that give way is in the
+specification's pipeline table, and a read that gives way adds one or two
+cycles (see Resource conflicts).
 
 With ``LANES`` = 2 the engine takes and returns one beat every cycle,
 sustained, for rows of four or more beats, with the statistics of later rows
@@ -286,10 +300,11 @@ Resource conflicts
 +--------------------------------------+----------------------------------------------------+
 | dS-staging write and read on one     | The write goes first, because the lanes cannot     |
 | bank in one cycle                    | wait, and the output read waits one cycle. In a    |
-|                                      | cycle with no staging write the next two beats are |
-|                                      | read, one from each bank, so a backlog drains at   |
-|                                      | one beat per cycle whatever the gaps in the        |
-|                                      | writes.                                            |
+|                                      | cycle with no staging write and two credits held   |
+|                                      | the next two beats are read, one from each bank,   |
+|                                      | so a backlog drains at one beat per cycle whatever |
+|                                      | the gaps in the writes. With one credit held, a    |
+|                                      | read that meets a write waits a cycle.             |
 +--------------------------------------+----------------------------------------------------+
 | Broadcast read of the row-statistics | The read goes first. The write waits in the        |
 | store and an ``rs_`` write           | holding buffer.                                    |

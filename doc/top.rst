@@ -14,7 +14,8 @@ Pipeline and latency
 
 The table follows one beat with no stall, its row's L and D valid and a credit
 held. N is ``LANE_DEPTH`` from ``abe_pkg``, the edges from the tile port
-registers to the tile output register, 9 at present.
+registers to the tile output register with two lanes, the only count that the
+top supports, 9 at present.
 
 +-----------+-------------------------------------------------------------+
 | Edge      | Step                                                        |
@@ -57,14 +58,17 @@ streams of a store into phase, so that the next write meets the read of its
 bank. Each store resolves this without losing rate (see Input buffer and
 Collection, staging and credit output). The cost falls on single beats. A beat
 whose input-buffer read gives way to a write is read a cycle later and has a
-latency of 11 + N. A beat that waits in the staging's output queue leaves a
-cycle later too, but the queue only fills while the staging holds a backlog,
-so it adds nothing to the latency of the table.
+latency of 11 + N, or 12 + N when the read before it gave way too. A beat
+that waits in the staging's output queue leaves a cycle later too, but the
+queue only fills while the staging holds a backlog, so it adds nothing to the
+latency of the table.
 
 With ``LANES`` = 2 the top takes and returns one beat every cycle for rows of
 four or more beats. Rows of one to three beats run at the same rate unless
-they are flagged for the sink unit, which takes one row every four cycles. The
-top supports ``LANES`` = 2 only and stops elaboration otherwise.
+they are flagged for the sink unit, which takes one row every four cycles, or
+are one beat long and each bring new statistics. The store's single port
+writes those between the row reads, so such rows run at one every other
+cycle. The top supports ``LANES`` = 2 only and stops elaboration otherwise.
 
 Stall
 ~~~~~
@@ -264,13 +268,14 @@ by a single read and cleared by a cycle without a read tells at issue whether
 the queue will hold a beat when the read data arrives, and a pair is read only
 while it is clear, so the queue never overflows. A pair is read only when the
 staging holds two beats, so with an empty staging the queue stays empty and
-beats pass straight to the output register. With a backlog and a credit in
-every cycle, the output register sends a beat at every edge. A read then loses
+beats pass straight to the output register. With a backlog and two credits
+held, the output register sends a beat at every edge. A read then loses
 its cycle to a write only after an idle write cycle in which the queue was
 reserved and refused a pair, so the queued beat fills the gap.
 
-``mc_out_data`` and ``mc_out_last`` hold between beats and are zero after
-reset. The credit counter (10 bits) starts at zero. A pulse on
+``mc_out_data`` and ``mc_out_last`` hold between beats, and their register
+takes the early reset described in the plan's section Clocks and resets. The
+credit counter (10 bits) starts at zero. A pulse on
 ``mc_out_credit`` is registered and counted one cycle later, and the count
 falls by one or two beats at each issue. ``mc_out_valid`` is the output
 register's valid bit gated with ``core_ready``.
