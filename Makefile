@@ -20,6 +20,7 @@ include tb/unit/unit.mk
 include tools/unit-sim.mk
 include tools/bench-sim.mk
 include tb/bench.mk
+include tb/reset_output.mk
 include tests/eco_patch.mk
 
 SIGNOFF_OUT := build/signoff
@@ -51,7 +52,7 @@ engine-early-synth: $(ENGINE)/synth/abe_engine.v
 
 # The landing check
 .PHONY: ci
-ci: lock model-test function-ci credit tile-ci engine-early-synth engine-check
+ci: lock model-test function-ci credit reset-output reset-output-cases tile-ci engine-early-synth engine-check
 
 # Hand-off views of both levels: GDS, LEF, Liberty, netlists, SPEF and SDC
 .PHONY: views
@@ -73,6 +74,6 @@ signoff:
 	$(MAKE) tile-final-timing
 	$(MAKE) engine-check ENGINE_CHECK_DEF=$(ENGINE)/final/abe_engine.def \
 	ENGINE_CHECK_TILE_SUMMARY=$(TILE)/final/reports/summary.rpt ENGINE_CHECK_LOG=$(ENGINE)/logs/final_floorplan_check.log
-	$(MAKE) credit-netlist
+	$(MAKE) credit-netlist reset-output-netlist
 	$(MAKE) clock-report clock-power
 	$(MAKE) eco-patch-cases
