@@ -62,8 +62,12 @@ ENGINE_CLOCK_TRUNK_SPACING := M6:M7 *2
 ENGINE_CLOCK_CHAIN_BUFFER := BUFx4_ASAP7_75t_L
 # Routing
 ENGINE_ROUTE_ADJUSTMENT := 0.20
-# Rounds of repair and incremental routing at most on the global routes
-ENGINE_ROUTE_REPAIR_ROUNDS := 4
+# Rounds of repair and incremental routing at most on the global routes.
+# The rounds stop once setup and hold are met. Each reroute of the repaired
+# nets can move detours through the crowded input-buffer channels, so the
+# slack does not fall steadily: after the output-register fix the rounds
+# read -68.3, -123.0, -35.6, -114.0 and +1.0 ps.
+ENGINE_ROUTE_REPAIR_ROUNDS := 8
 ENGINE_UPPER_LAYERS := M6-M7
 ENGINE_UPPER_ROUTE_ADJUSTMENT := 0.05
 
