@@ -109,7 +109,7 @@ views of both levels alone; `doc/integration.rst` lists them.
 |---|---|
 | `doc/` | specification (`plan.rst`, with `top.rst`), interface, integration notes, design review, release |
 | `rtl/`, `sram/` | RTL, one module per file; simulation models of the macros |
-| `eco/` | a metal-only change's patches to the RTL and testbench (none in this release) |
+| `eco/` | a metal-only change's patches to the RTL and testbench (none in this release); `eco/release-1.2/` keeps release 1.2's credit-overflow change, its patch, sign-off configuration and design file, which run from `eco/`, `signoff/` and `designs/` at commit e2adf6e and are outside the build and CI |
 | `model/`, `tests/` | bit-exact reference model and its typed cases; bad inputs of the own checks and the patch script's test change |
 | `tb/` | self-checking engine testbench, tile testbench, unit tests |
 | `constraints/` | SDC by level and mode |
