@@ -58,7 +58,9 @@ module abe_engine
   logic core_reset_early_n;
   logic apb_reset_n;
 
-  abe_reset_sync core_reset_sync (
+  abe_reset_sync #(
+    .EARLY(1'b1)
+  ) core_reset_sync (
     .clk(clk),
     .reset_in_n(rst_n),
     .test_mode(test_mode),

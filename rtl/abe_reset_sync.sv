@@ -1,6 +1,8 @@
 // Reset synchronizer: asynchronous assertion, release through two flops,
 // test_mode bypass, then two plain flops that give the domain's reset
-module abe_reset_sync (
+module abe_reset_sync #(
+  parameter bit EARLY = 1'b0
+) (
   input  logic clk,
   input  logic reset_in_n,
   input  logic test_mode,
@@ -35,8 +37,19 @@ module abe_reset_sync (
     reset_out_n <= stage_q;
   end
 
-  // A cycle ahead of the domain's reset, for registers that must hold or
-  // clear at the edge at which that reset is first seen
-  assign reset_early_n = stage_q;
+  // A cycle ahead of the domain's reset, for registers that must clear at
+  // the edge at which that reset is first seen. The copy is placed by its
+  // own loads, so the stages above stay beside the synchronizer.
+  if (EARLY) begin : g_early
+    logic early_q;
+
+    always_ff @(posedge clk) begin
+      early_q <= released;
+    end
+
+    assign reset_early_n = early_q;
+  end else begin : g_no_early
+    assign reset_early_n = 1'b1;
+  end
 
 endmodule
