@@ -124,18 +124,20 @@ count that drop in its own budget.
 +--------------------------------+-----------+------------------+-----------------+
 | Figure                         | Budget    | Measured         | Run             |
 +================================+===========+==================+=================+
-| Tile, worst rail               | 1%        | 0.11%            | release-5       |
+| Tile, worst rail               | 1%        | 0.11%            | release-8       |
 +--------------------------------+-----------+------------------+-----------------+
-| Engine, worst rail             | 2%        | 0.72%            | release-5       |
+| Engine, worst rail             | 2%        | 0.69%            | release-8       |
 +--------------------------------+-----------+------------------+-----------------+
-| Engine power, estimated        |           | 183.4 mW         | release-5       |
+| Engine power, estimated        |           | 182.3 mW         | release-8       |
 +--------------------------------+-----------+------------------+-----------------+
 
-These are the figures of release 2.0 at 1.000 ns. Release 1.2 read 0.12%,
-0.66% and 170.5 mW at 1.111 ns (run release-3). The power rises with the
-clock and with the leakage of the SLVT cells, 0.21 mW of the engine's
-1.86 mW of leakage at TT, and about six times as much at SS. The drop and power rest on the macros'
-assumed power (see Estimates).
+These are the figures of release 2.1 at 1.000 ns. Release 2.0 read 0.11%,
+0.72% and 183.4 mW (run release-5), and release 1.2 read 0.12%, 0.66% and
+170.5 mW at 1.111 ns (run release-3). The power rises with the clock and
+with the leakage of the SLVT cells. The engine's leakage at TT is 1.85 mW,
+of which the SLVT cells took 0.21 mW in release 2.0, and about six times as
+much at SS. The drop and power rest on the macros' assumed power (see
+Estimates).
 
 Clock
 -----
@@ -160,23 +162,24 @@ edge reaches the pin.
 +---------------------------------------------------+------------------+------------------+
 | Figure, after the edge at ``clk``                 | Value (ps)       | Run              |
 +===================================================+==================+==================+
-| Mean register arrival, SS                         | 472.3            | release-5        |
+| Mean register arrival, SS                         | 463.5            | release-8        |
 +---------------------------------------------------+------------------+------------------+
-| Mean register arrival, FF                         | 284.8            | release-5        |
+| Mean register arrival, FF                         | 282.8            | release-8        |
 +---------------------------------------------------+------------------+------------------+
-| Spread over every core flip-flop, SS              | 37.1             | release-5        |
+| Spread over every core flip-flop, SS              | 39.4             | release-8        |
 +---------------------------------------------------+------------------+------------------+
-| Spread over every core flip-flop, TT              | 34.1             | release-5        |
+| Spread over every core flip-flop, TT              | 41.0             | release-8        |
 +---------------------------------------------------+------------------+------------------+
-| Spread over every core flip-flop, FF              | 32.6             | release-5        |
+| Spread over every core flip-flop, FF              | 43.8             | release-8        |
 +---------------------------------------------------+------------------+------------------+
 
 These figures and the arrival tables of the pin map above are those of
-release 2.0 (run release-5). Release 1.2 read 464.4 ps and 282.2 ps of mean
-arrival and 62.6, 50.7 and 43.6 ps of spread (run release-3), so a chip that
-balanced its tree to release 1.2 must balance it again. The specification's
-budget for the mean arrival at SS is 450 ps, which release 2.0 misses by
-22 ps (an open item of the release).
+release 2.1 (run release-8). Release 2.0 read 472.3 ps and 284.8 ps of mean
+arrival and 37.1, 34.1 and 32.6 ps of spread (run release-5), and release
+1.2 read 464.4 ps, 282.2 ps, 62.6, 50.7 and 43.6 ps (run release-3), so a
+chip that balanced its tree to an earlier release must balance it again.
+The specification's budget for the mean arrival at SS is 450 ps, which
+release 2.1 misses by 14 ps (an open item of the release).
 
 The chip's tree must do three things:
 
@@ -284,19 +287,19 @@ its parity is given with its length.
 
 +-------+-------------+--------------------------------------+------------------+------------------+
 | Chain | Clock       | Order                                | Flip-flops, run  | Output parity,   |
-|       |             |                                      | release-5        | run release-5    |
+|       |             |                                      | release-8        | run release-8    |
 +=======+=============+======================================+==================+==================+
-| 0 to 3| ``clk``     | tiles 0 to 7, then a quarter of the  | 4,061, 4,068,    | chain 0          |
-|       |             | top's core flip-flops, east to west  | 4,060, 4,068     | inverting, the   |
-|       |             |                                      |                  | others not       |
+| 0 to 3| ``clk``     | tiles 0 to 7, then a quarter of the  | 4,060, 4,068,    | not inverting    |
+|       |             | top's core flip-flops, east to west  | 4,060, 4,068     |                  |
+|       |             |                                      |                  |                  |
 +-------+-------------+--------------------------------------+------------------+------------------+
 | 4     | ``apb_clk`` | the APB domain                       | 84               | not inverting    |
 +-------+-------------+--------------------------------------+------------------+------------------+
 
 The chains are stitched by location in every layout, so their lengths and
-parities follow the layout. Release 1.2's chain 0 held 4,060 flip-flops and
-did not invert. The chip's scan patterns must be made again from release
-2.0's netlist.
+parities follow the layout. Release 2.0's chain 0 held 4,061 flip-flops and
+inverted. The chip's scan patterns must be made again from release 2.1's
+netlist.
 
 +-----------+--------------+---------------+----------------------------------------------------+
 | Mode      | ``scan_en``  | ``test_mode`` | Clocks and use                                     |
@@ -322,45 +325,47 @@ Both levels hold spare cells in their base layers, so that a change of
 function can be made in the metal layers alone, with the outline, ports,
 pins and clock tree of the release. The specification's section Spare cells
 and metal-only changes gives the mix and where the groups stand. At the top
-there are 41 groups: 27 on a grid over the logic and 14 beside the APB
+there are 40 groups: 26 on a grid over the logic and 14 beside the APB
 slave, the credit count, the staging's control, the sink's control, the
 input buffer's control and the broadcast register. Each tile has 8. A
 group's instances are named ``spare_<block>_<number>_<cell>_<index>``,
 with a tie cell ``..._tie`` on the net ``..._low``, and
 ``make engine-spare-picture`` marks the top's groups on the floorplan.
 
-Release 1.2 made the credit-overflow change on the top's spares. Release
-2.0 carries that logic in its RTL and is laid out anew, so every spare of
-both levels is free:
+Release 1.2 made the credit-overflow change on the top's spares. Since
+release 2.0 that logic is in the RTL, and release 2.1 is laid out anew, so
+every spare of both levels is free. The grid has one group fewer than in
+release 2.0, because one square of the grid holds fewer than 100 logic
+cells in this layout (run release-8):
 
 +------------+-----------------------+-------------------+
-| Cell       | Top, 41 groups        | Each tile, 8      |
+| Cell       | Top, 40 groups        | Each tile, 8      |
 |            |                       | groups            |
 +============+=======================+===================+
-| INVx2      | 82                    | 16                |
+| INVx2      | 80                    | 16                |
 +------------+-----------------------+-------------------+
-| BUFx2      | 82                    | 16                |
+| BUFx2      | 80                    | 16                |
 +------------+-----------------------+-------------------+
-| NAND2x1    | 82                    | 16                |
+| NAND2x1    | 80                    | 16                |
 +------------+-----------------------+-------------------+
-| NOR2x1     | 82                    | 16                |
+| NOR2x1     | 80                    | 16                |
 +------------+-----------------------+-------------------+
-| AND2x2     | 41                    | 8                 |
+| AND2x2     | 40                    | 8                 |
 +------------+-----------------------+-------------------+
-| OR2x2      | 41                    | 8                 |
+| OR2x2      | 40                    | 8                 |
 +------------+-----------------------+-------------------+
-| AOI21x1    | 41                    | 8                 |
+| AOI21x1    | 40                    | 8                 |
 +------------+-----------------------+-------------------+
-| OAI21x1    | 41                    | 8                 |
+| OAI21x1    | 40                    | 8                 |
 +------------+-----------------------+-------------------+
-| XOR2x1     | 41                    | 8                 |
+| XOR2x1     | 40                    | 8                 |
 +------------+-----------------------+-------------------+
-| SDFHx1     | 82 (4 in ``apb_clk``) | 8                 |
+| SDFHx1     | 80 (4 in ``apb_clk``) | 8                 |
 +------------+-----------------------+-------------------+
 | DFFHQNx1   | 8 (4 in ``apb_clk``)  | none              |
 +------------+-----------------------+-------------------+
 
-A change to release 2.0 is made as follows:
+A change to release 2.1 is made as follows:
 
 1. The RTL and testbench change is written as a patch in ``eco/``. The RTL
    and testbench in ``rtl/`` and ``tb/`` stay as they are, so that make
@@ -376,7 +381,7 @@ A change to release 2.0 is made as follows:
    ``build/eco/patch.rpt``, lists the changed points, the gates and spares
    used and every new connection.
 3. The change is signed off with a configuration of its own, written with
-   it, because none exists in release 2.0. It takes the release's limits, a
+   it, because none exists in release 2.1. It takes the release's limits, a
    ``[frozen]`` table against the release's DEF that keeps the ports, base
    layers, clock tree, pins, pin order and outline, and goals of no added,
    removed, resized or moved cell. Equivalence is proved against the
@@ -393,7 +398,7 @@ and shows the patch script refusing five bad inputs.
 Note that the patch script matches registers by instance name. On a layout
 that already carries a metal-only change, the new registers of that change
 keep the instance names of their spares, so the script would count them as
-new. Release 2.0 is a fresh layout and carries no such change, but the
+new. Release 2.1 is a fresh layout and carries no such change, but the
 script must be fixed before a second change is stacked on a first.
 
 Estimates
@@ -464,10 +469,45 @@ same parasitics. The SDC of each mode is written from the routed layout over
 the slow corner's parasitics, with the port delays tied to the register pin
 that stands for the mean arrival, so it reads without the sign-off command.
 Its last line notes that mean arrival at the slow corner. The pin map in
-these notes was made from the checked views of release 2.0 by
-``make pin-map RUN=release-5``. Every pin stands as in release 1.2, and
+these notes was made from the checked views of release 2.1 by
+``make pin-map RUN=release-8``. Every pin stands as in release 1.2, and
 ``doc/abe_engine_pins.csv`` keeps release 1.2's list, which ``make signoff``
 compares with each new layout.
+
+Replacing release 2.0
+---------------------
+
+Release 2.1 mends two output registers that loaded at the edge at which
+their reset acts, and is laid out anew on every layer with the outline,
+pins, layers and port budgets of release 2.0 (``make signoff`` compares the
+pins). The chip must take its GDS whole, base layers included.
+
++-------------------------------+------------------------------------------------+
+| Item                          | Release 2.1 against release 2.0                |
++===============================+================================================+
+| ``mc_out_data``,              | become 0 at the edge at which ``core_ready``   |
+| ``mc_out_last``               | falls, where release 2.0 showed the next beat  |
+|                               | for one cycle with ``mc_out_valid`` low        |
++-------------------------------+------------------------------------------------+
+| Other ports, latency and      | unchanged                                      |
+| throughput                    |                                                |
++-------------------------------+------------------------------------------------+
+| Outline, pins, layers, supply | unchanged                                      |
+| pins, port budgets            |                                                |
++-------------------------------+------------------------------------------------+
+| Clock insertion and spread    | new (see Clock)                                |
++-------------------------------+------------------------------------------------+
+| Drop and power                | new (see Power)                                |
++-------------------------------+------------------------------------------------+
+| Scan chain lengths            | new (see Scan and test modes)                  |
++-------------------------------+------------------------------------------------+
+| Spare groups at the top       | 40, was 41 (see Metal-only changes)            |
++-------------------------------+------------------------------------------------+
+| Hand-off views                | every view of both levels is new               |
++-------------------------------+------------------------------------------------+
+
+The chip then checks again the items listed at the end of the next
+section, except the clock period, which is unchanged.
 
 Replacing release 1.2
 ---------------------

@@ -1,3 +1,100 @@
+Pediment-ABE release 2.1
+========================
+
+Release 2.1 is release 2.0 with two output registers mended, laid out anew
+on every layer with the same outline, pins, layers and limits. The credit
+output register no longer shows an unsent beat for one cycle when a core
+reset starts, and the tile's output registers hold at the edge at which
+the tile's reset acts (``runs/output_reset.rst``). The specification and
+the interface also say ten things that they had left unsaid or said wrongly
+(commit 828fd68).
+
+Sign-off
+--------
+
+Run release-8 took a clean checkout of commit 1b71dde with ``build/``
+empty through ``make signoff`` in 42.2 minutes at the flow's fixed thread
+counts on 15 cores. It gave SIGNOFF PASS at ``abe_tile`` and
+``abe_engine`` under the locked 1.000 ns limits, recorded both
+configurations' figures in ``runs/signoff.csv``, built and loaded the
+hand-off views, found every pin where release 1.2 placed it, passed every
+own check on the final layout, passed the new reset benches on the final
+netlists, and showed the patch script patching its test change and refusing
+its five bad inputs.
+
+Commits
+-------
+
+- 40c9998: the credit output register takes an early reset, and the tile's
+  output and first-column gates are closed in reset.
+- 828fd68: the specification and interface corrections, and the output
+  registers' reset behaviour.
+- 1749b26: the engine and tile reset benches, in ``make ci`` on the RTL and
+  in ``make signoff`` on the final netlists, with their bad inputs.
+- 028dab0: up to 8 repair rounds on the engine's global routes.
+- abb7a0f: release 1.2's credit-overflow change kept in
+  ``eco/release-1.2``, outside the build.
+- 1b71dde: the early reset comes from a copy of the synchronizer's first
+  plain stage, placed by the output register.
+
+Figures
+-------
+
++----------------------------------------------+-----------------------------------+-----------------------------------+
+| Figure                                       | Release 2.0 (release-5)           | Release 2.1 (release-8)           |
++==============================================+===================================+===================================+
+| Sign-off                                     | SIGNOFF PASS, both levels         | SIGNOFF PASS, both levels         |
++----------------------------------------------+-----------------------------------+-----------------------------------+
+| Setup at SS, tile / engine                   | +24.3 / +31.4 ps                  | +21.9 / +67.9 ps                  |
++----------------------------------------------+-----------------------------------+-----------------------------------+
+| Hold at SS / TT / FF, tile                   | +36.4 / +21.9 / +13.3 ps          | +34.7 / +21.8 / +12.9 ps          |
++----------------------------------------------+-----------------------------------+-----------------------------------+
+| Hold at SS / TT / FF, engine                 | +33.6 / +21.3 / +10.5 ps          | +30.6 / +19.6 / +10.8 ps          |
++----------------------------------------------+-----------------------------------+-----------------------------------+
+| Flat timing, setup at SS; hold at SS / FF    | +131.0; +176.3 / +71.0 ps         | +151.6; +129.5 / +47.5 ps         |
++----------------------------------------------+-----------------------------------+-----------------------------------+
+| Skew across the hierarchy, SS / TT / FF      | 37.1 / 34.1 / 32.6 ps             | 39.4 / 41.0 / 43.8 ps             |
++----------------------------------------------+-----------------------------------+-----------------------------------+
+| Mean core-clock arrival at the top, SS       | 472.3 ps (budget 450, open)       | 463.5 ps (budget 450, open)       |
++----------------------------------------------+-----------------------------------+-----------------------------------+
+| Hold cells at the top                        | 2,904 (at most 3,000)             | 2,853                             |
++----------------------------------------------+-----------------------------------+-----------------------------------+
+| SLVT share, flat engine / top / tile         | 18.7% / 13.1% / 20.7%             | 22.6% / 12.9% / 26.2%             |
++----------------------------------------------+-----------------------------------+-----------------------------------+
+| Tile utilization, routed                     | 64.0%                             | 63.6%                             |
++----------------------------------------------+-----------------------------------+-----------------------------------+
+| Spare groups, top / each tile                | 41 (664 cells) / 8 (120)          | 40 (648 cells) / 8 (120)          |
++----------------------------------------------+-----------------------------------+-----------------------------------+
+| Static IR drop, tile / engine                | 0.11% / 0.72% (estimate)          | 0.11% / 0.69% (estimate)          |
++----------------------------------------------+-----------------------------------+-----------------------------------+
+| Engine power, workload (estimate)            | 183.4 mW, leakage 1.86 mW at TT   | 182.3 mW, leakage 1.85 mW at TT   |
++----------------------------------------------+-----------------------------------+-----------------------------------+
+| Throughput, latency                          | 8000, 19 cycles                   | 8000, 19 cycles                   |
++----------------------------------------------+-----------------------------------+-----------------------------------+
+| Credit run digests, seeds 2 and 3            | 97542116ff490ded,                 | unchanged, on the RTL and the     |
+|                                              | 4ed381e4ad5011a5                  | final netlists                    |
++----------------------------------------------+-----------------------------------+-----------------------------------+
+
+The tile's SLVT share rose from 20.7% to 26.2% with its new synthesis and
+repair, within the 35% limit. Flat hold at FF fell to +47.5 ps from tile 0's
+broadcast inputs, with every group met.
+
+Open items
+----------
+
+- The mean core-clock arrival at the top is 463.5 ps at SS against the
+  plan's 450 ps budget. It stays in ``signoff/pending``.
+- Hold at FF in the engine is +10.8 ps, at the 10 ps margin. The top's
+  2,853 hold cells leave 147 of the 3,000 allowed.
+- The router leaves 3 spacing markers on VSS in M4 in the channel between
+  tiles 3 and 4, which sign-off's checks pass.
+- The patch script matches registers by instance name and so can't stack a
+  second metal-only change on a first.
+- The engine reset bench leaves APB idle, flags no row for the sink unit and
+  resets only ``rst_n``. The one-lane tile runs on the RTL only.
+
+Release 2.0 stays buildable from commit 3e0bf59 (run release-5).
+
 Pediment-ABE release 2.0
 ========================
 

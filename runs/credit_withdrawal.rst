@@ -302,4 +302,4 @@ withdrawals where it drew 388, because the APB clock's edges fall at other
 core cycles, and its dS digest becomes 97542116ff490ded on the RTL; seed 3
 keeps 4ed381e4ad5011a5. The final netlists of run release-5 give the same
 digests, with every beat in and out (2,510 and 2,529) and no beat lost or
-repeated.
+repeated, and so do those of run release-8 (release 2.1).

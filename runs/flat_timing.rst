@@ -149,3 +149,16 @@ The worst setup path is now into tile 6, with +131.0 ps at SS, where
 release 1.2's layouts timed at 1.000 ns had read +24.5 ps. The spread of
 clock arrival over both levels fell from 62.6 to 37.1 ps at SS. The paths
 from the tiles back to the collection register hold by +22.7 ps at FF.
+
+Release 2.1's release run (release-8, commit 1b71dde) met every group
+again:
+
+.. code-block:: text
+
+   All   both            1552         +151.6        +129.5         +47.5
+   setup SS  broadcast -> g_tile[7].tile      193 endpoints  worst    151.6 ps
+   hold  FF  broadcast -> g_tile[0].tile      193 endpoints  worst     47.5 ps
+
+The worst hold at FF, from the broadcast register into tile 0, is 23.5 ps
+less than in release-5, and the paths from the tiles back to the
+collection register hold by +41.5 ps at FF.

@@ -495,3 +495,51 @@ Figures that rest on the macros' typical-only timing are estimates.
      - tile 12,552; engine 36,708
      - tile 1,713.3; engine 4,986.3 of cells
      - release.rst, speed_grade.rst
+   * - 2026-12-25 release-6
+     - 40c9998
+     - all
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS at abe_tile, stopped at the engine's global routing after four repair rounds
+     - tile +21.9, engine -114.0 (global routes)
+     - engine -337.9
+     - tile +12.9 (FF)
+     - 0
+     - not run
+     - tile 12,535
+     - tile 1,701.7
+     - output_reset.rst
+   * - 2026-12-25 release-7
+     - 028dab0
+     - all
+     - ``make signoff`` from a clean checkout, stopped at the engine's extraction: detailed routing left 450 violations in the south mouth of input-buffer columns 2 and 3
+     - engine +1.0 (global routes, round 5)
+     - 0
+     - engine +9.6 (FF, global routes)
+     - 0
+     - 450 (105 M6 shorts)
+     - not read
+     - not read
+     - output_reset.rst
+   * - 2026-12-25 engine-reset-copy
+     - RTL of 1b71dde (trial, from release-6's placement)
+     - abe_engine
+     - ECO stage, with the early reset from a copy of the stage; two trials at density 0.55 beside it
+     - +61.4 (flow, extracted)
+     - 0
+     - +13.0 (FF, flow)
+     - 0
+     - 3 router markers on VSS
+     - not read
+     - not read; 2,790 hold cells
+     - output_reset.rst
+   * - 2026-12-25 release-8
+     - 1b71dde
+     - all
+     - ``make signoff`` from a clean checkout in 42.2 minutes: SIGNOFF PASS at abe_tile and abe_engine, views loaded, pins as release 1.2's, every own check and reset bench passed
+     - tile +21.9, engine +67.9
+     - 0
+     - tile +12.9, engine +10.8 (FF)
+     - 0
+     - 0 at sign-off (3 router markers on VSS)
+     - tile 12,535; engine 36,228
+     - tile 1,701.7; engine 4,906.6 of cells
+     - release.rst, output_reset.rst
