@@ -84,8 +84,9 @@ runs the credit-withdrawal run with its planted faults, runs the reset
 benches of the engine's and the tile's output ports with the two bad RTL
 copies that they must fail, takes the tile
 through placement with its checks and proves that netlist equal to the RTL,
-and judges the constraints of both levels before routing. It took 7
-minutes on 15 cores, from a clean checkout of commit 9de37cd.
+and judges the constraints of both levels before routing. It took 11
+minutes on 15 cores, from a clean checkout of commit 283da06 with an empty
+`HOME`.
 
 `make signoff` builds every level from the RTL to GDS, runs the sign-off
 command on the tile and the engine with their figures recorded in
